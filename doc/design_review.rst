@@ -1,0 +1,189 @@
+erne-tl1 design review
+======================
+
+Before design work the plan of erne-tl1 was checked by working concrete cases
+through it: the replay and release hazards, resets, area and wire counts
+against the floorplan, and the power and timing budgets. Each row below is a
+case that failed, with its severity and the fix now in the specification and
+the interface document, or the reason for making none. R1 to R13 came from the
+first pass and R14 to R18 from a second pass over the corrected plan.
+
+Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
+flow stage or check that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Quad A has two pixels on bank 2. ``quad_in_ready`` for the next cycle
+       was set before A reached any logic, so quad B is accepted too. The
+       input register cannot hold A's second pixel and B, one is lost, its
+       slot never completes, and the warp stalls once all 32 slots are held.
+       The AXI4-Lite aw, w and ar readies fail the same way.
+     - high
+     - A two-entry skid queue behind every ready that the block drives, with
+       ready computed from its registered fill level.
+     - ``conflicts``, ``registers``
+   * - R2
+     - ``m_axi_arready`` falls in the cycle a miss is offered and the block
+       sees it a cycle late. Either the miss is never sent and its way stays
+       pending, or it goes out twice under one ID. ``quad_out_ready``,
+       ``s_axil_bready`` and ``s_axil_rready`` fail alike.
+     - high
+     - These ready inputs drive their output register's load enable directly,
+       a written exception to registering every input (570, 420 and 1,070 ps).
+     - ``backpressure``, ``registers``
+   * - R3
+     - ``quad_out_ready`` is low for four cycles while quads released in the
+       five cycles before reach the output register, and one is overwritten.
+       If release stalls instead, the freed slot is reallocated and the new
+       quad overwrites {slot, pixel} in the return buffer before the held read.
+     - high
+     - An output queue between release and the port, with release taking a
+       credit. A slot is freed only when its quad leaves ``quad_out``.
+     - ``backpressure``
+   * - R4
+     - Both beats of a line return SLVERR. The way turns valid and later hits
+       return undefined texels with no error. A beat whose ID names a valid way
+       of another line overwrites that line silently.
+     - high
+     - An error bit per way, set by a non-OKAY beat and returned as the
+       pixel's ``quad_out_error`` on every hit until refill or invalidate.
+       Beats for a way that is neither pending nor discarded are dropped and
+       counted.
+     - ``errors``
+   * - R5
+     - Line X misses into way w, software updates X and invalidates, and the
+       old fill then marks w valid, so a request issued after the invalidate
+       hits old data. If that fill is dropped instead, the parked request
+       never wakes.
+     - high
+     - A discarded tag state. Invalidate turns pending ways into discarded,
+       and their fill wakes the parked requests, which miss again, and leaves
+       the way invalid. Added to the message model.
+     - ``invalidate``
+   * - R6
+     - ``rst_n`` falls mid-cycle. The synchronously reset ``quad_in_ready``
+       and ``m_axi_arvalid`` stay high to the next edge, so a quad is accepted
+       and an AR issued by a port in reset. ``lite_rst_n`` likewise.
+     - medium
+     - Every port's valid and ready outputs are ANDed with the domain's
+       asynchronously asserted synchronizer output.
+     - ``resets``
+   * - R7
+     - The tag states sit behind a clock gate enabled by their write enable,
+       so a reset in mid-traffic leaves a way pending while its miss is
+       dropped. A later request for that line parks without a miss and never
+       wakes.
+     - high
+     - The domain's reset is ORed into every clock-gate enable.
+     - ``resets``, four-state simulation after reset
+   * - R8
+     - Request R reads way 1 as pending in T1 while the line's last beat wins
+       T0 and matches the replay queue. R's entry is written after the match,
+       no other fill for the way will come, and R's warp stalls.
+     - high
+     - Fill beats pass the tag pipe like requests, and a request that parks
+       on the way being woken in that cycle enters the queue already woken.
+       The case is in the cycle model.
+     - ``replay``
+   * - R9
+     - Warp 4 holds A in slot 3 and the younger B in slot 9, so B's order
+       vector names slot 3. B misses, A leaves, and slot 3 goes to C of warp 4,
+       whose vector names B. B tests the live held bits, sees slot 3 held by
+       C and waits, and C waits for B.
+     - high
+     - When slot i is released, bit i is cleared in every vector, and a slot
+       releases when its vector is empty.
+     - ``order``
+   * - R10
+     - With 8 warps in round robin and one quad in eight missing, each missing
+       quad holds its warp's later hits for up to 50 cycles, about 35 slots in
+       all against 32, so ``quad_in_ready`` falls and the rate drops below one
+       quad a cycle.
+     - medium
+     - The slot budget counts that hold. One quad a cycle is promised for at
+       least 16 warps in round robin (about 25 slots), and the sustained run
+       uses 32 warps.
+     - ``workload``
+   * - R11
+     - The spine's worst cut carried about 1,500 east-west wires on M2, M4 and
+       M6 (36.5 M4 and M6 tracks per um), needing about 70 um where 40 were
+       planned, and the listed widths summed to 502 x 262 um against a
+       500 x 255 um die.
+     - high
+     - The fill broadcast and miss requests move to a north strip and cross
+       the north partitions on M7, leaving about 1,100 wires in the spine. The
+       spine is sized from a per-layer track count at its worst cut, and die
+       and partition sizes follow from measured areas at freeze.
+     - top floorplan script, channel and strip check
+   * - R12
+     - The RAM Liberty already gives about 2.8 mW per 64x256 and 5.5 mW per
+       128x64 from clock-pin energy and leakage, and ``macro_mw`` is added on
+       top, so both IR checks judge about 1.7 times the partition's power.
+     - medium
+     - Sign-off reads run-time copies of the RAM Liberty with internal power
+       and leakage removed, so ``macro_mw`` carries 5 and 2 mW alone.
+     - signoff ir, ``power/instances.tsv``
+   * - R13
+     - A locked ceiling of 46,000 cells lets a partition pass the size check
+       at up to 69,000 cells, three times its 23,000 estimate.
+     - medium
+     - No change. Synthesis settings alone move the count by half, so the
+       ceiling guards only against a runaway netlist. ``REPLAY_DEPTH`` is set
+       from counted cells against the 202,000 estimate, and the runs record
+       each level's count.
+     - synthesis cell count in the runs table
+   * - R14
+     - Under back-pressure credits return one at a time. A quad with two
+       pixels on one bank needs two output credits, so each returning credit
+       goes to a younger spread quad that needs one, and the older quad and
+       its warp can starve.
+     - high
+     - One output-queue entry per quad whatever its read count. Release picks
+       the oldest done slot with an empty vector without looking at credits,
+       and holds all releases until that slot can go.
+     - ``backpressure``
+   * - R15
+     - The second synchronizer stage, asserted asynchronously, was both the
+       synchronous reset and an input to the clock-gate enables. A reset
+       arriving near a clock edge can meet the setup time of some registers
+       and not others, resetting only part of the configuration, or change a
+       gate enable at the edge and clip a gated clock.
+     - high
+     - A third synchronizer stage without asynchronous clear drives every
+       register reset and gate enable. The asynchronous output only closes the
+       ports, which stay closed until the timed reset has also released.
+     - ``resets``, setup and hold of the reset nets in sign-off timing
+   * - R16
+     - Release, credits and return-buffer reads were defined for at most two
+       pixels on a bank, while three or four are common, since a 4x4 tile is
+       one line. Such a quad had no defined read sequence or credit count.
+     - high
+     - Read cycles are the largest number of the quad's pixels on one bank (1
+       to 4), the next release waits for them, and the quad's single
+       output-queue entry is written pixel by pixel.
+     - ``conflicts``
+   * - R17
+     - Quad A of warp 2 has been released and waits in the output queue when
+       B of warp 2 is allocated. B's vector captures A, whose release has
+       already happened, so the bit is never cleared. B never releases, and
+       the warp deadlocks once slots are reused.
+     - high
+     - A new slot captures only the older slots of its warp that are not yet
+       released, and leaves out the slot being released in the same cycle.
+     - ``order``, ``backpressure``
+   * - R18
+     - With the miss requests counted, the north strip's cut beside the miss
+       arbiter carries about 410 east-west wires, 94% of the 438 M4 and M6
+       tracks of a 12 um strip, with nothing left for the cells and vias.
+     - medium
+     - The strip is sized from its worst cut with the miss requests included,
+       about 16 to 17 um, before the outline is fixed.
+     - top floorplan script, channel and strip check

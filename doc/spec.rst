@@ -1,0 +1,905 @@
+erne-tl1 specification
+======================
+
+erne-tl1 is the texture L1 cache of one shader core of a mobile GPU. Each of
+the ten shader cores has one texture processor and one copy of this block. The
+cache takes one quad per cycle from the address unit, looks its four pixel
+requests up in eight address-interleaved bank partitions and returns the quad's
+16 texels (512 bits) to the filter unit. Hits proceed under misses. Misses go to
+the L2 over one AXI4 read port, and configuration and status sit behind
+AXI4-Lite. The block also carries the shader core's 288-bit load-store return
+bus from its west edge to its east edge in two cycles.
+
+The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with about
+202,000 placed cells and 32 SRAM macros. What is seen at the ports and
+registers, and every case in which requests meet, is specified in the erne-tl1
+interface document.
+
+Function
+--------
+
+A quad is four pixel requests. Each request is a 34-bit line address and four
+texel offsets into the 64-byte line, which holds a 4x4 tile of 32-bit texels.
+The bank is line bits [2:0], the set is [6:3] and the tag is [33:7].
+
+In normal operation a quad is accepted at ``quad_in``, given one of 32
+scoreboard slots and steered by the crossbar, one request to each bank that
+its pixels name. Each bank has 16 sets of 4 ways. A hit reads the line from the
+bank's data RAMs, selects the four texels and writes them to the bank's return
+buffer at entry {slot, pixel}, then tells the scoreboard that the pixel is done.
+When all four pixels of a quad are done and every older quad of its warp has
+been released, the scoreboard releases it. The gather reads the four texel sets
+back from the return buffers into the output queue, whose head drives
+``quad_out``. Quads of one warp leave in the order in which they were accepted,
+and quads of different warps may pass each other.
+
+A request that misses parks in its bank's replay queue and sends one miss for
+its line. The miss arbiter issues the AXI4 read. Both beats of the line are
+broadcast to every bank and written by the bank that owns the way. The last
+beat wakes every request parked on that way. Woken requests replay through the
+tag pipe, hit and finish like any other hit. Requests behind a miss keep
+hitting, so one miss costs its own quad the L2 latency and, through in-order
+release, the later quads of its warp. Other warps are not held.
+
+Levels and names
+----------------
+
+We harden one partition and use it eight times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells (estimate)
+     - Limits file
+   * - top
+     - ``erne_tl1``
+     - 1
+     - 18,000 of its own
+     - ``signoff/erne_tl1.limits.toml``
+   * - partition
+     - ``tl1_bank``
+     - ``u_bank0`` to ``u_bank7``
+     - 23,000 each
+     - ``signoff/tl1_bank.limits.toml``
+
+* The top is configured by ``design.json`` and the partition by
+  ``designs/tl1_bank.json``. The partition is tested where it stands, in the
+  top's testbench (instance ``dut.u_bank0``).
+* All sizes are in ``tl1_pkg``. The replay-queue depth ``REPLAY_DEPTH``
+  (planned 16, accepted 12 to 24) is the sizing parameter. It is never
+  overridden at an instance, because sign-off reads the partition without
+  parameter overrides. It is set once, after the first synthesis, to bring the
+  total nearest 202,000 cells.
+* The request queue holds ``REQ_QUEUE_DEPTH`` (8) entries per bank and the
+  miss queue ``MISS_CREDITS`` (2).
+* Memories, clock gates and reset synchronizers sit behind wrappers:
+  ``tl1_data_ram`` (fakeram7_64x256), ``tl1_return_ram`` (fakeregfile_128x64),
+  ``tl1_clock_gate`` (ICG cell with test enable) and ``tl1_reset_sync``. The kit
+  has no usable behavioural model of either memory, so ``models/`` holds our
+  own, with the pins of the LEF.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - everything but the AXI4-Lite register block
+   * - ``lite_clk``
+     - 2.0 ns
+     - AXI4-Lite port and its register block
+
+``lite_clk`` is divided from the source of the core clock outside the block and
+enters on its own port. Its rising edges coincide at the pins with every second
+rising edge of ``clk``, so the two are timed as one synchronous pair and no
+synchronizer sits between them. Paths in both directions are timed at 1 ns. A
+signal from the core domain to the register block is a level or part of a
+four-phase handshake, because a one-cycle pulse on ``clk`` can fall between two
+``lite_clk`` edges. Uncertainty is 30 ps for setup and 8 ps for hold on both.
+
+There are two modes. In ``func`` the clocks run at speed and ``scan_en`` is 0.
+In ``shift`` both clock ports run at 10 ns (100 MHz) and ``scan_en`` is 1 by
+case analysis. Capture is timed in ``func``.
+
+Reset synchronizer
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``lite_rst_n`` the ``lite_clk``
+domain. Both are active low and asserted asynchronously. Each enters one
+``tl1_reset_sync``, which has three stages:
+
+* Two flops with an asynchronous clear take the raw reset. They are the only
+  asynchronous flops in the design and stay off the scan chains, because the
+  kit's scan flops have no asynchronous reset.
+* A third flop without an asynchronous clear samples the second. Its output
+  ``rst_sync_n`` is the synchronous reset of every other register of the
+  domain, and its inverse is ORed into the enable of every clock gate of the
+  domain, so gated registers are reset too.
+* ``port_open`` is the AND of the second and third stages. It falls as soon as
+  the raw reset is asserted and rises only when ``rst_sync_n`` has released.
+  Every valid and ready output of a top-level port is ANDed with its domain's
+  ``port_open``.
+
+The second stage alone would be the usual two-flop synchronizer, but its output
+falls at an arbitrary time within the cycle. Used as a synchronous reset it can
+miss the setup window of some registers and reset only part of the
+configuration, and in a clock-gate enable it can clip a gated clock. The third
+stage moves both assertion and release onto a clock edge, where they are timed
+like any other path. It delays the reset by one cycle, and the ports must not
+accept a transfer in that cycle, so the asynchronous output closes them at
+once. The ports stay closed until the timed reset has also released.
+
+The bank partition takes the top's core ``rst_sync_n`` on its ``rst_n`` port
+and registers it once inside before use, so a bank leaves reset one cycle after
+the top. The first request of a quad accepted in the first cycle after reset
+reaches a bank two cycles later, so the bank is always out of reset in time.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+A reset of the core domain alone closes the quad ports and the AXI4 read port
+and drops everything in flight: scoreboard slots, request and replay queues,
+miss queues, the AR register and the output queue. Every way becomes invalid
+and the event counters clear. AXI4 requires both ends of a link to share one
+reset, so the interconnect port facing ``m_axi_*`` is in the ``rst_n`` domain
+and drops its outstanding reads with ours. The testbench's L2 model does the
+same. The register block keeps running and reads the reset values of the
+counters and status.
+
+A reset of the register domain alone closes the AXI4-Lite port, drops any
+transaction in progress and returns the configuration to its reset values. The
+core keeps running on those values (``CONTROL.ENABLE`` is 1 after reset).
+
+The invalidate request crosses between the domains as a four-phase handshake,
+so either reset alone leaves it in a defined state. A register reset drops the
+request. A core reset drops the acknowledge, and the core restarts the
+handshake if the request is still high when it leaves reset.
+
+The through bus has no reset and keeps moving through both resets.
+
+Pipeline
+--------
+
+Top units
+~~~~~~~~~
+
+``tl1_xbar``
+   Input register and two-entry skid queue, slot allocation and the crossbar.
+   Each cycle it sends at most one request to each bank, and only with a
+   credit for that bank's request queue. A quad whose pixels are on four
+   different banks goes in one cycle. Otherwise it takes as many cycles as the
+   largest number of its pixels on one bank, with the pixels of one bank sent
+   in pixel order and ``quad_in_ready`` low for the extra cycles.
+
+``tl1_scoreboard``
+   32 slots, each with the quad's warp, the bank of each pixel, four done bits,
+   four error bits and an order vector. At allocation a slot captures the
+   older slots of its warp that are allocated and not yet released, leaving out
+   a slot that is being released in the same cycle. When slot i is released,
+   bit i is cleared in every vector. A slot is done when its four pixels are
+   done.
+
+Release
+   Each cycle the oldest slot that is done and has an empty order vector is
+   chosen, without looking at output credits. It is released when the output
+   queue has a free entry and the gather's read port is free. Otherwise
+   nothing is released that cycle, so a quad that waits for room is never
+   passed by a younger one. A quad needs as many read cycles as the largest
+   number of its pixels on one bank (1 to 4), and the next release waits for
+   them. A slot is freed only when its quad leaves ``quad_out``, so its
+   return-buffer entries are never rewritten before they are read.
+
+``tl1_gather``
+   For a released quad it sends a read of entry {slot, pixel} to the bank of
+   each pixel and writes the returning 128-bit texel sets into the quad's
+   single output-queue entry, pixel by pixel. The output queue has 8 entries of
+   a whole quad, and its free entries are the release credits (one per quad).
+
+``tl1_miss_arb``
+   Round robin among the eight banks' two-entry miss queues, then the AR
+   register.
+
+``tl1_fill_dist``
+   R register, then the broadcast register that sends data, set, way, last and
+   error to all eight banks with a valid for each bank decoded from the ID. A
+   fill is never refused.
+
+``tl1_lite_regs``
+   The AXI4-Lite port and the registers, on ``lite_clk``. The event counters
+   live in the core domain and are read directly.
+
+``tl1_ldst_pipe``
+   Two register stages for the through bus, the first at the west edge and the
+   second at the east edge. The bus runs between them in the spine.
+
+Bank units
+~~~~~~~~~~
+
+Request queue
+   A FIFO of ``REQ_QUEUE_DEPTH`` entries. Each entry that leaves returns one
+   credit to the top.
+
+Tag pipe
+   One operation a cycle. Stage T0 arbitrates among fill beats, woken replay
+   entries and the request queue, in that priority. A fill's match against
+   every replay entry and its grant against a new request are one cycle by
+   requirement. This is the hardest path in the design and is written first.
+   Stage T1 reads the set's four tags from flops and compares. A hit sends
+   {set, way} and the texel offsets to the data stage.
+
+Tag states
+   Each way is invalid, pending (fill outstanding), discarded (pending, then
+   invalidated) or valid, and has an error bit.
+
+Replay queue
+   ``REPLAY_DEPTH`` entries in flops. A new request enters T0 only while the
+   queue has a free entry for every request ahead of it in the pipe, so a miss
+   always finds room. Outstanding misses per bank are therefore at most
+   ``REPLAY_DEPTH``.
+
+Data stage
+   Two ``tl1_data_ram``, each addressed by {set, way} (64 entries). RAM A holds
+   rows 0 and 1 of every line (texels 0 to 7) and RAM B rows 2 and 3 (texels 8
+   to 15). A hit reads only the halves its offsets need. Four 16:1 selects of
+   32 bits fill a 128-bit register.
+
+Return buffer
+   Two ``tl1_return_ram`` indexed {slot, pixel}. RAM 0 holds texels 0 and 1 of
+   the set and RAM 1 texels 2 and 3. The done notice {slot, pixel, error}
+   leaves the partition as the write is made.
+
+Hit latency
+~~~~~~~~~~~
+
+Cycle 0 is the cycle in which ``quad_in_valid`` and ``quad_in_ready`` are both
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place
+     - Stage
+   * - 1
+     - spine
+     - input register, slot allocation, crossbar, bank request register
+   * - 2
+     - partition edge
+     - partition input register
+   * - 3
+     - bank
+     - T0 arbitration
+   * - 4
+     - bank
+     - T1 tag compare, RAM address
+   * - 5
+     - bank
+     - RAM read, texel select
+   * - 6
+     - bank
+     - return-buffer write, done notice out
+   * - 7
+     - spine
+     - done register, scoreboard update, release choice
+   * - 8
+     - partition edge
+     - return-buffer read command in
+   * - 9
+     - bank
+     - return-buffer read
+   * - 10
+     - partition edge
+     - return data out register
+   * - 11
+     - spine
+     - bank select, output register
+   * - 12
+     - south edge
+     - ``quad_out_valid``
+
+That is 12 cycles against the limit of 16. We keep the 4 spare cycles for
+registers on the longest spine wires, if placed timing asks for them.
+
+Throughput and occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hits run at one quad a cycle. The crossbar, each tag pipe, each return buffer
+and the release each take one operation a cycle, and a quad spread over four
+banks puts at most one request on each. A spread quad leaves half of the
+banks idle each cycle, so each bank sees 0.5 requests per cycle on average.
+
+The peak workload misses one quad in eight on all four pixels. That is
+4 / 8 = 0.5 lines per cycle, or one 256-bit beat every cycle, which is the whole
+R channel. A higher miss rate is bound by the L2 port. At this rate a bank's
+tag pipe carries 0.5 requests, 0.125 fill beats and 0.0625 replays per cycle,
+about 0.69 of its capacity.
+
+Slot budget (estimate). A hit holds its slot from allocation until it leaves
+``quad_out``, about 12 cycles. A missing quad holds its slot for another 50
+cycles (an L2 latency of 40 and 10 cycles of miss overhead). By Little's law
+
+   0.875 x 12 + 0.125 x 62 = 10.5 + 7.75 = 18.25 slots.
+
+In-order release adds to this. With W warps in round robin, the missing quad's
+warp issues again after W, 2W, ... cycles, and each such quad within the 50
+cycles waits for the miss. That adds the sum of (50 - kW) over k = 1 to 50/W
+slot-cycles per missing quad, and one quad in eight misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Warps W
+     - Added slot-cycles per miss
+     - Added slots
+     - Slots in all
+   * - 8
+     - 42 + 34 + 26 + 18 + 10 + 2 = 132
+     - 16.5
+     - 34.75 (over 32)
+   * - 16
+     - 34 + 18 + 2 = 54
+     - 6.75
+     - 25.0
+   * - 32
+     - 18
+     - 2.25
+     - 20.5
+
+We therefore promise one quad a cycle for at least 16 warps in round robin.
+The sustained run uses 32 warps in round robin, one quad in eight missing on
+all four pixels and an L2 latency of 40 cycles.
+
+Output queue. An entry is taken at release (cycle 7) and freed when the quad
+leaves ``quad_out`` (cycle 12), and the freed credit reaches the release choice
+a cycle later. Each entry is therefore busy for 7 cycles per quad, so one quad a
+cycle needs 7 entries. We use 8.
+
+Request credits. A credit is used when the request leaves the top (cycle 1) and
+comes back, through the bank's credit register and the top's input register,
+about 5 cycles later. With 8 credits a bank can take a request every cycle and
+still have 3 cycles of room for T0 cycles taken by fill beats and replays.
+
+Miss credits. The R channel carries at most 0.5 lines per cycle for all banks
+together, so two credits per bank, with a round trip of about 4 cycles, cover
+any bank's share.
+
+Miss, fill and replay protocol
+------------------------------
+
+These rules are the main job of the block. They are given here in the order of
+normal operation. Their outcomes at the ports are listed case by case in the
+interface document.
+
+* A request that hits a valid way goes to the data stage. The hit returns the
+  way's error bit as the pixel's error.
+* A request whose tag matches a pending way parks on that way without a new
+  miss, so a line is fetched once however many requests want it. A discarded
+  way never matches a new request.
+* Any other miss chooses a victim by pseudo-LRU among the ways that are
+  neither pending, discarded nor held by a parked request. The victim is marked
+  pending with the new tag and a clear error bit, the miss is sent with
+  ``arid`` = {bank, set, way}, and the request parks holding the way. If no way
+  qualifies, the request parks with no way and is woken when a way of its set
+  becomes free.
+* Fill beats enter T0 like operations and take priority. The beat with
+  ``rlast`` = 0 writes RAM A and the beat with ``rlast`` = 1 writes RAM B,
+  directly at {set, way}. No line is assembled, so beats of different IDs may
+  interleave. The fill write has the RAM in its cycle, and T0 holds back a
+  request that would read the half being written.
+* The last beat makes a pending way valid (a discarded way invalid) as it
+  passes T1, and it writes the RAM a stage ahead of any request behind it. It
+  wakes every replay entry parked on the way. A request that parks on the same
+  way in the same cycle, from T1, enters the queue already woken.
+* Woken entries arbitrate for T0 behind fill beats and ahead of new requests.
+* A beat whose ID names a way that is neither pending nor discarded is dropped
+  and counted. A beat with ``rresp`` other than OKAY sets the way's error bit,
+  which every later hit returns until the way is refilled or invalidated.
+* Invalidate-all passes the tag pipe in order with the requests. It makes
+  every valid way invalid and every pending way discarded. A discarded way's
+  fill wakes its parked requests, which replay and miss again, and leaves the
+  way invalid. No request issued after the invalidate can see data read before
+  it.
+
+Each way has at most one read outstanding, because a pending or discarded way
+is never chosen as a victim. The ID therefore names exactly one read, and a
+line that is refetched while an older fill is still outstanding uses a
+different way.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The protocol is model-checked in Murphi (rumur) before the bank RTL is
+written. ``make model`` runs the models outside CI. They are built at the
+smallest size at which requests collide: one bank, two sets, two ways, three
+replay entries and two warps. Idle fields are left undefined to keep the
+state count down.
+
+* The message model has requests, misses, two fill beats per line with
+  interleaving between IDs, wake, replay, eviction, invalidate and reset. A
+  message that a state does not expect is an error.
+* The cycle model follows the tag pipe cycle by cycle, with the tag table, the
+  replay queue and the arbitration of T0, and only the stalls and bypasses
+  stated above. It includes the wake in the cycle in which a request parks on
+  the same way, invalidate against pending fills, error responses, and a set
+  with every way pending or held.
+
+Both check data (a hit returns the line last filled into its way, never a line
+read before an invalidate that preceded the request), order (quads of one warp
+complete in issue order), ownership (one pending way per outstanding ID, and a
+held way is never chosen as a victim) and deadlock (every parked request is
+eventually woken and completes).
+
+Results. The outcome of the model run, with what each model leaves out and
+what had to be decided while writing them, is to be filled in from that run.
+Each counterexample it finds becomes a testbench case.
+
+Floorplan
+---------
+
+The die is about 2:1 with its long side east-west. The outline is fixed at RTL
+freeze from 53% utilization, counted over the standard cells of all levels and
+the 32 SRAMs, and is then a goal on ``die_area_um2``. The figures below are
+estimates from planned cell counts. They are replaced by measured figures at
+freeze.
+
+Areas
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Area (um2)
+   * - standard cells (estimate)
+     - 202,000 x 0.15
+     - 30,300
+   * - data RAMs
+     - 16 x 33.25 x 46.8 = 16 x 1,556.1
+     - 24,898
+   * - return RAMs
+     - 16 x 8.36 x 33.6 = 16 x 280.9
+     - 4,494
+   * - total placed area
+     -
+     - 59,692
+   * - die at 53%
+     - 59,692 / 0.53
+     - 112,600
+   * - die at 2:1
+     - sqrt(112,600 / 2) = 237.3
+     - 474 x 238
+
+Partitions and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions sit in two rows of four. The north row is placed R0 and the
+south row MX, so that every partition turns its interface edge to the spine.
+Partitions are placed on the M7 track grid (0.064 um) and the row grid
+(0.27 um).
+
+Plain channels of 10 um separate the columns (the limit is 12 um). A channel
+carries north-south wires on M3, M5 and M7 (27.8 + 20.8 + 15.6 = 64.2 tracks per
+um), so at 70% use it holds about 10 x 64.2 x 0.7 = 450 wires. The three
+channels and M7 over the south partitions carry the quad port wires (about 730)
+between the south strip and the spine with room to spare.
+
+Spine
+~~~~~
+
+The spine runs east-west between the rows. It holds the crossbar, the
+scoreboard, the gather with its output queue, and the through bus. It is sized
+from its wires, not its cells. The worst cut is between the middle columns,
+where the traffic of four banks crosses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires at the middle cut
+     - Count
+   * - return data, 4 banks x 128
+     - 512
+   * - through bus
+     - 288
+   * - requests, 4 banks x 55 (valid, line, offsets, slot, pixel)
+     - 220
+   * - done notices, read commands and credits, 4 banks x 18
+     - 72
+   * - total
+     - about 1,100
+
+Over the partitions the top cannot run east-west, because M6 belongs to the
+partition grid and M7 runs north-south. In the spine it runs east-west on M2,
+M4 and M6. M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, and M2
+is left to the cells. At 70% use after cells and vias, the spine needs
+1,100 / (36.5 x 0.7) = 43 um, and we make it 45 um.
+
+North strip
+~~~~~~~~~~~
+
+The north strip holds the AXI4 and AXI4-Lite port registers, the miss arbiter,
+the register block with the event counters, and the east-west run of the fill
+broadcast. The fill and the miss requests of each column cross the north
+partition on M7 between the power straps, so they stay off the spine. The
+strip is sized from its worst cut, beside the arbiter in the middle, where the
+traffic of four banks crosses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wires beside the arbiter
+     - Count
+   * - fill broadcast (256 data, 4 set, 2 way, last, error, 4 bank valids)
+     - 268
+   * - miss requests and credits, 4 banks x 35
+     - 140
+   * - bank status and events, 4 banks x 5
+     - 20
+   * - total
+     - about 430
+
+At 70% of 36.5 tracks per um the strip needs 430 / 25.6 = 16.8 um, and we make
+it 17 um. Note that the fill and miss requests alone (about 410 wires) would
+already take 94% of the 438 tracks of a 12 um strip.
+
+South strip, margins and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The south strip, about 8 um, holds the quad port buffers. The quad wires run
+  straight north from their pins, so the strip carries almost no east-west
+  traffic.
+* Margins of about 6 um at the west and east edges hold the through-bus
+  registers. A stage is 288 scan flops of 0.36 um2, about 105 um2, in the
+  6 x 45 um beside the spine.
+* Quad ports are on the south edge and AXI4 and AXI4-Lite on the north.
+  ``ldst_in`` is on the west edge and ``ldst_out`` on the east edge, at the
+  height of the spine. Quad signals reach the spine over the south partitions
+  on M7 and through the channels.
+
+Die and partition size
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Width: 6 + 4 x 108 + 3 x 10 + 6 = 474 um.
+* Height: 8 + 84 + 45 + 84 + 17 = 238 um.
+* A partition is then about 108 x 84 um = 9,072 um2. Its four RAMs take
+  3,674 um2, and its 23,000 cells (3,450 um2) fill about 64% of the remaining
+  5,398 um2.
+* The top's own 18,000 cells (2,700 um2) sit in the spine, strips and margins
+  at low density, because those are sized by wires.
+* Die utilization: 59,692 / (474 x 238) = 52.9%.
+
+Inside the partition all signal pins are on the interface edge and the clock
+pin is at its centre. The return buffers sit near the interface edge, the tag
+and replay flops in the middle, and the two data RAMs along the far edge. The
+RAMs have their pins on the M4 edge at x = 0, so RAM A is mirrored (MY) at the
+west end and RAM B sits R0 at the east end, and both turn their pins toward
+the logic between them (108 - 2 x 33.25 = 41.5 um wide).
+
+Measured at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline and the partition size are set at RTL freeze from measured areas,
+with the arithmetic above repeated on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - partition cells
+     - 23,000
+     - entered at RTL freeze
+   * - top cells
+     - 18,000
+     - entered at RTL freeze
+   * - standard-cell area (um2)
+     - 30,300
+     - entered at RTL freeze
+   * - die (um)
+     - 474 x 238
+     - entered at RTL freeze
+   * - partition (um)
+     - 108 x 84
+     - entered at RTL freeze
+
+Power grid
+----------
+
+The supply enters from package bumps on a 50 um pitch, alternating VDD and VSS,
+over the whole outline. On the estimated outline that is 10 columns and 5 rows,
+50 bumps with 25 of each net. They are given to sign-off as ``power.sources`` at
+the top, each as points on the M9 straps under the bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Use
+   * - partition
+     - M1, M2
+     - east-west
+     - rails on every cell row
+   * - partition
+     - M5
+     - north-south
+     - straps, also across the RAMs to their M4 supply pins
+   * - partition
+     - M6
+     - east-west
+     - straps and the partition's supply pins, no signals
+   * - top
+     - M7
+     - north-south
+     - straps at fixed offsets from each partition's origin
+   * - top
+     - M8, M9
+     - east-west, north-south
+     - power-only meshes, M9 under the bumps
+
+Partition signals stay on M1 to M5 and top signals on M1 to M7. The fill and
+miss wires cross the north partitions on M7 between the vias that carry power
+from M8 down to M6.
+
+The drop at a cell grows with its distance from the nearest feed of its rail,
+as in Sleep Transistor Distribution in Row-Based MTCMOS Designs, Section 3
+(Problem Formulation), where the added resistance is taken as proportional to
+the distance to the nearest sleep transistor. We apply this at both levels.
+
+* In the partition the feeds are the M6-M7 via points. The top's M7 straps sit
+  at the same offsets from every partition's origin, so all eight copies see
+  the same feed points, although each copy sits at a different offset to the
+  bump array. The via points are given as the partition's ``power.sources``,
+  and one partition run covers all eight placements.
+* At the top the feeds are the bumps. Because the array covers the whole
+  outline, no point within the array is more than 50 um from a bump of its own
+  net (the farthest point lies under a bump of the other net), and no corner
+  more than about 65 um. The top run over the whole die covers every partition
+  placement.
+
+The grid is sized for margin first and is not thinned later to win tracks.
+These are the starting widths and pitches. The power grid script holds the
+final values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of each net (um)
+     - Note
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - follow the rows
+   * - M5
+     - 0.12
+     - 2.16
+     - about 11% of M5
+   * - M6
+     - 0.544
+     - 4.32
+     - about 25% of M6
+   * - M7
+     - 0.544
+     - 10.8
+     - 10 pairs over a partition, first at 5.4 from its origin
+   * - M8, M9
+     - 2.0
+     - 10.0
+     - power only, M9 pairs aligned so that one sits under each bump column
+
+IR budget
+~~~~~~~~~
+
+The requirement is a static drop within 3% of VDD per rail at 1.25 times the
+peak-workload power. Static drop scales with current, so this is
+3% / 1.25 = 2.4% at the workload's own power, which sign-off measures. The drops
+of the two levels add, so we share the 2.4%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - From
+     - To
+     - Share
+     - At 0.63 V
+   * - top
+     - bump
+     - partition M6
+     - 1.6%
+     - 10.1 mV
+   * - partition
+     - M6-M7 via points
+     - cells
+     - 0.8%
+     - 5.0 mV
+   * - total
+     -
+     -
+     - 2.4%
+     - 15.1 mV
+
+RAM power
+~~~~~~~~~
+
+For analysis every RAM counts 5 mW per 64x256 and 2 mW per 128x64 at 1 GHz,
+given as ``power.macro_mw``. In the peak workload every bank is active, so a
+partition's RAMs count 2 x 5 + 2 x 2 = 14 mW and all 32 count 112 mW.
+
+The kit's Liberty for these RAMs carries its own clock-pin energy (about
+2.7 mW per clock at 1 GHz) and leakage, which would be counted on top of
+``macro_mw``. Sign-off therefore reads run-time copies of the RAM Liberty with
+internal power and leakage taken out, made by a committed script in
+``power/``, so that the RAMs are counted once. ``power/instances.tsv`` shows the
+result per instance.
+
+Clock tree
+----------
+
+Each partition builds its own tree from its clock pin. The top's ``clk`` tree
+runs along the spine and reaches each partition pin early by the partition's
+own insertion delay, taken from its timing view, so partition and spine
+registers are clocked together. It also reaches the through-bus registers in
+the west and east margins. The ``lite_clk`` tree is small and sits in the north
+strip. Its latency is matched to that of ``clk`` there, because the two clocks
+are timed as one pair. Flat timing of the whole design checks both.
+
+Clock gates (``tl1_clock_gate``) sit on the tag array, the replay queue and the
+pipeline registers. Their test enable is ``scan_en``, so every gate is open
+during shift, and their enable includes the domain's reset.
+
+Test
+----
+
+We use full scan with muxed scan flops (SDFH). Chains are stitched by location
+after global placement and never mix ``clk`` and ``lite_clk``, so that no shift
+path runs between the two trees. The four asynchronous flops of the two reset
+synchronizers stay off the chains. The memories are not covered by scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Count
+     - ``scan_in`` / ``scan_out`` index
+   * - 4 per partition
+     - ``clk``
+     - 8 x 4 = 32
+     - 4b + c for chain c of bank b
+   * - top
+     - ``clk``
+     - 4
+     - 32 to 35
+   * - top
+     - ``lite_clk``
+     - 1
+     - 36
+   * - total
+     -
+     - 37
+     -
+
+Each partition's chains come out at its interface edge and are joined to the
+top's ``scan_in`` and ``scan_out`` on the south edge. A simulation shifts a
+pattern through every chain in ``shift`` mode.
+
+Timing budgets
+--------------
+
+Partition ports are registered on both sides, so a boundary path is a
+register, a wire and buffers. Each partition port gets 50% of the period on
+each side (500 ps).
+
+At the top-level ports the external delays leave the following for the path
+inside, after 30 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock period (ns)
+     - External delay (ps)
+     - Inside (ps)
+   * - ``quad_in_*``, ``quad_out_*``
+     - 1.0
+     - 400
+     - 1,000 - 400 - 30 = 570
+   * - ``m_axi_*``
+     - 1.0
+     - 550
+     - 1,000 - 550 - 30 = 420
+   * - ``s_axil_*``
+     - 2.0
+     - 900
+     - 2,000 - 900 - 30 = 1,070
+   * - ``ldst_in``, ``ldst_out``
+     - 1.0
+     - 500
+     - 1,000 - 500 - 30 = 470
+
+Every input is captured in a register before any logic and every output comes
+from a register, with two written exceptions. The ready inputs of the channels
+that the block drives (``quad_out_ready``, ``m_axi_arready``,
+``s_axil_bready``, ``s_axil_rready``) drive the load enable of their output
+register directly, within the inside budget above. The valid and ready outputs
+pass through the AND with ``port_open``.
+
+We use LVT cells throughout, and SLVT only on paths that need it, at most 35%
+of cells.
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps
+uncertainty, must be within 5% of the period (50 ps) before routing starts.
+Global placement is timing-driven. Nets on failing paths get weights that grow
+as their slack falls, as in the net-weighting method of Timing-Driven
+Placement (Net-Based Approach), so the long spine and port wires are pulled
+short first.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The
+self-checking top-level testbench is written from the interface document by
+someone other than the RTL's author. Its reference model keeps the L2 memory
+image, predicts the texels and error bits of every quad from the rules in the
+interface document, and checks the order of quads within each warp. It
+instantiates ``erne_tl1`` as ``dut`` with no parameter override and uses no
+hierarchical references into it. Each run ends with ``BENCH PASS``, a watchdog
+stops a hung run, and all runs together take under 40 s in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - What it drives and checks
+   * - ``workload``
+     - sustained run: 32 warps in round robin, spread quads, one quad in eight
+       missing on all four pixels, L2 latency 40 cycles, through bus toggling.
+       Prints ``FIGURE hit_quads_per_cycle`` and gives the activity for power.
+   * - ``latency``
+     - uncontended hits. Prints ``FIGURE hit_latency_cycles``, the worst seen.
+   * - ``misses``
+     - misses, merges on pending ways, evictions, sets with every way pending
+   * - ``conflicts``
+     - two, three and four pixels of a quad on one bank and on one line
+   * - ``backpressure``
+     - ``quad_out_ready``, ``m_axi_arready`` and L2 return gaps at random
+   * - ``errors``
+     - non-OKAY beats and stray beats
+   * - ``replay``
+     - wake in the cycle of a park, fills meeting reads of the same RAM half,
+       interleaved beats, and each model counterexample
+   * - ``invalidate``
+     - invalidate-all against pending fills and requests in flight
+   * - ``resets``
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       each reset
+   * - ``registers``
+     - every register, access rule and response, ready back-pressure on the
+       AXI4-Lite port
+   * - ``order``
+     - in-order release within a warp, slot reuse, allocation in the cycle of a
+       release of the same warp
+   * - ``throughbus``
+     - ``ldst_out`` equal to ``ldst_in`` two cycles earlier, through both resets
+
+The limits hold ``hit_quads_per_cycle`` at 1.0 at least and
+``hit_latency_cycles`` at 16 at most. Only the latency run prints the latency
+figure.
+
+Beyond the sign-off command, short scripts of our own cover a scan shift
+simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, and flat timing across the hierarchy.
+Results and the runs that gave them are recorded in ``runs/``.
