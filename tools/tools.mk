@@ -1,0 +1,28 @@
+# SYNTHESIS
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+# $(call synthesize,TOP,OUT_DIR,SDC,RTL,LOG)
+synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) $(3) $(SYNTH_THREADS) $(4) > $(5) 2>&1 \
+  || { tail -20 $(5); exit 1; }
+# $(call synthesis_summary,LOG): the line with the cell count
+synthesis_summary = grep -E 'FLOW-040' $(1)
+
+# PLACE AND ROUTE
+PNR_THREADS := 8
+PNR_HOOKS := tools/hooks
+# $(call layout,SCRIPT,LOG), with VAR=value words in front if needed
+layout = FLOW_HOOKS=$(PNR_HOOKS) laypnr -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+  || { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
+
+# EQUIVALENCE
+EQCHECK_THREADS := 8
+# $(call equivalence,TOP,NETLIST,HINTS,WORK,LIBS,RTL,LOG)
+equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(EQCHECK_THREADS) $(5) -- $(6) > $(7) 2>&1 \
+  || { tail -20 $(7); exit 1; }
+
+# SIMULATION
+SIM := poppy
+
+# Steps are redone when a tool changes too.
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) tools/eqcheck.sh $(wildcard $(PNR_HOOKS)/*.tcl)
+tool_versions = { gatesyn --version; laypnr --version; eqcheck --version; poppy --version; }
