@@ -1,0 +1,106 @@
+-include model/model.mk
+-include tb/bench.mk
+include tools/tools.mk
+
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+BANK := $(BUILD)/tl1_bank
+
+BANK_RTL := $(shell scripts/design_files designs/tl1_bank.json)
+BANK_SDC := constraints/tl1_bank.sdc
+BANK_FLOW := flow/tl1_bank/setup.tcl $(wildcard flow/lib/*.tcl) $(BANK_SDC)
+KIT_LIBS := $(shell tclsh scripts/kit_files.tcl slow_libs)
+TOOLS := $(TOOL_FILES) $(STAMPS)/tools.versions
+
+.DEFAULT_GOAL := all
+.PHONY: all synth-bank floorplan-bank gpl-bank place-bank bank-views ci-flow equiv-bank early-bank clean FORCE
+
+all: place-bank bank-views equiv-bank
+
+# Each step has a stamp that holds a hash of its inputs' content. The stamp is
+# rewritten only when that hash changes, and the step's result depends on it.
+$(STAMPS)/tools.versions: FORCE
+	@mkdir -p $(@D)
+	@$(tool_versions) > $@.new 2>&1
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# SYNTHESIS
+$(STAMPS)/synth-bank.sum: $(BANK_RTL) $(BANK_SDC) flow/lib/kit.tcl $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(SYNTH_DIR)/tl1_bank.v: $(STAMPS)/synth-bank.sum
+	@mkdir -p $(@D)
+	$(call synthesize,tl1_bank,$(SYNTH_DIR),$(BANK_SDC),$(BANK_RTL),$(SYNTH_DIR)/tl1_bank.log)
+	@$(call synthesis_summary,$(SYNTH_DIR)/tl1_bank.log)
+
+synth-bank: $(SYNTH_DIR)/tl1_bank.v
+
+# LAYOUT OF THE BANK
+# $(call bank_stage,STAGE,SCRIPT,PREVIOUS RESULT)
+define bank_stage
+$(STAMPS)/tl1_bank.$(1).sum: $(3) flow/tl1_bank/$(2).tcl $(BANK_FLOW) $(TOOLS) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^)
+
+$(BANK)/$(1).odb: $(STAMPS)/tl1_bank.$(1).sum
+	@mkdir -p $(BANK)/logs
+	$$(call layout,flow/tl1_bank/$(2).tcl,$(BANK)/logs/$(1).log)
+	@tail -1 $(BANK)/logs/$(1).log
+endef
+$(eval $(call bank_stage,01_floorplan,floorplan,$(SYNTH_DIR)/tl1_bank.v))
+$(eval $(call bank_stage,02_pdn,pdn,$(BANK)/01_floorplan.odb))
+$(eval $(call bank_stage,03_gpl,gpl,$(BANK)/02_pdn.odb))
+$(eval $(call bank_stage,04_place,place,$(BANK)/03_gpl.odb))
+
+floorplan-bank: $(BANK)/02_pdn.odb
+gpl-bank: $(BANK)/03_gpl.odb
+place-bank: $(BANK)/04_place.odb
+	scripts/check_layout.py --def $(BANK)/04_place.def --stage detailed $(BANK_TARGETS)
+
+# Floorplan and scan targets that the placed partition is held to.
+BANK_TARGETS := --setup flow/tl1_bank/setup.tcl --limits signoff/tl1_bank.limits.toml --chains 4 --max-density 70
+
+# ABSTRACT VIEWS
+BANK_VIEWS := $(addprefix $(BANK)/views/tl1_bank_,slow.lib typical.lib fast.lib)
+
+$(STAMPS)/tl1_bank.views.sum: $(BANK)/04_place.odb flow/tl1_bank/views.tcl $(BANK_FLOW) $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/views/tl1_bank.lef: $(STAMPS)/tl1_bank.views.sum
+	@mkdir -p $(BANK)/logs
+	VIEW_CORNER=SS $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_slow.log)
+	VIEW_CORNER=TT $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_typical.log)
+	VIEW_CORNER=FF $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_fast.log)
+
+$(BANK_VIEWS): $(BANK)/views/tl1_bank.lef
+
+bank-views: $(BANK)/views/tl1_bank.lef
+
+# CONTINUOUS INTEGRATION
+# The stages stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin; the script holds the
+# placement to the floorplan and scan targets.
+ci-flow: $(BANK)/03_gpl.odb
+	scripts/check_layout.py --def $(BANK)/03_gpl.def --stage global $(BANK_TARGETS)
+
+# EQUIVALENCE
+$(STAMPS)/equivalence-bank.sum: $(BANK)/03_gpl.odb $(SYNTH_DIR)/tl1_bank.v $(BANK_RTL) $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BUILD)/equivalence/tl1_bank.pass: $(STAMPS)/equivalence-bank.sum
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call equivalence,tl1_bank,$(BANK)/03_gpl.v,$(SYNTH_DIR)/tl1_bank.hints,$(BUILD)/equivalence/tl1_bank,$(KIT_LIBS),$(BANK_RTL),$(BUILD)/equivalence/tl1_bank.log)
+	@tail -1 $(BUILD)/equivalence/tl1_bank.log
+	@cp $(STAMPS)/equivalence-bank.sum $@
+
+equiv-bank: $(BUILD)/equivalence/tl1_bank.pass
+
+# SIGN-OFF BEFORE ROUTING
+early-bank: $(BANK)/04_place.odb
+	signoff run signoff/tl1_bank.toml --early $(BANK)/04_place.def --out $(BUILD)/signoff-early-bank
+
+clean:
+	rm -rf $(STAMPS) $(SYNTH_DIR)/tl1_bank.* $(BANK) $(BUILD)/equivalence $(BUILD)/signoff-early-bank
+
+FORCE:

@@ -1,0 +1,136 @@
+proc read_kit_layouts {} {
+  global kit_tech_lef
+  read_lef $kit_tech_lef
+  foreach lef [concat [kit_cell_lefs] [kit_macro_lefs]] { read_lef $lef }
+}
+
+proc read_kit_timing {corner} {
+  foreach lib [concat [kit_cell_libs $corner] [kit_macro_libs]] { read_liberty $lib }
+  set_dont_use $::kit_dont_use
+  unset_dont_use $::kit_layout_cells
+}
+
+proc read_kit_parasitics {} {
+  source [file join $::kit_dir setRC.tcl]
+}
+
+# Settings of one tool live in tools/ and are sourced here by the stage's name.
+proc hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
+proc stage_path {stage suffix} {
+  file join $::build_dir $stage$suffix
+}
+
+proc open_stage {stage {corner SS}} {
+  read_kit_timing $corner
+  read_db [stage_path $stage .odb]
+  read_kit_parasitics
+  hook open_stage
+}
+
+proc save_stage {stage} {
+  write_db [stage_path $stage .odb]
+  write_def [stage_path $stage .def]
+  write_verilog -remove_cells [list $::kit_tap_cell] [stage_path $stage .v]
+  report_stage $stage
+}
+
+# CONSTRAINTS
+# Every query of the SDC must find something, so a constraint that has lost its
+# object fails the run instead of vanishing with a warning.
+proc read_constraints {files} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::constraint_misses {}
+  foreach query $queries {
+    rename $query ::constraint_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set found [::constraint_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} { lappend ::constraint_misses "QUERY $args" }
+      return $found
+    }]
+  }
+  set failed [catch {
+    foreach file $files { read_sdc $file }
+  } message]
+  foreach query $queries {
+    rename $query {}
+    rename ::constraint_$query $query
+  }
+  if {$failed} { error $message }
+  if {[llength $::constraint_misses]} {
+    error "constraints that match nothing: [join $::constraint_misses {; }]"
+  }
+}
+
+# Every endpoint must be timed.
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+  if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
+    error "timing setup is not clean, see $report"
+  }
+}
+
+# REPORTS
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set placed 0
+  set slvt 0
+  set cell_area 0
+  set macro_area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    incr cells
+    if {[$inst isPlaced]} { incr placed }
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set units [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  dict create \
+    cells $cells \
+    placed [expr {$placed == $cells}] \
+    slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0}] \
+    cell_area_um2 [expr {$cell_area / $units}] \
+    util_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}] \
+    density_pct [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+}
+
+proc report_stage {stage} {
+  set reports [file join $::build_dir reports]
+  file mkdir $reports
+  set figures [design_figures]
+  if {[llength [all_clocks]] && [dict get $figures placed]} {
+    estimate_parasitics -placement
+    dict set figures wns_ps [worst_slack -max]
+    dict set figures tns_ps [total_negative_slack -max]
+    dict set figures hold_ps [worst_slack -min]
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} \
+      -digits 1 > [file join $reports $stage.setup.rpt]
+    report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports $stage.hold.rpt]
+  }
+  report_design_area > [file join $reports $stage.area.rpt]
+  set line "[clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S] $::block $stage"
+  dict unset figures placed
+  dict for {name value} $figures {
+    append line " $name=[expr {[string is integer $value] ? $value : [format %.1f $value]}]"
+  }
+  set log [open [file join $::build_dir .. runs.log] a]
+  puts $log $line
+  close $log
+  set summary [open [file join $reports $stage.summary] w]
+  puts $summary $line
+  close $summary
+  puts $line
+}
