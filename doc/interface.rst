@@ -453,9 +453,9 @@ while a write waits for its response.
    * - 0x004
      - PARAMS
      - RO
-     - 0x20080410
+     - 0x20080418
      - [31:24] slots (32), [23:16] banks (8), [15:8] ways (4), [7:0]
-       ``REPLAY_DEPTH`` (16, which gives the reset value shown)
+       ``REPLAY_DEPTH`` (24, which gives the reset value shown)
    * - 0x008
      - CONTROL
      - RW

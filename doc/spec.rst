@@ -71,8 +71,12 @@ We harden one partition and use it eight times.
 * All sizes are in ``tl1_pkg``. The replay-queue depth ``REPLAY_DEPTH``
   (planned 16, accepted 12 to 24) is the sizing parameter. It is never
   overridden at an instance, because sign-off reads the partition without
-  parameter overrides. It is set once, after the first synthesis, to bring the
-  total nearest 202,000 cells.
+  parameter overrides. It was set once, after the first synthesis, to bring the
+  total nearest 202,000 cells. The first synthesis gave 9,665, 10,454 and
+  11,503 partition cells at depths 12, 16 and 24, and about 31,500 top cells,
+  so every depth in the range leaves the total well below the estimate and we
+  use the largest, 24 (about 123,500 cells in all). No logic is added to reach
+  the estimated size.
 * The request queue holds ``REQ_QUEUE_DEPTH`` (8) entries per bank and the
   miss queue ``MISS_CREDITS`` (2).
 * Memories, clock gates and reset synchronizers sit behind wrappers:

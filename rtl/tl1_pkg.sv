@@ -26,7 +26,7 @@ package tl1_pkg;
   localparam int RB_ADDR_W = SLOT_W + PIXEL_W;
 
   // QUEUES
-  localparam int REPLAY_DEPTH = 16;             // sizing parameter, 12 to 24
+  localparam int REPLAY_DEPTH = 24;             // sizing parameter, 12 to 24
   localparam int REQ_QUEUE_DEPTH = 8;
   localparam int MISS_CREDITS = 2;
 
