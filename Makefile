@@ -104,3 +104,11 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR)/tl1_bank.* $(BANK) $(BUILD)/equivalence $(BUILD)/signoff-early-bank
 
 FORCE:
+
+# TOP LEVEL
+include flow/erne_tl1/top.mk
+
+# CONTINUOUS INTEGRATION RUN
+.PHONY: ci
+ci:
+	scripts/ci.sh

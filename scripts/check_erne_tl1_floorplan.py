@@ -166,6 +166,7 @@ def main():
     # KEEP-OUTS
     # No cell stands on a partition or in the router's margin around it.
     halo = HALO_UM * units
+    intruders = []
     for name, cell in components.items():
         if cell["master"] == bank_cell or not cell["placed"] or cell["master"] not in sizes:
             continue
@@ -173,8 +174,10 @@ def main():
         x, y = cell["x"], cell["y"]
         for bank, (x1, y1, x2, y2) in boxes.items():
             if x < x2 + halo and x + w > x1 - halo and y < y2 + halo and y + h > y1 - halo:
-                faults.append(f"cell {name} stands on {bank} or its margin")
+                intruders.append(f"{name} on {bank}")
                 break
+    if intruders:
+        faults.append(f"{len(intruders)} cells stand on a partition or its margin, such as {intruders[:3]}")
 
     # SCAN CHAINS
     lengths = {}

@@ -1,4 +1,4 @@
-include = "signoff/erne_tl1.limits.toml"
+include = ["signoff/erne_tl1.limits.toml", "signoff/erne_tl1.bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
@@ -30,6 +30,29 @@ name = "tl1_bank"
 lef = "build/tl1_bank/views/tl1_bank.lef"
 gds = "build/tl1_bank/final.gds"
 lib = { slow = "build/tl1_bank/views/tl1_bank_slow.lib", typical = "build/tl1_bank/views/tl1_bank_typical.lib", fast = "build/tl1_bank/views/tl1_bank_fast.lib" }
+
+# Ports the specification gives no budget: scan, clocks and resets in func,
+# and every port in shift, where half the 10 ns period is left on each side.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# The bump feed points are written by the top's grid step.
+[[rebuilt]]
+committed = "signoff/erne_tl1.bumps.toml"
+built = "build/erne_tl1/power_sources.toml"
 
 [[inserted]]
 hold = { scan_en = 0 }

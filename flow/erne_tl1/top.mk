@@ -1,0 +1,86 @@
+# TOP LEVEL
+# The top is laid out on the partition's abstract and slow view, so its steps
+# follow the bank's views and the feed points of the bank's grid.
+TOP := $(BUILD)/erne_tl1
+TOP_RTL := $(shell scripts/design_files design.json)
+TOP_SDC := constraints/erne_tl1.func.sdc
+TOP_FLOW := flow/erne_tl1/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC) constraints/erne_tl1.sdc
+TOP_BANK := $(BANK)/views/tl1_bank.lef $(BANK)/views/tl1_bank_slow.lib $(BANK)/02_pdn.odb
+TOP_THREADS := 4
+
+.PHONY: synth-top floorplan-top gpl-top place-top top-early-def early-top top-bumps top-image
+
+# SYNTHESIS
+# The partition stays a box, timed by its slow view.
+$(STAMPS)/synth-top.sum: $(TOP_RTL) $(TOP_SDC) constraints/erne_tl1.sdc tools/synth_top.tcl flow/lib/kit.tcl \
+    $(BANK)/views/tl1_bank_slow.lib $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(SYNTH_DIR)/erne_tl1.v: SYNTH_SCRIPT := tools/synth_top.tcl
+$(SYNTH_DIR)/erne_tl1.v: SYNTH_THREADS := $(TOP_THREADS)
+$(SYNTH_DIR)/erne_tl1.v: $(STAMPS)/synth-top.sum
+	@mkdir -p $(@D) $(TOP)/reports
+	$(call synthesize,erne_tl1,$(SYNTH_DIR),$(TOP_SDC),tl1_bank $(BANK)/views/tl1_bank_slow.lib $(TOP_RTL),$(SYNTH_DIR)/erne_tl1.log)
+	@cp $(SYNTH_DIR)/erne_tl1.summary $(TOP)/reports/00_synth.summary
+	@cat $(SYNTH_DIR)/erne_tl1.summary >> $(BUILD)/runs.log
+	@cat $(SYNTH_DIR)/erne_tl1.summary
+
+synth-top: $(SYNTH_DIR)/erne_tl1.v
+
+# LAYOUT OF THE TOP
+# $(call top_stage,STAGE,SCRIPT,PREVIOUS RESULT)
+define top_stage
+$(STAMPS)/erne_tl1.$(1).sum: $(3) flow/erne_tl1/$(2).tcl $(TOP_FLOW) $(TOP_BANK) $(TOOLS) FORCE
+	@scripts/stamp $$@ $$(filter-out FORCE,$$^)
+
+$(TOP)/$(1).odb: PNR_THREADS := $(TOP_THREADS)
+$(TOP)/$(1).odb: $(STAMPS)/erne_tl1.$(1).sum
+	@mkdir -p $(TOP)/logs
+	$$(call layout,flow/erne_tl1/$(2).tcl,$(TOP)/logs/$(1).log)
+	@tail -1 $(TOP)/logs/$(1).log
+endef
+$(eval $(call top_stage,01_floorplan,floorplan,$(SYNTH_DIR)/erne_tl1.v))
+$(eval $(call top_stage,02_pdn,pdn,$(TOP)/01_floorplan.odb))
+$(eval $(call top_stage,03_gpl,gpl,$(TOP)/02_pdn.odb))
+$(eval $(call top_stage,04_place,place,$(TOP)/03_gpl.odb))
+
+# Floorplan targets: channels, partition orientation and grid, pin sides,
+# routing layers, and at placement the chains.
+TOP_CHECK := scripts/check_erne_tl1_floorplan.py --setup flow/erne_tl1/setup.tcl \
+  --limits signoff/erne_tl1.limits.toml --bank-lef $(BANK)/views/tl1_bank.lef
+
+floorplan-top: $(TOP)/02_pdn.odb
+	$(TOP_CHECK) --def $(TOP)/02_pdn.def
+
+gpl-top: $(TOP)/03_gpl.odb
+	$(TOP_CHECK) --def $(TOP)/03_gpl.def --chains
+
+place-top: $(TOP)/04_place.odb
+	$(TOP_CHECK) --def $(TOP)/04_place.def --chains
+
+# POWER SOURCES
+# Points on the M9 straps under each bump, as sign-off's power.sources.
+$(TOP)/power_sources.toml: PNR_THREADS := 1
+$(TOP)/power_sources.toml: $(TOP)/02_pdn.odb flow/erne_tl1/bumps.tcl
+	$(call layout,flow/erne_tl1/bumps.tcl,$(TOP)/logs/bumps.log)
+	@tail -1 $(TOP)/logs/bumps.log
+
+top-bumps: $(TOP)/power_sources.toml
+
+# SIGN-OFF BEFORE ROUTING
+# The placed DEF, with the chains stitched, for sign-off's early run.
+$(TOP)/early.def: $(TOP)/04_place.odb
+	cp $(TOP)/04_place.def $@
+
+top-early-def: $(TOP)/early.def
+
+early-top: $(TOP)/early.def
+	signoff run signoff/erne_tl1.toml --early $(TOP)/early.def --out $(BUILD)/signoff-early-top
+
+# PICTURE
+# Drawn by OpenROAD from the placed DEF, without a display.
+$(TOP)/reports/top_placed.png: $(TOP)/04_place.odb flow/erne_tl1/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit flow/erne_tl1/image.tcl \
+	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
+
+top-image: $(TOP)/reports/top_placed.png

@@ -1,0 +1,42 @@
+#!/bin/sh
+# Runs every CI step, keeps going after a failure, and ends with a count.
+set -u
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  name=$1
+  shift
+  echo "=== $name: $*"
+  start=$(date +%s)
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    verdict=PASS
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    verdict=FAIL
+  fi
+  tail -4 "$out/$name.log"
+  echo "=== $name: $verdict in $(( $(date +%s) - start )) s"
+}
+
+# FUNCTION AT BOTH LEVELS
+step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench --out "$out/bank-function"
+step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench --out "$out/top-function"
+
+# BANK FLOW THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
+step bank-flow make ci-flow
+step bank-equivalence make equiv-bank
+step bank-early signoff run signoff/tl1_bank.toml --early build/tl1_bank/03_gpl.def --out "$out/bank-early"
+
+# TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
+step top-synthesis make synth-top
+step top-early signoff run signoff/erne_tl1.toml --early build/synth/erne_tl1.v --out "$out/top-early"
+
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
