@@ -16,8 +16,8 @@ $(STAMPS)/synth-top.sum: $(TOP_RTL) $(TOP_SDC) constraints/erne_tl1.sdc tools/sy
     $(BANK)/views/tl1_bank_slow.lib $(TOOLS) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 
-$(SYNTH_DIR)/erne_tl1.v: SYNTH_SCRIPT := tools/synth_top.tcl
-$(SYNTH_DIR)/erne_tl1.v: SYNTH_THREADS := $(TOP_THREADS)
+$(SYNTH_DIR)/erne_tl1.v: private SYNTH_SCRIPT := tools/synth_top.tcl
+$(SYNTH_DIR)/erne_tl1.v: private SYNTH_THREADS := $(TOP_THREADS)
 $(SYNTH_DIR)/erne_tl1.v: $(STAMPS)/synth-top.sum
 	@mkdir -p $(@D) $(TOP)/reports
 	$(call synthesize,erne_tl1,$(SYNTH_DIR),$(TOP_SDC),tl1_bank $(BANK)/views/tl1_bank_slow.lib $(TOP_RTL),$(SYNTH_DIR)/erne_tl1.log)
@@ -33,7 +33,7 @@ define top_stage
 $(STAMPS)/erne_tl1.$(1).sum: $(3) flow/erne_tl1/$(2).tcl $(TOP_FLOW) $(TOP_BANK) $(TOOLS) FORCE
 	@scripts/stamp $$@ $$(filter-out FORCE,$$^)
 
-$(TOP)/$(1).odb: PNR_THREADS := $(TOP_THREADS)
+$(TOP)/$(1).odb: private PNR_THREADS := $(TOP_THREADS)
 $(TOP)/$(1).odb: $(STAMPS)/erne_tl1.$(1).sum
 	@mkdir -p $(TOP)/logs
 	$$(call layout,flow/erne_tl1/$(2).tcl,$(TOP)/logs/$(1).log)
@@ -60,7 +60,7 @@ place-top: $(TOP)/04_place.odb
 
 # POWER SOURCES
 # Points on the M9 straps under each bump, as sign-off's power.sources.
-$(TOP)/power_sources.toml: PNR_THREADS := 1
+$(TOP)/power_sources.toml: private PNR_THREADS := 1
 $(TOP)/power_sources.toml: $(TOP)/02_pdn.odb flow/erne_tl1/bumps.tcl
 	$(call layout,flow/erne_tl1/bumps.tcl,$(TOP)/logs/bumps.log)
 	@tail -1 $(TOP)/logs/bumps.log
