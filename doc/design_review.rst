@@ -6,7 +6,8 @@ through it: the replay and release hazards, resets, area and wire counts
 against the floorplan, and the power and timing budgets. Each row below is a
 case that failed, with its severity and the fix now in the specification and
 the interface document, or the reason for making none. R1 to R13 came from the
-first pass and R14 to R18 from a second pass over the corrected plan.
+first pass and R14 to R18 from a second pass over the corrected plan. R19 came
+from working the bank's replay rules cycle by cycle as its RTL was written.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -187,3 +188,15 @@ flow stage or check that covers them.
      - The strip is sized from its worst cut with the miss requests included,
        about 16 to 17 um, before the outline is fixed.
      - top floorplan script, channel and strip check
+   * - R19
+     - A set's four ways are held by entries that their fills have woken, and
+       request R parks in that set with no way. The woken entries replay, hit
+       and release their ways, but R waits for a last beat of its set, and no
+       fill for that set is outstanding. R's quad never completes and its
+       warp stalls.
+     - high
+     - A replay that held a way also wakes the entries of its set parked with
+       no way as it passes T1, since the way it held may now be free. A last
+       beat of the set still wakes them too, and a request that parks with no
+       way in the cycle of that beat enters the queue already woken.
+     - ``misses`` (every way of a set pending or held), cycle model

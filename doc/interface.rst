@@ -354,8 +354,10 @@ ready inputs ``quad_out_ready``, ``m_axi_arready``, ``s_axil_bready`` and
 ``s_axil_rready`` drive their output register's load enable directly, so they
 must arrive within the inside budget (570 ps, 420 ps and 1,070 ps). Behind
 every ready output (``quad_in_ready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``) sits a two-entry skid queue, so a transfer made in the cycle
-in which ready falls is never lost.
+``s_axil_arready``) sits a port register and a two-entry skid queue. The ready
+is a registered flag, high when the queue will be empty after the current
+cycle. It therefore falls a cycle after the queue starts to fill, and the two
+entries hold the transfers made meanwhile, so none is lost.
 
 Scan chains 0 to 31 belong to the banks (chain c of bank b is index 4b + c),
 32 to 35 to the top's ``clk`` logic and 36 to its ``lite_clk`` logic.
@@ -429,13 +431,21 @@ interconnect port attached to ``m_axi_*`` must share ``rst_n``.
 AXI4-Lite registers
 -------------------
 
-Addresses are 12 bits and data 32 bits. Address bits [1:0] are ignored.
-``awprot`` and ``arprot`` are ignored. Responses are OKAY (2'b00) or SLVERR
-(2'b10). Reads and writes of an unmapped offset give SLVERR, with read data 0.
-Writes to a read-only register are ignored and get OKAY. A write to CONTROL
-takes effect only if ``wstrb[0]`` is set, and is otherwise ignored with OKAY.
-The write address and write data may arrive in either order. Reads are served
-while a write waits for its response.
+Addresses are 12 bits and data 32 bits. The register block decodes address
+bits [11:2] as the word and ignores bits [1:0], so every byte address within a
+word reaches that word. ``awprot``, ``arprot`` and ``wstrb[3:1]`` are ignored.
+Responses are OKAY (2'b00) or SLVERR (2'b10). Reads and writes of an unmapped
+word give SLVERR, with read data 0. Writes to a read-only register are ignored
+and get OKAY.
+
+* A write is made once both its address and its data have arrived, in either
+  order, and the previous write's B response has been taken. While an
+  invalidate is in progress, further writes wait. Reads are served meanwhile,
+  and also while a write waits for its response.
+* A write to CONTROL takes effect only if ``wstrb[0]`` is set, and is
+  otherwise ignored with OKAY. The rule covers both fields. A write that sets
+  both ENABLE and INVALIDATE applies both, and its B response, OKAY, comes
+  once the invalidate is complete.
 
 .. list-table::
    :header-rows: 1
@@ -504,25 +514,57 @@ while a write waits for its response.
      - cycles with ``quad_in_valid`` high and ``quad_in_ready`` low, core out
        of reset
 
-Unused bits read 0. Offsets 0x02C to 0xFFC are unmapped.
+Unused bits read 0. Words above 0x028 (offsets 0x02C to 0xFFC) are unmapped.
 
-* IDLE is 1 when no quad is held in the scoreboard or output queue, no request
-  is in any bank, no way is pending or discarded, and OUTSTANDING is 0.
-* INVALIDATING is 1 from the acceptance of a CONTROL write with INVALIDATE set
-  until its B response.
+* IDLE is 1 when no quad is held in the quad input queue, the scoreboard or
+  the output queue, no request is in any bank, no way is pending or discarded,
+  and OUTSTANDING is 0.
+* INVALIDATING rises in the cycle after a CONTROL write with INVALIDATE set
+  is taken, and falls when the core acknowledges the invalidate, in the cycle
+  in which that write's B response is raised.
 * OUTSTANDING is the number of AR transfers minus the number of R beats
   received with ``rlast`` = 1, modulo 256.
-* The counters are 32 bits, wrap, count in the core domain and clear only with
-  the core reset. A read returns a value from some cycle between its address
-  transfer and its data transfer, so the testbench compares them exactly only
-  at idle.
 * Setting INVALIDATE starts an invalidate-all. The write's B response is sent
   only after every bank has applied it.
 * ENABLE = 0 stops the crossbar from taking new quads. Once the B response of
   the write that clears it has been received, at most two more quads are
   accepted at ``quad_in`` (they fill the input skid queue, then
   ``quad_in_ready`` stays low), and those two wait until ENABLE is set again.
-  Quads already taken by the crossbar complete.
+  ENABLE holds back only quads that have no slot yet, so a quad that already
+  has one finishes sending and completes.
+
+The counters are 32 bits, wrap, count in the core domain and clear only with
+the core reset. Each is taken from a register near the event, so it shows the
+event some clk cycles late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counters
+     - Taken from
+     - Shown
+   * - QUADS, STALLS
+     - the quad port register, which samples ``quad_in_valid`` and the
+       ``quad_in_ready`` that the sender saw in every cycle
+     - two clk cycles after the cycle counted
+   * - FILLS, FILL_ERRORS
+     - the R register, which takes a beat only if ``m_axi_rready`` was high
+       in the cycle of the beat
+     - two clk cycles after the transfer
+   * - OUTSTANDING
+     - the AR handshake and the R register
+     - two clk cycles after each transfer
+   * - HITS, MISSES, DROPPED
+     - the banks' event pulses, adding the number of banks (0 to 8) with the
+       event in one cycle
+     - three clk cycles after the request's or the beat's tag lookup in the
+       bank
+
+A read returns the values of the cycle in which the register block takes it,
+some time between its address transfer and its data transfer, so the
+testbench compares the counters exactly only at idle. At idle, HITS + MISSES
+is four times QUADS, and without stray beats FILLS equals the number of AR
+transfers since the core reset.
 
 Ordering and results
 --------------------
@@ -531,12 +573,16 @@ Ordering and results
   accepted at ``quad_in``. Quads of different warps may leave in any order.
 * Each pixel returns its four texels from one fill of its line, and
   ``quad_out_error[p]`` is set exactly when that fill had a non-OKAY beat.
-* Without contention a quad whose pixels all hit must leave within 16 cycles
-  of its acceptance, counting the accepting cycle as 0. The specification plans 12.
+* A quad whose four pixels are on four different banks and all hit, with no
+  other work in the block and ``quad_out_ready`` high, shows
+  ``quad_out_valid`` 12 cycles after its acceptance, counting the accepting
+  cycle as 0. The limit of 16 cycles applies to this uncontended case. A quad
+  with two or more pixels on one bank takes longer, up to 18 cycles with all
+  four on one bank, as the specification's hit-latency section gives.
 * With every pixel on a different bank and all hits, one quad is accepted and
   one leaves every cycle.
 * ``ldst_out`` in cycle n equals ``ldst_in`` in cycle n - 2, with no reset and
-  no enable.
+  no enable, whenever ``scan_en`` is 0.
 
 Bank partition
 --------------
@@ -560,7 +606,9 @@ cycle of wire.
    * - ``rst_n``
      - 1
      - in
-     - the top's synchronous core reset, registered once inside
+     - the top's synchronous core reset, registered once inside. The input
+       registers have no reset, so a transfer in the first cycle after
+       ``rst_n`` rises is kept
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - 1, 4, 4
      - in, in, out
@@ -584,7 +632,8 @@ cycle of wire.
    * - ``req_credit``
      - 1
      - out
-     - one-cycle pulse when an entry leaves the request queue
+     - one-cycle pulse for each entry that leaves the request queue, one
+       cycle after T0 takes it
    * - ``done_valid``
      - 1
      - out
@@ -608,7 +657,8 @@ cycle of wire.
    * - ``miss_valid``
      - 1
      - out
-     - one-cycle pulse, sent only with a miss credit
+     - one-cycle pulse, sent only with a miss credit. Of the misses not yet
+       sent, that of the lowest-numbered replay entry goes first
    * - ``miss_line``, ``miss_way``
      - 31, 2
      - out
@@ -616,8 +666,8 @@ cycle of wire.
    * - ``miss_credit``
      - 1
      - in
-     - one-cycle pulse when the top takes an entry out of the bank's miss
-       queue
+     - one-cycle pulse in the cycle after the top takes an entry out of the
+       bank's miss queue
    * - ``fill_valid``
      - 1
      - in
@@ -641,24 +691,29 @@ cycle of wire.
    * - ``invalidate_done``
      - 1
      - out
-     - one-cycle pulse once applied
+     - one-cycle pulse one cycle after the invalidate's T1 update
    * - ``idle``
      - 1
      - out
-     - no request in the request queue, tag pipe, data stage or replay queue,
-       and no way pending or discarded
+     - registered, 1 at reset. 1 when no request is in the input register,
+       request queue, T1, data stage or replay queue, no invalidate waits, no
+       fill beat is in the input register, and no way is pending or discarded
    * - ``hit_event``, ``miss_event``
      - 1, 1
      - out
-     - one-cycle pulse at a new request's first tag lookup (replays are not
-       counted)
+     - one-cycle pulse one cycle after a new request's first tag lookup in T1
+       (replays are not counted)
    * - ``drop_event``
      - 1
      - out
-     - one-cycle pulse per dropped fill beat
+     - one-cycle pulse one cycle after a dropped fill beat's T1
 
 Cycle rules:
 
+* T0 takes one operation a cycle, in this order: a fill beat, an invalidate,
+  a woken replay (the lowest-numbered entry first) and the head of the request
+  queue. A new request also needs a free replay entry. An invalidate that
+  arrives in the cycle of a fill beat waits behind it.
 * The top holds ``REQ_QUEUE_DEPTH`` (8) credits per bank, reset to 8 with the
   core reset, and sends at most one request per bank per cycle.
 * The bank holds ``MISS_CREDITS`` (2) credits, and the top keeps a two-entry
@@ -712,27 +767,32 @@ A request meeting a discarded way
    A discarded way never matches. The request misses, and a new AR for the
    line is issued into another way, so two reads of one line can be
    outstanding under different IDs. If no way of the set qualifies (all
-   pending, discarded or held), the request parks and retries when a way of
-   its set becomes free. It returns the line from the new read.
+   pending, discarded or held), the request parks with no way as in the next
+   case. It returns the line from the new read.
 
 A set with every way pending or held
-   Requests that find no way park without an AR and retry. They all complete.
+   Requests that find no way park without an AR. They look up again when a
+   last beat of their set arrives, or when a request that held a way of their
+   set replays, since either can free a way. They all complete.
    The number of ARs for a line can then exceed one, since a line can be
    evicted and fetched again. The order in which such requests obtain a way is
    free.
 
 A hit on a way chosen as a victim
    A request that hit a valid way before a later miss chose it as a victim
-   returns the old line. The new line's fill cannot reach the RAM before that
-   read.
+   returns the old line. Every operation of the tag pipe uses the data RAMs in
+   its own T1 cycle, so the hit's read comes before any beat of the new
+   line.
 
 Fills
 ~~~~~
 
-A fill beat meeting a read of the same RAM half
-   The beat writes, and a request that would read that half in the same cycle
-   is held back one cycle. A request behind the last beat of a line that hits
-   it reads the new line. Only latency changes.
+A fill beat next to a read of the same RAM half
+   Fill beats and requests pass T1 one at a time, and each uses the RAMs in its
+   own T1 cycle, so no request is held back for a RAM write. A request for the
+   line that passes T1 before the last beat finds the way pending and parks on
+   it. One that passes after the last beat hits and reads the whole new line.
+   Only latency depends on the order.
 
 Two fills to one set
    They name different ways and write different RAM addresses. Their beats may
@@ -744,18 +804,21 @@ Beats of different IDs interleaved
    gives the same results as back-to-back lines.
 
 A stray beat
-   A beat whose ID names a way that is neither pending nor discarded changes no
-   tag or data and wakes nothing. DROPPED counts it. A stray beat with
-   ``rlast`` = 1 is also counted in FILLS and lowers OUTSTANDING by one, modulo
-   256, so OUTSTANDING no longer returns to 0 and IDLE reads 0 until the next
-   core reset. A beat whose ID names a pending way is taken as that way's fill.
+   A beat whose ID names a way that is neither pending nor discarded is
+   dropped. It writes no tag, state or data. A stray last beat can make
+   requests parked with no way in its set look up again, which changes only
+   latency. DROPPED counts the beat, and FILL_ERRORS too if its ``rresp`` is
+   not OKAY. A stray beat with ``rlast`` = 1 is also counted in FILLS and
+   lowers OUTSTANDING by one, modulo 256, so OUTSTANDING no longer returns to 0
+   and IDLE reads 0 until the next core reset. A beat whose ID names a pending
+   way is taken as that way's fill.
 
 An error beat
    A beat with ``rresp`` other than OKAY is written as usual, sets the way's
    error bit and is counted in FILL_ERRORS. The way still becomes valid at its
    last beat. Every later hit on it, parked requests included, returns its
-   pixel with ``quad_out_error[p]`` set, until the way is refilled with a new
-   line or invalidated. A refill clears the bit.
+   pixel with ``quad_out_error[p]`` set, until the way is invalidated or
+   allocated to a new line, which clears the bit.
 
 Invalidate
 ~~~~~~~~~~
@@ -786,8 +849,10 @@ Release against a return-buffer write
 
 Release against output-queue back-pressure
    Each quad takes one output-queue entry (one credit), whatever its read
-   count. While ``quad_out_ready`` is low, ``quad_out_valid`` and the payload
-   hold, the queue fills (8 entries) and releases stop. Release takes the
+   count, and the entry is returned when the quad moves into the output
+   register. While ``quad_out_ready`` is low, ``quad_out_valid`` and the
+   payload hold, the 8 entries fill behind the output register and releases
+   stop, so at most 9 quads wait between release and the port. Release takes the
    oldest done quad whose older warp-mates have left and waits for it, so a
    quad with several reads is never passed and never starves. No quad is lost
    or reordered within its warp.

@@ -72,13 +72,12 @@ We harden one partition and use it eight times.
   (planned 16, accepted 12 to 24) is the sizing parameter. It is never
   overridden at an instance, because sign-off reads the partition without
   parameter overrides. It was set once, after the first synthesis, to bring the
-  total nearest 202,000 cells. The first synthesis gave 9,665, 10,454 and
-  11,503 partition cells at depths 12, 16 and 24, and about 31,500 top cells,
-  so every depth in the range leaves the total well below the estimate and we
-  use the largest, 24 (about 123,500 cells in all). No logic is added to reach
-  the estimated size.
-* The request queue holds ``REQ_QUEUE_DEPTH`` (8) entries per bank and the
-  miss queue ``MISS_CREDITS`` (2).
+  total nearest 202,000 cells. ``REPLAY_DEPTH`` is 24, the depth in the
+  accepted range that comes nearest to the estimate. Even so the total stays
+  far below it (see Measured figures under Floorplan), and no logic is added to
+  reach the estimated size.
+* The request queue holds ``REQ_QUEUE_DEPTH`` (8) entries per bank, and the
+  top keeps a miss queue of ``MISS_CREDITS`` (2) entries per bank.
 * Memories, clock gates and reset synchronizers sit behind wrappers:
   ``tl1_data_ram`` (fakeram7_64x256), ``tl1_return_ram`` (fakeregfile_128x64),
   ``tl1_clock_gate`` (ICG cell with test enable) and ``tl1_reset_sync``. The kit
@@ -145,6 +144,12 @@ The bank partition takes the top's core ``rst_sync_n`` on its ``rst_n`` port
 and registers it once inside before use, so a bank leaves reset one cycle after
 the top. The first request of a quad accepted in the first cycle after reset
 reaches a bank two cycles later, so the bank is always out of reset in time.
+The bank's input registers have no reset. They follow the ports one cycle
+late, as the reset register does, so a transfer that reaches the bank in the
+first cycle after its ``rst_n`` rises is kept.
+
+Only valid and state registers are reset. Data registers are not, because
+every one is written before its valid bit lets it be read.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
@@ -176,20 +181,36 @@ Top units
 ~~~~~~~~~
 
 ``tl1_xbar``
-   Input register and two-entry skid queue, slot allocation and the crossbar.
-   Each cycle it sends at most one request to each bank, and only with a
-   credit for that bank's request queue. A quad whose pixels are on four
+   Port register, two-entry skid queue, slot allocation and the crossbar. The
+   port register samples ``quad_in_valid`` and the ``quad_in_ready`` that the
+   sender saw in every cycle, and a transfer is the two together.
+   ``quad_in_ready`` is a registered flag that says the queue will be empty
+   after this cycle, so two more quads can still arrive after it falls, one in
+   the port register and one on the port. While the queue is empty the port
+   register passes straight through to the crossbar. A quad takes its slot as
+   it becomes the head, whether or not its banks have credits, and ENABLE
+   holds back only quads that have no slot yet. The slot is the lowest-numbered
+   free one, in a register.
+
+   Each cycle the crossbar sends at most one request to each bank, and only
+   with a credit for that bank's request queue. A quad whose pixels are on four
    different banks goes in one cycle. Otherwise it takes as many cycles as the
    largest number of its pixels on one bank, with the pixels of one bank sent
-   in pixel order and ``quad_in_ready`` low for the extra cycles.
+   in pixel order and ``quad_in_ready`` low for the extra cycles. The request
+   fields have one register per bank, except the slot, which is one register
+   shared by all eight.
 
 ``tl1_scoreboard``
-   32 slots, each with the quad's warp, the bank of each pixel, four done bits,
-   four error bits and an order vector. At allocation a slot captures the
-   older slots of its warp that are allocated and not yet released, leaving out
-   a slot that is being released in the same cycle. When slot i is released,
-   bit i is cleared in every vector. A slot is done when its four pixels are
-   done.
+   32 slots, each with the quad's warp, the bank of each pixel, four done bits
+   and four error bits. The order of allocation, which is the order of
+   acceptance, is kept as a triangle of 496 bits, one for each pair of slots,
+   with a second bit per pair that says whether the two quads are of one warp.
+   A slot's order vector is not stored. It is formed as the older slots of its
+   warp that are still pending (allocated and not yet released). A slot
+   allocated later never counts, and a released slot drops out with its
+   pending bit, so the vector equals one captured at allocation with every
+   released slot cleared. A slot is done when its four pixels are done. A slot
+   freed at ``quad_out`` can be allocated again one cycle later.
 
 Release
    Each cycle the oldest slot that is done and has an empty order vector is
@@ -198,27 +219,47 @@ Release
    nothing is released that cycle, so a quad that waits for room is never
    passed by a younger one. A quad needs as many read cycles as the largest
    number of its pixels on one bank (1 to 4), and the next release waits for
-   them. A slot is freed only when its quad leaves ``quad_out``, so its
-   return-buffer entries are never rewritten before they are read.
+   them. In read cycle k every bank reads, at once, the quad's pixel that has
+   k earlier pixels on that bank. A slot is freed only when its quad leaves
+   ``quad_out``, so its return-buffer entries are never rewritten before they
+   are read.
 
 ``tl1_gather``
    For a released quad it sends a read of entry {slot, pixel} to the bank of
-   each pixel and writes the returning 128-bit texel sets into the quad's
-   single output-queue entry, pixel by pixel. The output queue has 8 entries of
-   a whole quad, and its free entries are the release credits (one per quad).
+   each pixel, with one read-slot register shared by all banks, and writes the
+   returning 128-bit texel sets into the quad's single output-queue entry,
+   pixel by pixel. The slot, warp and error bits are written into the entry
+   one cycle after release. The output queue has 8 entries of a whole quad,
+   and a separate output register drives ``quad_out``. The free entries are
+   the release credits, one per quad, and an entry's credit returns when its
+   quad moves into the output register. A head quad whose last pixels arrive
+   in a cycle takes them straight from the bank select into the output
+   register, and its other pixels from the entry.
 
 ``tl1_miss_arb``
-   Round robin among the eight banks' two-entry miss queues, then the AR
-   register.
+   A two-entry miss queue per bank, round robin among the eight, then the AR
+   register. The queue entries stay in place and only the pointers move, so
+   ``m_axi_arready`` reaches no entry register. After a grant the round-robin
+   pointer moves past the granted bank, and ``miss_credit`` pulses in the
+   cycle after the entry is taken.
 
 ``tl1_fill_dist``
    R register, then the broadcast register that sends data, set, way, last and
-   error to all eight banks with a valid for each bank decoded from the ID. A
-   fill is never refused.
+   error to all eight banks, as one register shared by all, with a valid for
+   each bank decoded from the ID. A fill is never refused.
+
+``tl1_invalidate_ctrl``
+   The core side of the invalidate handshake. It sends one ``invalidate``
+   pulse, from one register shared by all banks, collects each bank's
+   ``invalidate_done`` until all eight have pulsed, and then raises the
+   acknowledge.
+
+``tl1_event_counters``
+   The event counters and the status bits, in the core domain.
 
 ``tl1_lite_regs``
-   The AXI4-Lite port and the registers, on ``lite_clk``. The event counters
-   live in the core domain and are read directly.
+   The AXI4-Lite port and the registers, on ``lite_clk``. It reads the
+   counters and status directly.
 
 ``tl1_ldst_pipe``
    Two register stages for the through bus, the first at the west edge and the
@@ -232,22 +273,39 @@ Request queue
    credit to the top.
 
 Tag pipe
-   One operation a cycle. Stage T0 arbitrates among fill beats, woken replay
-   entries and the request queue, in that priority. A fill's match against
+   One operation a cycle, and the operation in T1 owns both the tags and the
+   data RAMs in that cycle. Stage T0 grants, in this order, a fill beat, an
+   invalidate, a woken replay entry (the lowest-numbered first) and the head
+   of the request queue. A new request also needs a free replay entry, which
+   it reserves at T0, and waits while none is free. A fill's match against
    every replay entry and its grant against a new request are one cycle by
-   requirement. This is the hardest path in the design and is written first.
-   Stage T1 reads the set's four tags from flops and compares. A hit sends
-   {set, way} and the texel offsets to the data stage.
+   requirement. This is the hardest path in the design. Stage T1 reads the
+   set's four tags from flops and compares. A hit presents {set, way} to the
+   data RAMs in its T1 cycle and sends the texel offsets to the data stage.
 
 Tag states
    Each way is invalid, pending (fill outstanding), discarded (pending, then
-   invalidated) or valid, and has an error bit.
+   invalidated) or valid, and has an error bit. Any non-OKAY beat for a
+   pending or discarded way sets the error bit, and allocation clears it.
+
+Victim
+   Each set has a pseudo-LRU tree of 3 bits. It is followed only through
+   halves and ways that are eligible (neither pending, discarded nor held), so
+   the victim is always eligible when one exists. An invalid way gets no
+   preference beyond that. The tree is updated on a hit and on an allocation.
 
 Replay queue
-   ``REPLAY_DEPTH`` entries in flops. A new request enters T0 only while the
-   queue has a free entry for every request ahead of it in the pipe, so a miss
-   always finds room. Outstanding misses per bank are therefore at most
-   ``REPLAY_DEPTH``.
+   ``REPLAY_DEPTH`` entries in flops. A new request reserves its entry at T0
+   and a replay keeps its own and parks in it again, so every request in T1
+   has an entry to park in and a miss always finds room. Outstanding misses
+   per bank are therefore at most ``REPLAY_DEPTH``. Every parked entry with a
+   way, woken or not, holds that way, so it is never chosen as a victim. An
+   entry whose request is in T1 holds nothing.
+
+Miss sender
+   A miss not yet sent is a flag on the replay entry that allocated the way.
+   While the bank holds a miss credit, the sender takes the lowest-numbered
+   flagged entry, so the bank needs no miss queue of its own.
 
 Data stage
    Two ``tl1_data_ram``, each addressed by {set, way} (64 entries). RAM A holds
@@ -309,8 +367,28 @@ high.
      - south edge
      - ``quad_out_valid``
 
-That is 12 cycles against the limit of 16. We keep the 4 spare cycles for
-registers on the longest spine wires, if placed timing asks for them.
+That is 12 cycles against the limit of 16, of which 4 (cycles 2 to 6) are
+inside the bank. We keep the 4 spare cycles for registers on the longest spine
+wires, if placed timing asks for them.
+
+The limit applies to uncontended hits, that is a quad whose four pixels are on
+four different banks with nothing else in the block. A quad with k pixels on
+one bank needs k - 1 extra crossbar cycles and k - 1 extra read cycles at
+release, so it takes 12 + 2(k - 1) cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest number of pixels on one bank
+     - Hit latency (cycles)
+   * - 1
+     - 12
+   * - 2
+     - 14
+   * - 3
+     - 16
+   * - 4
+     - 18
 
 Throughput and occupancy
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,10 +439,12 @@ We therefore promise one quad a cycle for at least 16 warps in round robin.
 The sustained run uses 32 warps in round robin, one quad in eight missing on
 all four pixels and an L2 latency of 40 cycles.
 
-Output queue. An entry is taken at release (cycle 7) and freed when the quad
-leaves ``quad_out`` (cycle 12), and the freed credit reaches the release choice
-a cycle later. Each entry is therefore busy for 7 cycles per quad, so one quad a
-cycle needs 7 entries. We use 8.
+Output queue. An entry is taken at release (cycle 7), and its credit returns
+when the quad moves into the output register at the end of cycle 11, in time
+for a release in cycle 12. Each entry is therefore busy for 5 cycles per quad,
+so one quad a cycle needs 5 entries. We use 8, and with the output register
+up to 9 quads wait between release and the port while ``quad_out_ready`` is
+low.
 
 Request credits. A credit is used when the request leaves the top (cycle 1) and
 comes back, through the bank's credit register and the top's input register,
@@ -389,28 +469,41 @@ interface document.
   way never matches a new request.
 * Any other miss chooses a victim by pseudo-LRU among the ways that are
   neither pending, discarded nor held by a parked request. The victim is marked
-  pending with the new tag and a clear error bit, the miss is sent with
-  ``arid`` = {bank, set, way}, and the request parks holding the way. If no way
-  qualifies, the request parks with no way and is woken when a way of its set
-  becomes free.
+  pending with the new tag and a clear error bit, the miss is flagged on the
+  request's entry and later sent with ``arid`` = {bank, set, way}, and the
+  request parks holding the way. If no way qualifies, the request parks with
+  no way.
 * Fill beats enter T0 like operations and take priority. The beat with
   ``rlast`` = 0 writes RAM A and the beat with ``rlast`` = 1 writes RAM B,
-  directly at {set, way}. No line is assembled, so beats of different IDs may
-  interleave. The fill write has the RAM in its cycle, and T0 holds back a
-  request that would read the half being written.
-* The last beat makes a pending way valid (a discarded way invalid) as it
-  passes T1, and it writes the RAM a stage ahead of any request behind it. It
-  wakes every replay entry parked on the way. A request that parks on the same
-  way in the same cycle, from T1, enters the queue already woken.
-* Woken entries arbitrate for T0 behind fill beats and ahead of new requests.
+  directly at {set, way}, in the beat's own T1 cycle. No line is assembled, so
+  beats of different IDs may interleave. Every operation uses the RAMs only in
+  its own T1 cycle, so RAM accesses follow pipe order and no request is ever
+  held back for a RAM write.
+* The last beat makes a pending way valid (a discarded way invalid) in its T1
+  cycle, in which it also writes RAM B, so a request behind it that hits reads
+  the whole line.
+* At T0 the last beat wakes every entry parked on its way and every entry of
+  its set parked with no way. A request that parks from T1 in the same cycle,
+  on that way or with no way in that set, missed this match and enters the
+  queue already woken.
+* A replay that held a way also wakes the entries of its set parked with no
+  way, as it passes T1. The way it held may now be free, and no fill may come
+  to wake them otherwise. Without this rule a set whose four ways are held by
+  woken entries leaves a request with no way parked for good.
+* Woken entries arbitrate for T0 behind fill beats and invalidates and ahead
+  of new requests, the lowest-numbered entry first.
 * A beat whose ID names a way that is neither pending nor discarded is dropped
-  and counted. A beat with ``rresp`` other than OKAY sets the way's error bit,
-  which every later hit returns until the way is refilled or invalidated.
-* Invalidate-all passes the tag pipe in order with the requests. It makes
-  every valid way invalid and every pending way discarded. A discarded way's
-  fill wakes its parked requests, which replay and miss again, and leaves the
-  way invalid. No request issued after the invalidate can see data read before
-  it.
+  and counted. It writes nothing and changes no state. A dropped last beat
+  still takes part in the wake match at T0, which at most makes entries look
+  up again. A beat with ``rresp`` other than OKAY sets the way's error bit,
+  which every later hit returns until the way is allocated again or
+  invalidated.
+* Invalidate-all passes the tag pipe in order with the requests. It takes T0
+  after a fill beat of the same cycle, and ahead of replays and new requests.
+  It makes every valid way invalid and every pending way discarded. A
+  discarded way's fill wakes its parked requests, which replay and miss again,
+  and leaves the way invalid. No request issued after the invalidate can see
+  data read before it.
 
 Each way has at most one read outstanding, because a pending or discarded way
 is never chosen as a victim. The ID therefore names exactly one read, and a
@@ -450,9 +543,11 @@ Floorplan
 
 The die is about 2:1 with its long side east-west. The outline is fixed at RTL
 freeze from 53% utilization, counted over the standard cells of all levels and
-the 32 SRAMs, and is then a goal on ``die_area_um2``. The figures below are
-estimates from planned cell counts. They are replaced by measured figures at
-freeze.
+the 32 SRAMs, and is then a goal on ``die_area_um2``. The sizes down to Die
+and partition size are the plan's estimates from planned cell counts. The flow
+builds the trial-netlist floorplan given after them, which rounds those sizes
+onto the track and row grids. Both are derived again at RTL freeze from
+measured areas.
 
 Areas
 ~~~~~
@@ -490,11 +585,12 @@ south row MX, so that every partition turns its interface edge to the spine.
 Partitions are placed on the M7 track grid (0.064 um) and the row grid
 (0.27 um).
 
-Plain channels of 10 um separate the columns (the limit is 12 um). A channel
-carries north-south wires on M3, M5 and M7 (27.8 + 20.8 + 15.6 = 64.2 tracks per
-um), so at 70% use it holds about 10 x 64.2 x 0.7 = 450 wires. The three
-channels and M7 over the south partitions carry the quad port wires (about 730)
-between the south strip and the spine with room to spare.
+Plain channels of 10 um separate the columns (9.984 um as built, the limit is
+12 um). A channel carries north-south wires on M3, M5 and M7
+(27.8 + 20.8 + 15.6 = 64.2 tracks per um), so at 70% use it holds about
+10 x 64.2 x 0.7 = 450 wires. The three channels and M7 over the south
+partitions carry the quad port wires (about 730) between the south strip and
+the spine with room to spare.
 
 Spine
 ~~~~~
@@ -587,11 +683,99 @@ RAMs have their pins on the M4 edge at x = 0, so RAM A is mirrored (MY) at the
 west end and RAM B sits R0 at the east end, and both turn their pins toward
 the logic between them (108 - 2 x 33.25 = 41.5 um wide).
 
-Measured at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~
+Trial-netlist floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the floorplan that the flow builds on the trial netlists of the first
+synthesis. It takes the plan's sizes and rounds them onto the grids that the
+partition copies must share. It is derived again at RTL freeze from measured
+areas.
+
+The partition is 108.864 x 85.86 um (9,347 um2).
+
+* Width: the planned 108 um, rounded to whole steps of 1.728 um, the least
+  common multiple of the M7 pitch (0.064), the site (0.054) and the M1 pitch
+  (0.036), so that every copy stands on the top's M7 tracks:
+  63 x 1.728 = 108.864 um.
+* Height: the planned 86 um, rounded to whole row pairs of 0.54 um, so that
+  rows, rails and straps mirror onto themselves in MX: 159 x 0.54 = 85.86 um.
+* The core edge is 1.08 um inside the outline, and each RAM stands against
+  it with its origin on the 0.048 um pitch of M4 and M5. The data RAMs sit
+  along the far edge, RAM A mirrored at the west end and RAM B upright at the
+  east end. The return buffers stand under them, RAM 0 mirrored and RAM 1
+  upright, eight rows above the core edge, which leaves room for the output
+  registers of the read data. Cells in a 3 um strip in front of each RAM's pin
+  edge are held to half density, so that the RAM's nets can turn from M4 onto
+  M3 and M5.
+
+The die is 477.468 x 241.920 um (115,509 um2, 1.97:1). Partition corners stand
+on the M7 tracks in x and on the rows (0.27 um) in y, and the die edges on
+whole site pairs (0.108 um) in x and whole row pairs in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Planned (um)
+     - Rounding
+     - Built (um)
+   * - west margin
+     - 6
+     - up to an M7 track
+     - 6.016
+   * - partition and channel, per column
+     - 108.864 + 10
+     - nearest M7 track
+     - 118.848 (channel 9.984)
+   * - east margin
+     - 6
+     - die width up to a site pair
+     - 6.044
+   * - south strip
+     - 8
+     - up to a row
+     - 8.10
+   * - spine
+     - 45
+     - north row up to a row
+     - 45.09
+   * - north strip
+     - 17
+     - die height up to a row pair
+     - 17.01
+
+* Width: 6.016 + 4 x 108.864 + 3 x 9.984 + 6.044 = 477.468 um.
+* Height: 8.10 + 85.86 + 45.09 + 85.86 + 17.01 = 241.920 um.
+* With the plan's estimated 59,692 um2 of cells and RAMs, this die would be at
+  51.7%.
+
+The top's cells are placed by region, and other cells may share each region:
+
+* Through-bus stage one is fenced in the west margin beside the spine, and
+  stage two in the east margin.
+* The quad port registers stand along the south strip.
+* The AXI4 and AXI4-Lite port registers, the miss arbiter (but for its input
+  registers, which stand near their partitions), the register block and the
+  counters stand in the middle 240 um of the north strip.
+* Soft blockages keep the placer out of the channels, where the quad wires
+  climb beside the south partitions and the fill and miss wires beside the
+  north ones. Buffers may still be legalized there.
+
+Pins follow the same plan. ``clk`` enters at the middle of the south edge and
+``lite_clk`` at the middle of the north edge, both on M5. The quad ports,
+scan ports and ``rst_n`` are on the south edge. The AXI4 and AXI4-Lite ports
+and ``lite_rst_n`` are on the middle 240 um of the north edge, with the pins of
+each AXI channel kept together. ``ldst_in`` and ``ldst_out`` are on the west
+and east edges within the height of the spine.
+
+Measured figures
+~~~~~~~~~~~~~~~~
 
 The outline and the partition size are set at RTL freeze from measured areas,
-with the arithmetic above repeated on them.
+with the arithmetic above repeated on them. Until then the table holds the
+figures of the runs named in it. The first synthesis is of the trial netlists,
+with the partitions kept as boxes in the top's synthesis. The trial placement
+is that of the trial-netlist floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -599,29 +783,63 @@ with the arithmetic above repeated on them.
    * - Figure
      - Estimate
      - Measured
-   * - partition cells
+     - Run
+   * - partition cells at ``REPLAY_DEPTH`` 12 / 16 / 24
      - 23,000
-     - entered at RTL freeze
-   * - top cells
+     - 9,665 / 10,454 / 11,503
+     - first synthesis
+   * - partition registers at ``REPLAY_DEPTH`` 12 / 16 / 24
+     -
+     - 4,145 / 4,389 / 4,878
+     - first synthesis
+   * - top cells, own
      - 18,000
-     - entered at RTL freeze
+     - about 31,300 (10,686 registers)
+     - first synthesis
+   * - total cells
+     - 202,000
+     - about 123,300 (8 x 11,503 + 31,300)
+     - first synthesis
+   * - top cells, own, placed
+     -
+     - 57,607 (SLVT 15.2%)
+     - trial placement
+   * - partition utilization (cells and RAMs over core)
+     -
+     - 66.9%
+     - trial placement
+   * - partition cells over the area that the RAMs leave
+     - 64%
+     - 44%
+     - trial placement
    * - standard-cell area (um2)
      - 30,300
      - entered at RTL freeze
-   * - die (um)
-     - 474 x 238
-     - entered at RTL freeze
+     -
    * - partition (um)
      - 108 x 84
-     - entered at RTL freeze
+     - 108.864 x 85.86
+     - trial-netlist floorplan
+   * - die (um)
+     - 474 x 238
+     - 477.468 x 241.920
+     - trial-netlist floorplan
+
+The estimate of 202,000 cells is not reached. At the largest accepted depth
+the first synthesis gives about 123,300 cells. Of the top's own cells, the
+output queue with the gather takes about 12,300 and the scoreboard about
+9,700. Placed counts are higher than synthesized ones, because placement adds
+repair buffers (at the top, on the long spine and strip wires) and the clock
+trees add their own cells.
 
 Power grid
 ----------
 
-The supply enters from package bumps on a 50 um pitch, alternating VDD and VSS,
-over the whole outline. On the estimated outline that is 10 columns and 5 rows,
-50 bumps with 25 of each net. They are given to sign-off as ``power.sources`` at
-the top, each as points on the M9 straps under the bump.
+The supply enters from package bumps on a 50 um pitch, alternating VDD and VSS
+like a checkerboard, over the whole outline. On the trial-netlist die the
+array has 10 columns and 5 rows, 50 bumps with 25 of each net, centred on the
+die, so the first bump (VDD) stands at (13.734, 20.960) um. There is one supply
+domain, with the nets VDD and VSS.
 
 .. list-table::
    :header-rows: 1
@@ -637,11 +855,19 @@ the top, each as points on the M9 straps under the bump.
    * - partition
      - M5
      - north-south
-     - straps, also across the RAMs to their M4 supply pins
+     - straps over the logic and across the RAMs to their M4 supply pins
    * - partition
      - M6
      - east-west
      - straps and the partition's supply pins, no signals
+   * - top
+     - M1, M2, M5
+     - as in the partition
+     - rails and straps of the spine, strips, channels and margins
+   * - top
+     - M6
+     - east-west
+     - narrow straps outside the partitions, joining M5 to M7
    * - top
      - M7
      - north-south
@@ -668,12 +894,12 @@ the distance to the nearest sleep transistor. We apply this at both levels.
 * At the top the feeds are the bumps. Because the array covers the whole
   outline, no point within the array is more than 50 um from a bump of its own
   net (the farthest point lies under a bump of the other net), and no corner
-  more than about 65 um. The top run over the whole die covers every partition
-  placement.
+  of the die more than about 67 um. The top run over the whole die covers
+  every partition placement.
 
 The grid is sized for margin first and is not thinned later to win tracks.
-These are the starting widths and pitches. The power grid script holds the
-final values.
+These are the widths and pitches of the trial-netlist floorplan. The power
+grid scripts hold the values.
 
 .. list-table::
    :header-rows: 1
@@ -688,20 +914,45 @@ final values.
      - follow the rows
    * - M5
      - 0.12
-     - 2.16
-     - about 11% of M5
-   * - M6
+     - 5.4
+     - a VDD and VSS pair every 5.4 um, 0.072 apart, about 4% of M5
+   * - M6, partition
      - 0.544
-     - 4.32
-     - about 25% of M6
+     - 5.4
+     - straps every 2.7 um, alternating, about 20% of M6
+   * - M6, top
+     - 0.288
+     - 10.8
+     - a pair every 10.8 um in the spine, strips, channels and margins,
+       about 7% of the spine's M6 tracks
    * - M7
      - 0.544
-     - 10.8
-     - 10 pairs over a partition, first at 5.4 from its origin
+     - 10.752
+     - a pair every 168 M7 tracks, 10 pairs over a partition, the first VDD
+       strap at x = 2.640 from its origin
    * - M8, M9
      - 2.0
      - 10.0
-     - power only, M9 pairs aligned so that one sits under each bump column
+     - power only, VDD and VSS 5 um apart, with a pair centred on each bump
+       row (M8) and each bump column (M9)
+
+* The partition's M6 straps alternate every 2.7 um outward from its
+  horizontal centre line, with VDD on the line. Each net is then
+  mirror-symmetric about that line, so the feed points hold whether the copy
+  is placed R0 or MX. The grid step checks that every strap has a mirror of
+  its own net.
+* The top's M7 straps are centred on M7 tracks of each partition's origin.
+  Where one crosses a partition's M6 strap of its net, an M6-M7 via is a feed
+  point. That gives 310 feed points per partition (150 VDD and 160 VSS), and
+  the top's grid step checks that all 2,480 of the eight copies lie under a via
+  of their own net.
+* The M8 and M9 straps are aligned to the bump array, so that every bump
+  stands over straps of its own net.
+* Via cuts keep the kit's spacing rules with a cut pitch of 0.078 um between
+  M6 and M7 and 0.114 um between M8 and M9.
+* Sign-off takes the bumps as ``power.sources`` at the top: under each bump's
+  16 um pad, a point every 2 um along each M9 strap of the bump's net, which
+  gives 400 points for each net.
 
 IR budget
 ~~~~~~~~~
@@ -760,9 +1011,19 @@ the west and east margins. The ``lite_clk`` tree is small and sits in the north
 strip. Its latency is matched to that of ``clk`` there, because the two clocks
 are timed as one pair. Flat timing of the whole design checks both.
 
-Clock gates (``tl1_clock_gate``) sit on the tag array, the replay queue and the
-pipeline registers. Their test enable is ``scan_en``, so every gate is open
-during shift, and their enable includes the domain's reset.
+Clock gates (``tl1_clock_gate``) sit on groups of registers that load
+together:
+
+* In the bank: each tag, the way states of the tag array, each request-queue
+  entry, the T1 register, each replay entry, the fill, select and done
+  registers of the data stage, the miss register and the return buffer's
+  output register.
+* In the top: the entries of each skid queue (quad port and register block),
+  the fields of each scoreboard slot, each pixel of each output-queue entry,
+  the slot, warp and error bits of each entry, and the output register.
+
+Their test enable is ``scan_en``, unregistered, so every gate is open during
+shift. Their enable includes the domain's reset.
 
 Test
 ----
@@ -779,22 +1040,32 @@ synchronizers stay off the chains. The memories are not covered by scan.
      - Clock
      - Count
      - ``scan_in`` / ``scan_out`` index
+     - Flops per chain
    * - 4 per partition
      - ``clk``
      - 8 x 4 = 32
      - 4b + c for chain c of bank b
+     - about 1,220 (estimate)
    * - top
      - ``clk``
      - 4
      - 32 to 35
+     - 2,639
    * - top
      - ``lite_clk``
      - 1
      - 36
+     - 126
    * - total
      -
      - 37
      -
+     -
+
+The top's lengths are those of the trial placement. The partition's chains
+hold its 4,878 flops at ``REPLAY_DEPTH`` 24, about 1,220 each. The stitched
+netlist of depth 16 gave chains of 1,097 and 1,098 flops. The kit's SDFH has
+only an inverted output, so each chain inverts its data at every flop.
 
 Each partition's chains come out at its interface edge and are joined to the
 top's ``scan_in`` and ``scan_out`` on the south edge. A simulation shifts a
@@ -883,8 +1154,8 @@ stops a hung run, and all runs together take under 40 s in Verilator.
    * - ``errors``
      - non-OKAY beats and stray beats
    * - ``replay``
-     - wake in the cycle of a park, fills meeting reads of the same RAM half,
-       interleaved beats, and each model counterexample
+     - wake in the cycle of a park, fill beats next to hits on the same RAM
+       half, interleaved beats, and each model counterexample
    * - ``invalidate``
      - invalidate-all against pending fills and requests in flight
    * - ``resets``

@@ -48,7 +48,7 @@ module tl1_event_counters
       hit_q <= '0;
       miss_q <= '0;
       drop_q <= '0;
-      bank_idle_q <= '0;
+      bank_idle_q <= '1;
     end else begin
       hit_q <= hit_event;
       miss_q <= miss_event;
@@ -94,7 +94,7 @@ module tl1_event_counters
   // IDLE
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      idle <= 1'b0;
+      idle <= 1'b1;
     end else begin
       idle <= ~slots_held & ~input_busy & (&bank_idle_q) & (outstanding == '0);
     end
