@@ -1,0 +1,189 @@
+# PROJECT CHECKS
+# Short checks beside sign-off. Each ends with CHECK PASSED or CHECK FAILED,
+# and one that can't run fails. check-faults runs each on a bad input and
+# passes only when every one of them fails there.
+include tools/sim.mk
+include tools/timing.mk
+
+CHECK_OUT := build/checks
+CHECK_TIMEOUT := timeout --kill-after=10 1800
+
+.PHONY: checks check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels \
+  check-flat-timing check-flat-timing-dry check-ir-combined check-faults
+
+checks: check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels check-flat-timing check-ir-combined
+
+# INPUTS
+# The placed databases until the layouts are routed, then CHECK_STAGE=final.
+CHECK_STAGE := 04_place
+CHECK_BANK_NETLIST = build/tl1_bank/$(CHECK_STAGE).v
+CHECK_TOP_NETLIST = build/erne_tl1/$(CHECK_STAGE).v
+CHECK_BANK_DEF = build/tl1_bank/$(CHECK_STAGE).def
+CHECK_TOP_DEF = build/erne_tl1/$(CHECK_STAGE).def
+CHECK_RTL_ROOT := .
+CHECK_RAM_MODELS := models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
+CHECK_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECK_LIBERTY = $(filter-out %/fakeram7_64x256.lib %/fakeregfile_128x64.lib,$(shell tclsh scripts/kit_files.tcl slow_libs))
+
+# SCAN SHIFT
+# The kit models RVT cells only, so the LVT and SLVT cells of the netlist get
+# models made from the slow corner's Liberty functions.
+# $(call scan_check,NAME,TOP,NETLISTS,CLOCKS)
+define scan_check
+@mkdir -p $(CHECK_OUT)/$(1)
+@scripts/check_scan.py prepare --top $(2) --netlist $(3) --clocks $(4) --liberty $(CHECK_LIBERTY) \
+  --library $(CHECK_KIT_CELLS) $(CHECK_RAM_MODELS) --out $(CHECK_OUT)/$(1)
+@$(CHECK_TIMEOUT) $(call check_simulate_netlist,$(CHECK_OUT)/$(1)/files.f,scan_tb,$(CHECK_OUT)/$(1)/sim.log); \
+  scripts/check_scan.py judge --out $(CHECK_OUT)/$(1) --log $(CHECK_OUT)/$(1)/sim.log --status $$?
+endef
+
+check-scan-bank:
+	$(call scan_check,scan-bank,tl1_bank,$(CHECK_BANK_NETLIST),clk)
+
+check-scan-top:
+	$(call scan_check,scan-top,erne_tl1,$(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST),clk lite_clk)
+
+# FOUR-STATE RESET
+check-xprop:
+	@mkdir -p $(CHECK_OUT)/xprop
+	scripts/check_xprop.py prepare --design design.json --rtl-root $(CHECK_RTL_ROOT) \
+	  --library $(CHECK_KIT_CELLS) $(CHECK_RAM_MODELS) --out $(CHECK_OUT)/xprop
+	@$(CHECK_TIMEOUT) $(call check_simulate,$(CHECK_OUT)/xprop/files.f,tl1_xprop_tb,$(CHECK_OUT)/xprop/sim.log); \
+	  scripts/check_xprop.py judge --log $(CHECK_OUT)/xprop/sim.log --status $$?
+
+# SLVT SHARE
+# The specification's limit, at each level and over the flat design.
+SLVT_LIMIT_PCT := 35
+
+check-vt:
+	scripts/check_vt.py --netlist $(CHECK_TOP_NETLIST) $(CHECK_BANK_NETLIST) --max-pct $(SLVT_LIMIT_PCT)
+
+# FLAT UTILIZATION
+# The outline is set at RTL freeze from the specification's 53%, counted over
+# the cells of all levels and the 32 RAMs. Layout adds buffers to a fixed
+# outline, so the figure may move a few points from the target.
+UTILIZATION_TARGET_PCT := 53
+UTILIZATION_TOLERANCE_PCT := 3
+
+check-utilization:
+	scripts/check_utilization.py --top-def $(CHECK_TOP_DEF) --bank-def $(CHECK_BANK_DEF) \
+	  --target-pct $(UTILIZATION_TARGET_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT)
+
+# CHANNELS AND PARTITION ORIENTATION
+# The top's floorplan check holds the channels to 12 um and the rows to R0
+# and MX, with the rest of the floorplan targets.
+check-channels:
+	$(TOP_CHECK) --def $(CHECK_TOP_DEF)
+
+# FLAT TIMING
+# Both levels' final netlists, with sign-off's parasitics, in both modes at
+# the slow and fast corners. The dry run times the placed netlists with ideal
+# wires and clocks.
+CHECK_TOP_FINAL := build/erne_tl1/final.v
+CHECK_BANK_FINAL := build/tl1_bank/final.v
+CHECK_TOP_SIGNOFF := build/signoff/erne_tl1
+CHECK_BANK_SIGNOFF := build/signoff/tl1_bank
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SDC_func := constraints/erne_tl1.func.sdc
+FLAT_SDC_shift := constraints/erne_tl1.shift.sdc
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
+# $(call flat_session,NAME,MODE,CORNER,PARASITICS,TOP NETLIST,BANK NETLIST)
+flat_session = log=$(CHECK_OUT)/$(1)/$(2).$(3).log; \
+  FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_PARASITICS=$(4) \
+  FLAT_TOP_NETLIST=$(5) FLAT_BANK_NETLIST=$(6) \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
+  FLAT_BANK_SPEF=$(CHECK_BANK_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
+  $(CHECK_TIMEOUT) $(call flat_timing,scripts/check_flat_timing.tcl,$$log); status=$$?; \
+  grep -E '^(FLAT|PARASITICS|FAULT|NOTE)' $$log; \
+  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASSED' $$log; then echo "$(2) $(3): see $$log"; failed=1; fi;
+
+# $(call flat_check,NAME,PARASITICS,TOP NETLIST,BANK NETLIST)
+define flat_check
+@mkdir -p $(CHECK_OUT)/$(1)
+@failed=0; \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(1),$(mode),$(corner),$(2),$(3),$(4)))) \
+  if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED"; exit 1; fi
+endef
+
+check-flat-timing:
+	$(call flat_check,flat-timing,spef,$(CHECK_TOP_FINAL),$(CHECK_BANK_FINAL))
+
+check-flat-timing-dry:
+	$(call flat_check,flat-timing-dry,none,$(CHECK_TOP_NETLIST),$(CHECK_BANK_NETLIST))
+
+# COMBINED SUPPLY DROP
+# Each level's static drop from its own sign-off run, at 1.25 times the
+# workload's power, against the specification's 3% of the supply.
+CHECK_TOP_REPORT = $(CHECK_TOP_SIGNOFF)/report.json
+CHECK_BANK_REPORT = $(CHECK_BANK_SIGNOFF)/report.json
+
+check-ir-combined:
+	scripts/check_ir_combined.py --top-report $(CHECK_TOP_REPORT) --bank-report $(CHECK_BANK_REPORT) \
+	  --scale 1.25 --limit-pct 3
+
+# BAD INPUTS
+CHECK_FAULTS := $(CHECK_OUT)/faults
+CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing ir-combined
+fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
+fault_says_xprop := ^FAULT m_axi_arvalid is unknown
+fault_says_vt := ^FAULT vt_slvt_heavy: SLVT is
+fault_says_utilization := ^FAULT utilization is
+fault_says_channels := ^FAULT channel east of u_bank0 is
+fault_says_flat-timing := ^FAULT func slow: setup slack is
+fault_says_ir-combined := ^FAULT VDD at u_bank
+
+.PHONY: $(addprefix fault-,$(CHECK_FAULT_NAMES))
+
+check-faults:
+	@mkdir -p $(CHECK_FAULTS)
+	@failed=0; \
+	$(foreach fault,$(CHECK_FAULT_NAMES), \
+	  log=$(CHECK_FAULTS)/$(fault).log; \
+	  $(MAKE) --no-print-directory fault-$(fault) > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^CHECK FAILED' $$log && grep -Eq '$(fault_says_$(fault))' $$log; then \
+	    echo "$(fault): fails as it should: $$(grep -Em1 '$(fault_says_$(fault))' $$log)"; \
+	  else \
+	    echo "$(fault): NOT CAUGHT (exit $$status), see $$log"; failed=1; \
+	  fi;) \
+	[ $$failed -eq 0 ]
+
+# The first scan flop of the partition takes its scan input from a flop halfway down the netlist.
+fault-scan:
+	tests/cases/scan_rewire.py $(CHECK_BANK_NETLIST) $(CHECK_FAULTS)/scan/tl1_bank.v
+	$(MAKE) --no-print-directory check-scan-bank CHECK_BANK_NETLIST=$(CHECK_FAULTS)/scan/tl1_bank.v \
+	  CHECK_OUT=$(CHECK_FAULTS)/scan
+
+# A copy of the RTL in which the AR register's valid bit has no reset.
+fault-xprop:
+	rm -rf $(CHECK_FAULTS)/xprop/rtl
+	mkdir -p $(CHECK_FAULTS)/xprop
+	cp -r rtl $(CHECK_FAULTS)/xprop/
+	patch -d $(CHECK_FAULTS)/xprop -p1 --quiet < tests/cases/xprop_reset_removed.patch
+	$(MAKE) --no-print-directory check-xprop CHECK_RTL_ROOT=$(CHECK_FAULTS)/xprop CHECK_OUT=$(CHECK_FAULTS)/xprop
+
+# Half of the cells of a small netlist are SLVT.
+fault-vt:
+	$(MAKE) --no-print-directory check-vt CHECK_TOP_NETLIST=tests/cases/vt_slvt_heavy.v CHECK_BANK_NETLIST=
+
+# Eight partitions of four RAMs on a die of 400 x 100 um.
+fault-utilization:
+	$(MAKE) --no-print-directory check-utilization CHECK_TOP_DEF=tests/cases/utilization/erne_tl1.def \
+	  CHECK_BANK_DEF=tests/cases/utilization/tl1_bank.def
+
+# u_bank1 stands 6.4 um further east, so the channel west of it is 16.4 um.
+fault-channels:
+	tests/cases/channel_widen.py $(CHECK_TOP_DEF) $(CHECK_FAULTS)/channels/erne_tl1.def
+	$(MAKE) --no-print-directory check-channels CHECK_TOP_DEF=$(CHECK_FAULTS)/channels/erne_tl1.def
+
+# The placed netlists with a 300 ps core clock.
+fault-flat-timing:
+	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_SDC_func=tests/cases/flat_short_period.sdc CHECK_OUT=$(CHECK_FAULTS)/flat-timing
+
+# Sign-off reports with 1.5% at the top and 1.2% in the partition on VDD.
+fault-ir-combined:
+	$(MAKE) --no-print-directory check-ir-combined CHECK_TOP_REPORT=tests/cases/ir_large/erne_tl1.report.json \
+	  CHECK_BANK_REPORT=tests/cases/ir_large/tl1_bank.report.json

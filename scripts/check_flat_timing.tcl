@@ -1,0 +1,123 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root flow lib kit.tcl]
+
+# SETTINGS
+# One mode and one corner a session, since the RAMs have a single view that
+# both corners would otherwise share. FLAT_PARASITICS is "spef", with a SPEF
+# for both levels, or "none" for a dry run on placed netlists, whose wires are
+# then taken as ideal.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set sdc $::env(FLAT_SDC)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set bank_netlist $::env(FLAT_BANK_NETLIST)
+set parasitics $::env(FLAT_PARASITICS)
+set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
+set kit_corners {slow SS fast FF}
+set unannotated_limit_pct 1.0
+
+proc give_up {message} {
+  puts "FAULT $message"
+  puts "CHECK FAILED"
+  exit 1
+}
+
+if {![dict exists $kit_corners $corner]} { give_up "FLAT_CORNER is $corner, not slow or fast" }
+set inputs [list $sdc $top_netlist $bank_netlist]
+if {$parasitics eq "spef"} {
+  set top_spef $::env(FLAT_TOP_SPEF)
+  set bank_spef $::env(FLAT_BANK_SPEF)
+  lappend inputs $top_spef $bank_spef
+} elseif {$parasitics ne "none"} {
+  give_up "FLAT_PARASITICS is $parasitics, not spef or none"
+}
+set missing [lmap file $inputs { if {[file exists $file]} continue else { set file } }]
+if {[llength $missing]} { give_up "missing inputs: [join $missing {, }]" }
+
+# LIBRARIES
+foreach lib [concat [kit_cell_libs [dict get $kit_corners $corner]] [kit_macro_libs]] {
+  read_liberty $lib
+}
+
+# NETLISTS
+# The partition's netlist stands for every copy, so the top links it and
+# each copy is timed with the partition's own cells and wires.
+read_verilog $bank_netlist
+read_verilog $top_netlist
+if {![link_design -no_black_boxes erne_tl1]} {
+  give_up "the netlists hold cells that no Liberty file has"
+}
+
+# PARASITICS
+if {$parasitics eq "spef"} {
+  read_spef $top_spef
+  foreach instance $bank_instances {
+    read_spef -path $instance $bank_spef
+  }
+  # A SPEF written for another netlist leaves whole levels without wires,
+  # which would then be timed as ideal. Up to 1% of the drivers with loads may
+  # lack them, such as tie cells, which estimated wires leave out.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set counts [regexp -all -inline {(\d+) (?:partially )?unannotated drivers} $annotation]
+  if {[llength $counts] != 4} {
+    give_up "unparsed parasitic annotation report: [string range $annotation 0 200]"
+  }
+  set count [expr {[lindex $counts 1] + [lindex $counts 3]}]
+  set listed 0
+  set loaded {}
+  foreach line [split $annotation \n] {
+    if {[llength $line] != 1} continue
+    set name [lindex $line 0]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      incr listed
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+      }
+    } elseif {[llength [get_ports -quiet $name]]} {
+      incr listed
+      lappend loaded $name
+    }
+  }
+  if {$listed != $count} {
+    give_up "the annotation report counts $count drivers without parasitics and names $listed"
+  }
+  set drivers [llength [get_pins -hierarchical -quiet * -filter "direction == output"]]
+  set share [expr {100.0 * [llength $loaded] / max($drivers, 1)}]
+  puts [format "PARASITICS %d of %d drivers with loads have none (%.2f%%), such as %s" \
+    [llength $loaded] $drivers $share [lrange $loaded 0 4]]
+  if {$share > $unannotated_limit_pct} {
+    give_up "more than $unannotated_limit_pct% of the loaded drivers have no parasitics"
+  }
+}
+
+# CONSTRAINTS
+read_sdc $sdc
+if {$parasitics eq "spef"} {
+  set_propagated_clock [all_clocks]
+}
+
+# SLACK
+set faults 0
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "FLAT %-6s %-5s setup %8.1f ps  hold %8.1f ps" $mode $corner $setup $hold]
+if {$setup < 0} {
+  puts [format "FAULT %s %s: setup slack is %.1f ps" $mode $corner $setup]
+  report_checks -path_delay max -digits 1
+  incr faults
+}
+if {$hold < 0} {
+  puts [format "FAULT %s %s: hold slack is %.1f ps" $mode $corner $hold]
+  report_checks -path_delay min -digits 1
+  incr faults
+}
+if {$parasitics eq "none"} {
+  puts "NOTE dry run without parasitics: wires are ideal and clocks are not propagated"
+}
+if {$faults} {
+  puts "CHECK FAILED with $faults faults"
+  exit 1
+}
+puts "CHECK PASSED"
