@@ -65,7 +65,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=replay",
+      "+test=invalidate",
+      "+test=resets",
+      "+test=registers",
+      "+test=order",
+      "+test=throughbus"
     ]
   },
   "spec": "doc/spec.rst",

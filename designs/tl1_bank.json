@@ -53,7 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=misses",
+      "+test=conflicts",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=replay",
+      "+test=invalidate",
+      "+test=resets",
+      "+test=registers",
+      "+test=order",
+      "+test=throughbus"
     ],
     "instance": "dut.u_bank0"
   },

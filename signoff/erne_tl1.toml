@@ -66,3 +66,9 @@ scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized in tl1_reset_sync"
+
+# Activity for power: the steady-state window of the sustained run
+[power]
+workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"

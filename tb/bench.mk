@@ -1,0 +1,64 @@
+# TESTBENCH
+BENCH_DIR := build/tb
+BENCH_TOP := tl1_tb
+BENCH_RUNS := workload latency misses conflicts backpressure errors replay invalidate resets registers order throughbus
+BENCH_PERIOD_NS := 1.0
+BENCH_JOBS := 3
+BENCH_RTL := $(shell scripts/design_files design.json) $(wildcard models/*.sv)
+BENCH_SOURCES := tb/tl1_tb_pkg.sv tb/tl1_ref_model.sv tb/tl1_l2_model.sv tb/tl1_lite_master.sv \
+  tb/tl1_quad_source.sv tb/tl1_tb.sv
+# The kit's own model of its clock-gate cell races in Verilator, so the bench's builds use ours.
+BENCH_CELLS := tb/tl1_cell_models.sv
+BENCH_PROGRAM := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+# A run passes when its last line of its own, after the simulator's closing report, is BENCH PASS.
+bench_verdict = grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: ' -e '^ *$$' $(1) | tail -1
+bench_seconds = awk -v start=$(1) -v end=$(2) 'BEGIN { printf "%6.2f", (end - start) / 1e9 }'
+
+.PHONY: bench bench-poppy bench-runs
+
+# The run list in the form of the bench's plusargs in design.json.
+bench-runs:
+	@printf '%s\n' $(BENCH_RUNS) | awk 'BEGIN { printf "[" } { printf "%s\"+test=%s\"", (NR > 1 ? ", " : ""), $$0 } END { print "]" }'
+
+# VERILATOR
+$(BENCH_PROGRAM): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 5 -A 3 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_PROGRAM)
+	@mkdir -p $(BENCH_DIR)/runs
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/runs/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_PROGRAM) +verilator+seed+1 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s%N); \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  printf '%-13s %s s  %s\n' $$run "$$($(call bench_seconds,$$start,$$end))" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+
+# FOUR-STATE SIMULATOR
+# bench_simulate comes from tools/tools.mk: $(call bench_simulate,FILE_LIST,TOP,PLUSARGS).
+bench-poppy:
+	$(if $(bench_simulate),,$(error bench_simulate is not defined; tools/tools.mk names the simulator))
+	@mkdir -p $(BENCH_DIR)/fourstate
+	@printf '%s\n' "--timescale 1ns/1ps" $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/fourstate/files.f
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/fourstate/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(call bench_simulate,$(BENCH_DIR)/fourstate/files.f,$(BENCH_TOP),+test=$$run +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	  code=$$?; \
+	  end=$$(date +%s%N); \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  printf '%-13s %s s  %s\n' $$run "$$($(call bench_seconds,$$start,$$end))" "$$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  [ $$code -eq 0 ] || { echo "$$run: the simulator exited with $$code"; grep -m 3 -A 1 '^ERROR' $$log; failed=1; }; \
+	done; \
+	exit $$failed
