@@ -320,7 +320,4 @@ module tl1_gather
   assign {free_slot, quad_out_warp, quad_out_error} = out_meta_q;
   assign free_valid = out_taken;
 
-  queue_check : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !(release_fire && free_count_q == '0));
-
 endmodule

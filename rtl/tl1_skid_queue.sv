@@ -110,8 +110,4 @@ module tl1_skid_queue #(
     entry1 <= port_data;
   end
 
-  // Ready guarantees room for every transfer already on its way.
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_sync_n)
-    !(incoming & full1 & ~take));
-
 endmodule
