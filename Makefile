@@ -108,7 +108,76 @@ FORCE:
 # TOP LEVEL
 include flow/erne_tl1/top.mk
 
+# OWN CHECKS BESIDE SIGN-OFF
+include checks.mk
+
 # CONTINUOUS INTEGRATION RUN
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# CLOCK TREE, ROUTING AND HAND-OFF OF THE BANK
+# From the tree on, the stages time the slow and fast corners together, and
+# each runs on four threads.
+BANK_LATE_FLOW := flow/tl1_bank/corners.tcl flow/tl1_bank/reports.tcl
+$(eval $(call bank_stage,05_cts,clock,$(BANK)/04_place.odb))
+$(eval $(call bank_stage,06_route,route,$(BANK)/05_cts.odb))
+$(eval $(call bank_stage,07_eco,eco,$(BANK)/06_route.odb))
+$(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/tl1_bank.$(stage).sum: $(BANK_LATE_FLOW)))
+$(foreach stage,05_cts 06_route 07_eco,$(eval $(BANK)/$(stage).odb: private PNR_THREADS := 4))
+
+.PHONY: cts-bank route-bank eco-bank gds-bank final-bank final-views-bank bank-image signoff-bank
+cts-bank: $(BANK)/05_cts.odb
+route-bank: $(BANK)/06_route.odb
+eco-bank: $(BANK)/07_eco.odb
+
+# The database of the last stage is the final one.
+$(BANK)/final.def: $(BANK)/07_eco.odb
+	cp $(BANK)/07_eco.def $@
+
+$(BANK)/final.v: $(BANK)/07_eco.odb
+	cp $(BANK)/07_eco.v $@
+
+# GDS
+# The RAMs are abstracts in the kit, without a layout, so their cells stay
+# empty in the GDS.
+KIT_LEFS := $(shell tclsh scripts/kit_files.tcl lefs)
+KIT_CELL_GDS := $(patsubst %_1x_220121a.lef,%_220121a.gds,$(subst /lef/,/gds/,$(filter %_1x_220121a.lef,$(KIT_LEFS))))
+KIT_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(BANK)/final.gds: $(BANK)/final.def flow/tl1_bank/gds.py
+	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech=$(KIT_LAYERS) -rd lefs="$(KIT_LEFS)" \
+	  -rd layouts="$(KIT_CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' -r flow/tl1_bank/gds.py \
+	  > $(BANK)/logs/gds.log 2>&1 || { tail -5 $(BANK)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(BANK)/logs/gds.log
+
+gds-bank: $(BANK)/final.gds
+final-bank: $(BANK)/final.def $(BANK)/final.gds $(BANK)/final.v
+
+# VIEWS OF THE ROUTED BANK
+# LEF, Liberty for each corner and SPEF, one corner a session.
+$(STAMPS)/tl1_bank.views_07_eco.sum: $(BANK)/07_eco.odb flow/tl1_bank/views.tcl $(BANK_FLOW) $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(BANK)/views_07_eco/tl1_bank.lef: private PNR_THREADS := 4
+$(BANK)/views_07_eco/tl1_bank.lef: $(STAMPS)/tl1_bank.views_07_eco.sum
+	@mkdir -p $(BANK)/logs
+	VIEW_STAGE=07_eco VIEW_CORNER=SS $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_07_eco_slow.log)
+	VIEW_STAGE=07_eco VIEW_CORNER=TT $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_07_eco_typical.log)
+	VIEW_STAGE=07_eco VIEW_CORNER=FF $(call layout,flow/tl1_bank/views.tcl,$(BANK)/logs/views_07_eco_fast.log)
+
+final-views-bank: $(BANK)/views_07_eco/tl1_bank.lef
+
+# PICTURE
+# Drawn by OpenROAD from the final DEF, without a display.
+$(BANK)/reports/bank_routed.png: $(BANK)/final.def flow/tl1_bank/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -threads 4 -no_splash -exit flow/tl1_bank/image.tcl \
+	  > $(BANK)/logs/image.log 2>&1 || { tail -20 $(BANK)/logs/image.log; exit 1; }
+
+bank-image: $(BANK)/reports/bank_routed.png
+
+all: final-bank final-views-bank bank-image
+
+# SIGN-OFF OF THE BANK
+signoff-bank: final-bank
+	signoff run signoff/tl1_bank.toml -j 4 --out $(BUILD)/signoff/tl1_bank

@@ -5,15 +5,34 @@ source [file join [file dirname [info script]] setup.tcl]
 # model would count the clock port's driver into every arc.
 set corner $::env(VIEW_CORNER)
 set names {SS slow TT typical FF fast}
-open_stage 04_place $corner
+
+# The placed partition's views let the top start early. Those of a routed
+# stage (VIEW_STAGE) are timed on its built tree and extracted wires, and go
+# to a folder of their own with the stage's parasitics (SPEF).
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+  set views [file join $build_dir views_$stage]
+  set ::clock_tree_built 1
+} else {
+  set stage 04_place
+  set views [file join $build_dir views]
+}
+open_stage $stage $corner
 set port_drivers 0
 read_constraints $flow_sdc
-estimate_parasitics -placement
+if {$stage eq "04_place"} {
+  estimate_parasitics -placement
+} else {
+  set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+  extract_parasitics -for_timing
+}
 
-set views [file join $build_dir views]
 file mkdir $views
 write_timing_model -library_name ${block}_[dict get $names $corner] \
   [file join $views ${block}_[dict get $names $corner].lib]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $views $block.lef]
+  if {$stage ne "04_place"} {
+    write_spef [file join $views $block.spef]
+  }
 }

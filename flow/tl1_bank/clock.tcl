@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+open_corners 04_place
+read_constraints $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+hook cts
+
+# The tree is routed on M4 and M5. The kit's single clock wire value (51
+# ohm/um) is near M2's, so the estimate would make the tree slower than it
+# routes; the clock nets are estimated as M5 instead.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# RAM CLOCK PINS
+# Left on the clock net, the RAMs would get a branch that the tree builder
+# balances as it sees fit. Their clock pins are taken off the net here and
+# hung on the register tree once it stands.
+set db_block [ord::get_db_block]
+set clock_net [$db_block findNet [get_full_name [get_nets -of_objects [get_ports clk]]]]
+set ram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  lappend ram_clock_pins $iterm
+}
+foreach iterm $ram_clock_pins { $iterm disconnect }
+puts "RAM clock pins off the tree: [llength $ram_clock_pins]"
+
+# CLOCK TREE
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Each RAM gets a buffer of its own beside its clock pin, fed from the trunk
+# net behind the root buffer. A RAM clock pin loads as much as 40 registers,
+# so it can share no leaf, and a long wire into that load would be slow. The
+# RAMs ask 50 ps of hold on every input, and their input paths have over
+# 200 ps of setup slack, so being clocked from the trunk, some 40 ps (FF)
+# ahead of their registers, spares the hold buffers on those inputs.
+set root [[lindex [$clock_net getITerms] 0] getInst]
+set trunk NULL
+foreach iterm [$root getITerms] {
+  if {[$iterm isOutputSignal]} { set trunk [$iterm getNet] }
+}
+if {$trunk eq "NULL" || [llength [$clock_net getITerms]] != 1} {
+  error "the clock port drives no single root buffer"
+}
+set rams {}
+foreach iterm $ram_clock_pins { dict lappend rams [$iterm getInst] $iterm }
+set units [$db_block getDbUnitsPerMicron]
+dict for {ram pins} $rams {
+  foreach iterm $pins { $iterm connect $trunk }
+  set box [[lindex $pins 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set name [string map {. _} [$ram getName]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+    -load_pins [lmap iterm $pins { string cat [$ram getName] / [[$iterm getMTerm] getName] }] \
+    -location [list $x $y] -buffer_name clkbuf_$name -net_name clknet_$name
+}
+puts "RAM clock pins on the trunk [$trunk getName]: [llength $ram_clock_pins]"
+detailed_placement
+
+# PORT BUDGETS
+# The port delays count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+report_clock_figures 05_cts.pre_repair
+
+# TIMING
+# Hold gets 8 ps in hand: timed flat inside the top, with the top's clock edge
+# at the pin, the partition's own paths read a few ps worse than alone.
+repair_timing -setup
+repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_figures 05_cts
+
+# CHECKS
+check_constraints [file join $build_dir reports 05_cts.check_setup.rpt]
+check_macros
+check_supplies {VDD VSS}
+
+save_stage 05_cts
