@@ -7,7 +7,9 @@ against the floorplan, and the power and timing budgets. Each row below is a
 case that failed, with its severity and the fix now in the specification and
 the interface document, or the reason for making none. R1 to R13 came from the
 first pass and R14 to R18 from a second pass over the corrected plan. R19 came
-from working the bank's replay rules cycle by cycle as its RTL was written.
+from working the bank's replay rules cycle by cycle as its RTL was written, and
+the protocol models confirmed it and added its second case. R20 came from the
+protocol models and is open: its fix is proposed and not yet in the RTL.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -190,13 +192,34 @@ flow stage or check that covers them.
      - top floorplan script, channel and strip check
    * - R19
      - A set's four ways are held by entries that their fills have woken, and
-       request R parks in that set with no way. The woken entries replay, hit
-       and release their ways, but R waits for a last beat of its set, and no
-       fill for that set is outstanding. R's quad never completes and its
-       warp stalls.
+       request R parks in that set with no way. If R is woken only by a last
+       beat of its set, it replays while the ways are still held and parks
+       again. The woken entries then hit and free their ways, no fill for the
+       set is outstanding, and R's warp stalls. If instead a woken entry stops
+       holding its way, the way counts as free after its last beat, R is woken,
+       replays first and evicts it, and the line is fetched twice.
      - high
-     - A replay that held a way also wakes the entries of its set parked with
-       no way as it passes T1, since the way it held may now be free. A last
-       beat of the set still wakes them too, and a request that parks with no
-       way in the cycle of that beat enters the queue already woken.
-     - ``misses`` (every way of a set pending or held), cycle model
+     - Every parked entry with a way, woken or not, holds it until its replay
+       takes T0, so it is never chosen as a victim before then. A last beat
+       wakes the entries of its set parked with no way, and so does a replay
+       that held a way of the set as it passes T1, since the way it held may
+       now be free. A request that parks with no way in the cycle of that
+       beat enters the queue already woken.
+     - ``misses`` (every way of a set pending or held), cycle model with a
+       narrower wake (specification, Model checking). Directed cases not yet
+       written.
+   * - R20
+     - A request parked with no way can be overtaken without bound. When a way
+       of its set frees, it is woken at the end of that cycle, but a new
+       request granted T0 in the same cycle reaches T1 first and takes the
+       way. The woken request finds every way pending or held and parks again,
+       as often as other requests keep missing into the set, and its warp
+       stops at ``quad_out`` while other warps pass. This needs at least
+       ways + 2 replay entries and ways + 2 lines in one set, which the bank
+       has (4 ways, ``REPLAY_DEPTH`` 24).
+     - high
+     - Open, not in the RTL. Proposed: hold a new request at T0 while the
+       replay queue holds an entry of its set parked with no way, from a
+       16-bit flag per set. In the reduced model this bounds the parks of a
+       request to three.
+     - model variant with four replay entries; directed test not yet written

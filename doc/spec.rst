@@ -513,30 +513,304 @@ different way.
 Model checking
 ~~~~~~~~~~~~~~
 
-The protocol is model-checked in Murphi (rumur) before the bank RTL is
-written. ``make model`` runs the models outside CI. They are built at the
-smallest size at which requests collide: one bank, two sets, two ways, three
-replay entries and two warps. Idle fields are left undefined to keep the
-state count down.
+The miss, fill and replay rules are model-checked in Murphi with rumur
+2025.02.02 (the Debian package). ``make model`` runs both models outside CI.
+It generates each verifier with two threads, compiles it with ``-O2 -mcx16``
+and fails if a verifier exits with an error, does not report "No error found"
+or runs longer than 300 s. ``make model-faults`` plants two faults in copies of
+the models and fails unless each is caught.
 
-* The message model has requests, misses, two fill beats per line with
-  interleaving between IDs, wake, replay, eviction, invalidate and reset. A
-  message that a state does not expect is an error.
-* The cycle model follows the tag pipe cycle by cycle, with the tag table, the
-  replay queue and the arbitration of T0, and only the stalls and bypasses
-  stated above. It includes the wake in the cycle in which a request parks on
-  the same way, invalidate against pending fills, error responses, and a set
-  with every way pending or held.
+Both models are built at the smallest size at which requests collide: one
+bank, two sets of two ways, three replay entries and four lines, three of them
+in set 0 and one in set 1. Idle fields are left undefined (free entries and
+slots, invalid ways and their data, finished reads, unused T1 fields). Each
+step also ends by sorting the replay entries (the quad slots in the message
+model), ordering the two ways of every set together with the LRU bit, and
+renaming the lines of set 0 in order of appearance. This folds states that
+differ only in names. It is sound because entries, ways and the lines of set 0
+are only compared, any free entry may be written, the victim follows the
+renamed LRU bit, and every choice of the environment ranges over all names.
+Without it the cycle model did not finish in 15 minutes.
 
-Both check data (a hit returns the line last filled into its way, never a line
-read before an invalidate that preceded the request), order (quads of one warp
-complete in issue order), ownership (one pending way per outstanding ID, and a
-held way is never chosen as a victim) and deadlock (every parked request is
-eventually woken and completes).
+.. list-table::
+   :header-rows: 1
 
-Results. The outcome of the model run, with what each model leaves out and
-what had to be decided while writing them, is to be filled in from that run.
-Each counterexample it finds becomes a testbench case.
+   * - Model
+     - Size
+     - States
+     - Run time (2 threads)
+     - Result
+   * - message model (``model/message.m``)
+     - as above, with 2 warps and 3 quad slots of one pixel each
+     - 1,483,625
+     - 113 to 126 s
+     - no error
+   * - cycle model (``model/tag_pipe.m``)
+     - as above
+     - 470,049
+     - 100 s (38 s search, the rest the liveness proof)
+     - no error, liveness proved
+
+Compiling each verifier takes about 15 s more. ``make model`` took 3 min 51 s
+to 4 min 11 s in all and ``make model-faults`` 22 s.
+
+Message model
+^^^^^^^^^^^^^
+
+The message model takes one step per message, in any order. A message that
+its receiver does not expect is an error, for example a fill beat for a way
+that is neither pending nor discarded or that waits for another line, a miss
+for a way whose read is outstanding, a done notice for a slot that has no
+request in the bank, or a release ahead of an older quad of the warp. It
+covers:
+
+* issue of a quad, with its scoreboard slot, warp and older-slot vector,
+  together with its first tag lookup
+* a hit with its done notice, a merge on a pending way, a park with no way,
+  and a new miss whose victim may be any eligible way, which covers every
+  replacement order
+* the room rule of the replay queue
+* the L2, which returns two beats per read in order, interleaves the beats of
+  different reads freely and may give the first beat an error response
+* the wake at the last beat, the wake of entries with no way when a way of
+  their set becomes free, and replay of woken entries ahead of new requests
+* invalidate-all as the register handshake: the request (memory has been
+  updated), the bank applying it, and the write response
+* a core reset at any time, which drops everything in flight and the L2's
+  reads, and starts again an invalidate whose request is still raised
+* release in order within a warp, with the older-slot vector cleared at each
+  release
+
+It leaves out:
+
+* pipeline timing, so none of the same-cycle races, which are in the cycle
+  model
+* the wait in the request queue, the request and miss credits, the return
+  buffer and gather, ``CONTROL.ENABLE`` and the event counters
+* error responses on the second beat and on reads of set 0. With errors on
+  set 0 the model had 3.4 million states and ran 380 s, so it was cut. The
+  error bit of a way that is reused for another line is therefore checked only
+  by the cycle model.
+* the register-domain reset, quads of more than one pixel, and texel offsets
+  (a hit reads both halves)
+* the time at which the L2 reads memory. It is taken as the time of the miss,
+  so a read in flight at an invalidate always counts as stale.
+
+Cycle model
+^^^^^^^^^^^
+
+The cycle model takes one step per clock cycle, with the tag table, the
+replay queue and the arbitration of T0. It covers:
+
+* T0 arbitration in the order fill beat, woken entry (any one), waiting
+  invalidate, and new request that passes the room rule, with the last beat's
+  match against the replay queue made at T0
+* T1 tag read, compare and update, park, new miss with the LRU victim among
+  the ways that are neither pending, discarded nor held, park with no way,
+  fill beat (RAM half, error bit, pending to valid, discarded to invalid) and
+  invalidate, all in pipe order
+* the same-cycle wake, in which a new or replayed request that parks in T1 on
+  the way whose last beat is at T0 enters the queue woken
+* a replay that keeps its entry
+* reads at the L2 by ID {set, way}, a first beat as early as the cycle after
+  the miss, and interleaved beats of different IDs
+
+It leaves out:
+
+* core reset, warps and the scoreboard
+* the data stage as its own register, texel offsets (a hit reads both halves),
+  the request queue (a new request is offered only in cycles in which T0 can
+  take it), and the miss path with its credits (a miss is an outstanding read
+  at once)
+* error responses on the second beat
+* requests issued before the most recent invalidate, which are not checked
+* the real sizes (4 ways, 16 sets, ``REPLAY_DEPTH`` 24). Finding C2 below
+  needs more entries and lines and was found in a larger variant.
+
+Properties
+^^^^^^^^^^
+
+Both models check the following invariants.
+
+* Data. A hit never returns a half that was not filled, data of another line,
+  or data read before the invalidate that preceded the request's issue. Its
+  error bit is the OR of the beats that filled the way.
+* Ownership. Each line has at most one way among the pending and valid ways.
+  A read is outstanding exactly while its way is pending or discarded, so a
+  miss never reuses an outstanding ID and a beat with no read outstanding is
+  dropped. A pending or discarded way always has a request parked on it, so
+  outstanding misses never exceed the replay entries.
+* Parking. A parked entry waits on a way that is fetching its line, a held way
+  is not evicted before its replay, and an entry parked with no way always has
+  a wake coming.
+* Progress. A request parks at most twice between invalidates, and a third
+  park is an error.
+
+The cycle model also proves that from every state all requests can complete.
+The message model checks that quads of one warp are released in issue order
+and that the oldest quad of each warp can always be released. It has no
+liveness property, because a core reset empties every slot and would make one
+vacuous.
+
+Decisions
+^^^^^^^^^
+
+Where the plan was silent, the models decided the following. The design
+follows them except where a line says otherwise.
+
+#. A new request enters T0 only if the free entries, counted at the start of
+   the cycle, cover itself and a new request in T1. A replay needs none.
+#. T0 takes a fill beat, a woken entry, an invalidate and a new request, in
+   that order. The design takes the invalidate ahead of woken entries.
+#. Any woken entry may win T0. The design takes the lowest-numbered.
+#. A replay keeps its entry from T0 to T1 and either frees it on a hit or
+   parks in it again.
+#. A woken entry holds its way until it replays.
+#. A replay's own hold does not count in its own victim choice. Otherwise it
+   would park a third time, which is slower but does not deadlock.
+#. A way of a set becomes free when the T1 update leaves it neither pending,
+   discarded nor held while it was one of these before. Only then are the
+   set's entries with no way woken. The design wakes them more widely (see
+   D1).
+#. An entry with no way that such an event wakes replays from the next cycle.
+   No bypass is needed, since only one operation is in T1.
+#. Fill beats write their RAM half and hits read the RAMs in their own T1
+   cycle, in pipe order, so no request is held at T0 for a fill write.
+#. An invalidate is applied as it passes T1, and its done notice follows. A
+   request that enters T0 after that sees the invalidated tags.
+#. Data of a miss made before the invalidate passes T1 is stale, whatever the
+   L2 returns. The discarded state gives exactly this.
+#. A non-OKAY beat of a pending or discarded way sets the error bit, and
+   allocation clears it. Invalidate leaves it, since an invalid way is never
+   read.
+#. A fill beat for a way that is pending for another line cannot occur,
+   because the ID is {set, way}. A stray beat whose ID has a read outstanding
+   cannot be told from the fill and is outside the models.
+#. The bank holds its misses while both miss credits are out, with at most
+   one unsent miss per pending way. The models give misses no back-pressure.
+#. On a core reset the L2 drops its reads, and an invalidate whose request is
+   still raised is applied again.
+
+Findings
+^^^^^^^^
+
+C1, room in the replay queue
+   As the plan worded the rule (a free entry for every request ahead of it in
+   the pipe), it does not count the request itself, and the queue overflows.
+   In the cycle model, with all requests to line A and no fill yet, A1 misses
+   and parks, A2 and A3 merge and park, and A4 is admitted while one entry is
+   free, because only A3 is ahead of it. A4 merges in T1 and finds the queue
+   full. The design holds. A new request is granted T0 only while at least
+   one replay entry is free at the start of the cycle, and it takes that
+   entry at T0. A request in T1 already owns its entry, so this is the rule
+   of decision 1, and at most ``REPLAY_DEPTH`` requests are parked or in T1.
+
+D1, the wake of entries with no way
+   Waking them only on a last beat of their set loses the wake. A and B miss
+   into the two ways and C parks with no way. B's last beat wakes C, which
+   replays while both ways are valid but held by the woken A and B, and parks
+   again. A and B then hit and leave, both ways are free, and nothing wakes C
+   (11 cycles). Waking them on every last beat and on every departure from the
+   set loses no wake, but a request then parked a sixth time at the minimum
+   size. The models therefore wake them exactly when a way becomes free
+   (decision 7). The design, as built:
+
+   * A last beat at T0 wakes every entry parked on its way and every entry of
+     its set parked with no way.
+   * A replay that held a way wakes the entries of its set parked with no way
+     as it passes T1.
+   * A request that parks in T1 in the cycle of such a last beat, on that way
+     or with no way in that set, enters the queue already woken.
+
+   A pending or discarded way always has a request parked on it, so a way
+   becomes free only when the last replay that held it passes T1. The design
+   wakes in every such cycle and loses no wake. It also wakes at last beats
+   and at replays after which no way is free, which costs replays that park
+   again. This wider rule is close to the second reading above and is not the
+   one the models check, so the bound of two parks is not shown for the
+   design.
+
+D2, holding the way until the replay
+   If a woken entry stopped holding its way, the way would count as free once
+   its last beat had passed. A and B miss and C parks with no way. A's last
+   beat wakes A, way 0 turns valid and is free, C is woken, replays before A
+   and evicts way 0, and A misses again, so the line is fetched twice
+   (8 cycles). In the design every parked entry with a way, woken or not,
+   holds that way until its replay takes T0, and a held way is never chosen
+   as a victim. In T1 the replay holds nothing, so its own hold does not count
+   in its own victim choice (decision 6).
+
+C2, a request with no way passed without bound (open)
+   A request parked with no way can be overtaken without bound, because when
+   a way frees, a new request admitted in that same cycle reaches T1 first and
+   takes it. In a variant of the cycle model with four replay entries and four
+   lines (A to D) in one set of two ways:
+
+   * A misses into way 0 and B into way 1, and both first beats arrive.
+   * C finds both ways pending and held and parks with no way. A's last beat
+     wakes A.
+   * A hits and leaves, so way 0 is free and C is woken at the end of that
+     cycle. In the same cycle a new request D is granted T0, because an entry
+     is free and no entry is woken yet.
+   * D takes way 0 in the next cycle. C replays, finds way 0 pending for D and
+     way 1 held by B, and parks again.
+   * B leaves and a new request takes way 1, then D leaves and a new request
+     takes way 0. C parked for the tenth time within 49 cycles.
+
+   The case needs at least ways + 2 replay entries and ways + 2 lines in one
+   set, so it cannot occur at the minimum size. The bank has 4 ways and
+   ``REPLAY_DEPTH`` 24, and it does not hold new requests back for entries
+   waiting with no way. A request can therefore starve while other requests
+   keep missing into its set, and its warp stops at ``quad_out`` while other
+   warps pass. The proposed fix holds a new request at T0 while the replay
+   queue holds an entry of its set parked with no way, from a 16-bit flag per
+   set. In the reduced model (four entries, five lines, no invalidates and no
+   error responses) it bounds the parks of a request to three. The held
+   request is the head of the request queue, so the bank's later requests wait
+   behind it. The fix is not in the RTL.
+
+Order of woken entries
+   The models let any woken entry win T0. The design takes the lowest-numbered
+   one. No new request is granted T0 while an entry is woken, so a woken entry
+   can be passed only by entries already in the queue, each after a wake of
+   its own.
+
+Holding misses
+   A miss not yet sent is a flag on the replay entry that allocated the way,
+   which is the one unsent miss per pending way of decision 14. The miss
+   sender takes the lowest-numbered flagged entry while it holds one of its
+   two credits. The models give misses no back-pressure, so neither the
+   credits nor this order is checked.
+
+Two planted changes were not caught, and both explain a rule:
+
+* Letting the victim be a discarded way changes nothing, because a discarded
+  way always has its parked requests and is excluded as held.
+* A discarded way that matches a new request gives no stale data, because the
+  fill leaves the way invalid and the request misses again. It only costs a
+  park, so the rule that a discarded way never matches serves progress.
+
+``make model-faults`` keeps two planted faults. Without the same-cycle wake
+the cycle model fails "parked entry waits on a way fetching its line" after 6
+steps. With a discarded way turning valid at its last beat the message model
+fails "one way per line" after 6 steps. In the message model's trace X misses
+into way 0, its first beat arrives, the invalidate is requested and applied,
+a new request for X misses into way 1, and the old last beat makes way 0 valid
+while way 1 is pending for X.
+
+Still open:
+
+* C2 and its fix were checked only at four entries, without invalidates and
+  error responses.
+* The design's T0 order (invalidate ahead of woken entries) and its wider wake
+  of entries with no way are not the rules the models check.
+* The message model checks error responses only on reads of set 1 and has no
+  liveness property.
+* Decision 9 rests on fill beats and hits using the RAMs in the same stage. If
+  fills were written earlier, the hold at T0 would be needed, and it is not
+  modelled.
+
+Each counterexample is a testbench case, listed under Verification.
 
 Floorplan
 ---------
@@ -1155,7 +1429,7 @@ stops a hung run, and all runs together take under 40 s in Verilator.
      - non-OKAY beats and stray beats
    * - ``replay``
      - wake in the cycle of a park, fill beats next to hits on the same RAM
-       half, interleaved beats, and each model counterexample
+       half, interleaved beats, replay and request queues filled
    * - ``invalidate``
      - invalidate-all against pending fills and requests in flight
    * - ``resets``
@@ -1178,3 +1452,84 @@ Beyond the sign-off command, short scripts of our own cover a scan shift
 simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and flat timing across the hierarchy.
 Results and the runs that gave them are recorded in ``runs/``.
+
+Testbench cases from the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each finding of the models gives one case at the ports. Line L has bank
+L[2:0], set L[6:3] and tag L[33:7]. The L2 model must be able to hold R
+responses and to release beats in chosen cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Case
+     - Stimulus and expected outcome
+     - Run
+   * - Full replay queue (C1)
+     - With every R response held, send ten quads of one warp whose four
+       pixels all use line X of bank 0, then return X's two beats. Exactly one
+       AR is issued (``araddr`` = X x 64, ``arid`` = {3'b000, X[6:3], way}).
+       ``quad_in_ready`` falls once bank 0's replay queue (24) and request
+       queue (8) are full and rises after the fill. The quads leave in order
+       with X's texels and ``quad_out_error`` = 0. In a second form, more
+       lines of bank 0 than ``REPLAY_DEPTH``, no more in a set than it has
+       ways, miss with long latency, and the bank's outstanding reads reach
+       ``REPLAY_DEPTH`` and never exceed it.
+     - second form: ``replay`` (48 misses on bank 5). First form: not yet a
+       directed case.
+   * - Request with no way passed without bound (C2)
+     - At a fixed L2 latency, swept from 10 to 40 cycles, warp 1 streams quads
+       whose pixels all miss in bank 0 set 0, each at a new tag, for 2,000
+       cycles. After warp 1's first two quads, warp 0 sends one quad with a
+       pixel at another new tag of bank 0 set 0. Warp 0's quad returns the
+       right texels. With the proposed fix it leaves within a stated bound
+       while warp 1 continues. As built, it can wait until the stream stops.
+     - not yet a directed case
+   * - Wake of an entry with no way (D1)
+     - With R held, quads Q1 to Q4 each have one pixel at lines A, B, C and D
+       of bank 0 set 3 (the other pixels hit), then Q5 has one at line E of
+       that set. A to D are returned with interleaved beats, and nothing else
+       for that set. Five ARs are issued, E's after one of A to D has returned
+       and its requests have completed, and all five quads leave in order with
+       the right texels.
+     - not yet a directed case (``misses`` sends seven lines to one set, with
+       the reads not held)
+   * - Way held until the replay (D2)
+     - As the case above, and each of A to E is fetched exactly once (five AR
+       transfers, FILLS = 5), so no quad waits for a second fetch of its line.
+     - not yet a directed case
+   * - Same-cycle wake
+     - Q1 with line L of bank 0 misses. Its first beat is returned and the
+       second held. Q2 with line L follows, and the second beat is released k
+       cycles after Q2 is accepted, for k from -8 to +8. For every k there is
+       one AR for L and Q2 returns L's texels. A design without the same-cycle
+       wake fails at the k that puts Q2 in T1 while the last beat is at T0.
+     - ``replay`` (a request parking in the cycles around its last beat)
+   * - Invalidate with a fill outstanding
+     - Q1 with line X misses and R is held. CONTROL.INVALIDATE is written, X
+       is changed in the L2 memory, and the B response is awaited. Q2 with
+       line X follows, and then Q1's read returns the old data. A second AR
+       for X is issued, Q1 and Q2 both return the new data, and DROPPED does
+       not change.
+     - ``invalidate`` (requests parked on a discarded way)
+   * - Error on the first beat only
+     - Line X returns SLVERR and then OKAY. Every hit on X returns
+       ``quad_out_error[p]`` = 1 until X is invalidated or evicted. A line Y
+       that reuses X's way returns 0, and FILL_ERRORS counts one beat.
+     - ``errors`` (the way's reuse is checked with a line whose two beats
+       both fail)
+   * - Core reset with reads outstanding
+     - Q1 misses and its read is held. ``rst_n`` is asserted for 10 cycles,
+       and the L2 model drops the read. Line X is then requested again. Q1
+       never appears at ``quad_out``, one new AR for X is issued with the
+       right texels returned, and no beat of the dropped read arrives.
+     - in part by ``resets`` (a core reset in traffic with reads outstanding,
+       after which four lines are fetched anew). The line of a dropped read
+       is not requested again on purpose.
+   * - Older-slot vector on slot reuse
+     - Warp 4 holds A, a hit, and the younger B, a miss whose R is held. A
+       leaves, C of warp 4 takes A's slot, and then B's fill returns. B and
+       then C leave, in order, and nothing hangs.
+     - ``order`` (slot reuse)
