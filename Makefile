@@ -105,6 +105,17 @@ clean:
 
 FORCE:
 
+# RAM LIBERTY FOR SIGN-OFF
+# Run-time copies without internal power and leakage, so that the RAMs'
+# specified power is counted once.
+RAM_LIBS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram7_64x256.lib fakeregfile_128x64.lib)
+RAM_POWER_LIBS := $(addprefix $(BUILD)/power/,$(notdir $(RAM_LIBS)))
+.PHONY: ram-libs
+ram-libs: $(RAM_POWER_LIBS)
+
+$(RAM_POWER_LIBS) &: power/strip_ram_power.py $(RAM_LIBS)
+	python3 power/strip_ram_power.py $(BUILD)/power $(RAM_LIBS)
+
 # TOP LEVEL
 include flow/erne_tl1/top.mk
 
@@ -179,5 +190,16 @@ bank-image: $(BANK)/reports/bank_routed.png
 all: final-bank final-views-bank bank-image
 
 # SIGN-OFF OF THE BANK
-signoff-bank: final-bank
+signoff-bank: final-bank ram-libs
 	signoff run signoff/tl1_bank.toml -j 4 --out $(BUILD)/signoff/tl1_bank
+
+# PICTURES FOR THE RUN RECORDS
+# Reduced copies of the layout pictures, committed under runs/.
+.PHONY: pictures
+pictures: runs/top_routed.png runs/bank_routed.png
+
+runs/top_routed.png: $(TOP)/reports/top_routed.png
+	convert $< -resize 900x -colors 64 $@
+
+runs/bank_routed.png: $(BANK)/reports/bank_routed.png
+	convert $< -resize 600x -colors 64 $@

@@ -24,9 +24,12 @@ step() {
   echo "=== $name: $verdict in $(( $(date +%s) - start )) s"
 }
 
+# RUN-TIME RAM LIBERTY THAT THE SIGN-OFF CONFIGURATIONS NAME
+step ram-libs make ram-libs
+
 # FUNCTION AT BOTH LEVELS
-step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench --out "$out/bank-function"
-step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench --out "$out/top-function"
+step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench,mutants -j 6 --out "$out/bank-function"
+step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,mutants -j 6 --out "$out/top-function"
 
 # BANK FLOW THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
 step bank-flow make ci-flow
