@@ -47,7 +47,6 @@ module tl1_l2_model
   int                read_version [NUM_IDS];
   int                read_beat [NUM_IDS];
   int                read_done_at_issue [NUM_IDS];
-  int                read_started_at_issue [NUM_IDS];
   int                read_issue_cycle [NUM_IDS];
   bit                read_lagging [NUM_IDS];
   bit                lagging_lines [logic [LINE_W-1:0]];  // lines of quads in flight at an invalidate's response
@@ -97,9 +96,8 @@ module tl1_l2_model
   assign #(DRIVE_DELAY) rlast = beat_last;
 
   // AR held while not accepted
-  logic                  ar_waiting = 1'b0;
-  logic [AXI_ADDR_W-1:0] ar_held_addr = '0;
-  logic [AXI_ID_W-1:0]   ar_held_id = '0;
+  logic                                   ar_waiting = 1'b0;
+  logic [AXI_ADDR_W+AXI_ID_W+8+3+2+4+3-1:0] ar_held = '0;
 
   initial begin
     for (int i = 0; i < NUM_IDS; i++) begin
@@ -109,7 +107,6 @@ module tl1_l2_model
       read_version[i] = 0;
       read_beat[i] = 0;
       read_done_at_issue[i] = 0;
-      read_started_at_issue[i] = 0;
       read_issue_cycle[i] = 0;
       read_lagging[i] = 1'b0;
     end
@@ -118,14 +115,6 @@ module tl1_l2_model
       bank_outstanding_max[b] = 0;
     end
   end
-
-  function automatic int unsigned random32();
-    return $urandom;
-  endfunction
-
-  function automatic bit chance(int percent);
-    return (random32() % 100) < percent;
-  endfunction
 
   // Statistics restart with the core reset, as the block's counters do.
   function automatic void clear_counts();
@@ -146,7 +135,7 @@ module tl1_l2_model
     beat.last = last;
     beat.resp = resp;
     for (int k = 0; k < AXI_DATA_W / 32; k++) begin
-      beat.data[32*k +: 32] = random32();
+      beat.data[32*k +: 32] = $urandom;
     end
     stray_queue.push_back(beat);
   endfunction
@@ -206,11 +195,10 @@ module tl1_l2_model
     read_valid[id] = 1'b1;
     read_line[id] = line;
     read_due[id] = int'(cycle) + base_latency + latency_step * line_latency_class(line)
-                   + ((latency_jitter > 0) ? int'(random32() % (latency_jitter + 1)) : 0);
+                   + ((latency_jitter > 0) ? int'($urandom % (latency_jitter + 1)) : 0);
     read_version[id] = version;
     read_beat[id] = 0;
     read_done_at_issue[id] = invalidates_done;
-    read_started_at_issue[id] = invalidates_started;
     read_issue_cycle[id] = int'(cycle);
     read_lagging[id] = lagging_lines.exists(line);
     if (read_lagging[id]) begin
@@ -221,7 +209,7 @@ module tl1_l2_model
     outstanding++;
     bank_outstanding[bank]++;
 
-    // Misses per bank are bounded by the replay depth; reads that an invalidate may have
+    // Misses per bank are bounded by the replay depth. Reads that an invalidate may have
     // discarded hold no replay entry, so they are left out.
     counted = 0;
     same_set = 0;
@@ -261,7 +249,7 @@ module tl1_l2_model
       if (beat_resp(line, beat) == 2'b00) begin
         beat_data[32*k +: 32] <= texel_value(line, BEAT_TEXELS * beat + k, read_version[id]);
       end else begin
-        beat_data[32*k +: 32] <= random32();
+        beat_data[32*k +: 32] <= $urandom;
       end
     end
   endtask
@@ -350,7 +338,7 @@ module tl1_l2_model
   // CHANNELS
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
-      // Reads in flight are dropped with the core reset; stray beats queued by the bench stay.
+      // Reads in flight are dropped with the core reset. Stray beats queued by the bench stay.
       if (!in_reset) begin
         foreach (read_order[i]) begin
           read_valid[read_order[i]] = 1'b0;
@@ -371,12 +359,11 @@ module tl1_l2_model
       if (arvalid === 1'b1 && arready_q) begin
         accept_request();
       end
-      if (ar_waiting && (arvalid !== 1'b1 || araddr !== ar_held_addr || arid !== ar_held_id)) begin
+      if (ar_waiting && (arvalid !== 1'b1 || {araddr, arid, arlen, arsize, arburst, arcache, arprot} !== ar_held)) begin
         report("AXI_AR", "AR request changed or withdrawn before arready");
       end
       ar_waiting <= (arvalid === 1'b1) && !arready_q;
-      ar_held_addr <= araddr;
-      ar_held_id <= arid;
+      ar_held <= {araddr, arid, arlen, arsize, arburst, arcache, arprot};
       arready_q <= !arready_hold && chance(arready_percent);
 
       // read data channel

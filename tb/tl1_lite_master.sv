@@ -57,9 +57,7 @@ module tl1_lite_master
   bit                     result_dropped [RESULTS];
   logic [1:0]             result_resp [RESULTS];
   logic [LITE_DATA_W-1:0] result_data [RESULTS];
-  int                     result_cycle [RESULTS];  // lite cycle of the response
   int next_tag = 0;
-  int lite_cycle = 0;
   int aw_wait = 0;
   int w_wait = 0;
   int ar_wait = 0;
@@ -103,13 +101,8 @@ module tl1_lite_master
       result_dropped[i] = 1'b0;
       result_resp[i] = 2'b00;
       result_data[i] = '0;
-      result_cycle[i] = 0;
     end
   end
-
-  function automatic int unsigned random32();
-    return $urandom;
-  endfunction
 
   function automatic int new_tag();
     int tag;
@@ -120,7 +113,7 @@ module tl1_lite_master
     return tag;
   endfunction
 
-  // Posts a write; the address and data go out after their own delays in lite cycles.
+  // Posts a write. The address and the data go out after their own delays in lite cycles.
   function automatic int post_write(logic [LITE_ADDR_W-1:0] addr, logic [LITE_DATA_W-1:0] data,
                                     logic [3:0] strb, int aw_delay = 0, int w_delay = 0);
     request_t request;
@@ -144,12 +137,6 @@ module tl1_lite_master
     request.delay = 8'(delay);
     ar_queue.push_back(request);
     return int'(request.tag);
-  endfunction
-
-  function automatic bit idle();
-    return aw_queue.size() == 0 && w_queue.size() == 0 && ar_queue.size() == 0
-           && aw_sent.size() == 0 && w_sent.size() == 0 && ar_sent.size() == 0
-           && !awvalid_q && !wvalid_q && !arvalid_q;
   endfunction
 
   // Transactions in progress are dropped at the start of a lite reset.
@@ -179,7 +166,6 @@ module tl1_lite_master
   endtask
 
   always @(posedge lite_clk) begin
-    lite_cycle++;
     if (lite_rst_n !== 1'b1) begin
       if (!in_reset) begin
         drop_all();
@@ -212,7 +198,6 @@ module tl1_lite_master
             report("LITE_B", $sformatf("bresp %b is neither OKAY nor SLVERR", bresp));
           end
           result_resp[aw_sent[0]] = bresp;
-          result_cycle[aw_sent[0]] = lite_cycle;
           result_done[aw_sent[0]] = 1'b1;
           void'(aw_sent.pop_front());
           void'(w_sent.pop_front());
@@ -220,7 +205,7 @@ module tl1_lite_master
       end else if (bvalid !== 1'b0 && bvalid !== 1'b1) begin
         report("LITE_B", "bvalid unknown");
       end
-      bready_q <= (random32() % 100) < bready_percent;
+      bready_q <= chance(bready_percent);
 
       // read response
       if (r_waiting && (rvalid !== 1'b1 || rresp !== r_held_resp || rdata !== r_held_data)) begin
@@ -238,14 +223,13 @@ module tl1_lite_master
           end
           result_resp[ar_sent[0]] = rresp;
           result_data[ar_sent[0]] = rdata;
-          result_cycle[ar_sent[0]] = lite_cycle;
           result_done[ar_sent[0]] = 1'b1;
           void'(ar_sent.pop_front());
         end
       end else if (rvalid !== 1'b0 && rvalid !== 1'b1) begin
         report("LITE_R", "rvalid unknown");
       end
-      rready_q <= (random32() % 100) < rready_percent;
+      rready_q <= chance(rready_percent);
 
       // write address
       if (awvalid_q && awready === 1'b1) begin
@@ -258,7 +242,7 @@ module tl1_lite_master
         if (aw_queue.size() > 0 && aw_wait >= int'(aw_queue[0].delay)) begin
           awvalid_q <= 1'b1;
           awaddr_q <= aw_queue[0].addr;
-          awprot_q <= 3'(random32());
+          awprot_q <= 3'($urandom);
         end else begin
           awvalid_q <= 1'b0;
           if (aw_queue.size() > 0) begin
@@ -298,7 +282,7 @@ module tl1_lite_master
         if (ar_queue.size() > 0 && ar_wait >= int'(ar_queue[0].delay)) begin
           arvalid_q <= 1'b1;
           araddr_q <= ar_queue[0].addr;
-          arprot_q <= 3'(random32());
+          arprot_q <= 3'($urandom);
         end else begin
           arvalid_q <= 1'b0;
           if (ar_queue.size() > 0) begin

@@ -45,7 +45,7 @@ module tl1_quad_source
 
   always @(posedge clk) begin
     logic handshake;
-    // Quads queued before the reset are dropped with it; those queued during it go out after it.
+    // Quads queued before the reset are dropped with it, and those queued during it go out after it.
     if (rst_n !== 1'b1) begin
       if (!in_reset) begin
         queue.delete();

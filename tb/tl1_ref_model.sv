@@ -139,6 +139,7 @@ module tl1_ref_model
     expected_t entry;
     int w;
     int latency;
+    int mismatches;
     string detail;
 
     if ($isunknown(quad_out_warp) || $isunknown(quad_out_error)) begin
@@ -178,8 +179,10 @@ module tl1_ref_model
         return;
       end
     end
+    mismatches = 0;
     for (int p = 0; p < PIXELS; p++) begin
       if (quad_out_error[p] !== line_has_error(entry.quad.line[p])) begin
+        mismatches++;
         report("QUAD_ERROR", $sformatf("warp %0d quad %0d pixel %0d line %h: error %b, expected %b",
                                        w, entry.serial, p, entry.quad.line[p], quad_out_error[p],
                                        line_has_error(entry.quad.line[p])));
@@ -192,7 +195,11 @@ module tl1_ref_model
         report("QUAD_TEXEL", $sformatf("warp %0d quad %0d pixel %0d line %h offsets %h versions %0d..%0d, got/expected%s",
                                        w, entry.serial, p, entry.quad.line[p], entry.quad.offset[p],
                                        entry.min_version, max_version, detail));
+        mismatches++;
       end
+    end
+    if (mismatches == 0) begin
+      report("QUAD_OUT", $sformatf("warp %0d quad %0d does not match its prediction", w, entry.serial));
     end
   endtask
 

@@ -283,6 +283,7 @@ module tl1_tb;
   int out_ready_percent = 50;
   bit ldst_toggle = 1'b0;
   bit reserve_stray_zone = 1'b0; // keeps traffic off bank 7, sets 12 to 15
+  bit enable_expected = 1'b1;     // CONTROL.ENABLE as last written
 
   // port counts, sampled at one edge so that a window is exact
   int port_in_count = 0;
@@ -311,10 +312,10 @@ module tl1_tb;
   real window_start_ns = 0.0;
   real window_end_ns = 0.0;
 
-  // OUTSTANDING window of a status read
-  bit window_open = 1'b0;
-  int window_min = 0;
-  int window_max = 0;
+  // OUTSTANDING range over a status read
+  bit outstanding_window = 1'b0;
+  int outstanding_min = 0;
+  int outstanding_max = 0;
 
   initial begin
     for (int i = 0; i < COUNTERS; i++) begin
@@ -356,8 +357,8 @@ module tl1_tb;
   endtask
 
   // PORT CHECKS
-  logic [LDST_W-1:0] ldst_seen_1 = '0;
-  logic [LDST_W-1:0] ldst_seen_2 = '0;
+  logic [LDST_W-1:0] ldst_in_1 = '0;
+  logic [LDST_W-1:0] ldst_in_2 = '0;
   int ldst_cycles = 0;
   int ldst_errors = 0;
 
@@ -403,7 +404,7 @@ module tl1_tb;
     if (cycle >= 2) begin
       if (rst_n !== 1'b1) begin
         if (quad_in_ready_seen !== 1'b0 || quad_out_valid_seen !== 1'b0 || m_axi_arvalid_seen !== 1'b0 || m_axi_rready_seen !== 1'b0) begin
-          report("RESET_PORT", $sformatf("core in reset: quad_in_ready_seen %b quad_out_valid_seen %b m_axi_arvalid_seen %b m_axi_rready_seen %b",
+          report("RESET_PORT", $sformatf("core in reset: quad_in_ready %b quad_out_valid %b m_axi_arvalid %b m_axi_rready %b",
                                          quad_in_ready_seen, quad_out_valid_seen, m_axi_arvalid_seen, m_axi_rready_seen));
         end
       end
@@ -422,8 +423,8 @@ module tl1_tb;
         core_opened = core_opened || (m_axi_rready_seen === 1'b1);
         quad_in_opened = quad_in_opened || (quad_in_ready_seen === 1'b1);
       end
-      if (core_up_cycles == 5 && (!core_opened || !quad_in_opened)) begin
-        report("RESET_PORT", $sformatf("5 edges after the core reset: m_axi_rready_seen opened %b, quad_in_ready_seen opened %b",
+      if (core_up_cycles == 5 && (!core_opened || (enable_expected && !quad_in_opened))) begin
+        report("RESET_PORT", $sformatf("5 edges after the core reset: m_axi_rready opened %b, quad_in_ready opened %b",
                                        core_opened, quad_in_opened));
       end
       if (core_up_cycles == 0) begin
@@ -432,10 +433,10 @@ module tl1_tb;
       end
       if (core_up_cycles > 5) begin
         if ($isunknown({quad_in_ready_seen, quad_out_valid_seen, m_axi_arvalid_seen, m_axi_rready_seen})) begin
-          report("UNKNOWN", $sformatf("core control outputs: quad_in_ready_seen %b quad_out_valid_seen %b m_axi_arvalid_seen %b m_axi_rready_seen %b",
+          report("UNKNOWN", $sformatf("core control outputs: quad_in_ready %b quad_out_valid %b m_axi_arvalid %b m_axi_rready %b",
                                       quad_in_ready_seen, quad_out_valid_seen, m_axi_arvalid_seen, m_axi_rready_seen));
         end else if (m_axi_rready_seen !== 1'b1) begin
-          report("AXI_R", "m_axi_rready_seen low with the core out of reset");
+          report("AXI_R", "m_axi_rready low with the core out of reset");
         end
       end
       if (lite_up_cycles > 8) begin
@@ -446,15 +447,15 @@ module tl1_tb;
     end
 
     // through bus: exactly two cycles
-    if (ldst_cycles >= 3 && ldst_out_seen !== ldst_seen_2) begin
+    if (ldst_cycles >= 3 && ldst_out_seen !== ldst_in_2) begin
       ldst_errors++;
       if (ldst_errors <= 3) begin
-        report("LDST", $sformatf("ldst_out_seen differs from ldst_in two cycles before in %0d bits",
-                                 $countones(ldst_out_seen ^ ldst_seen_2)));
+        report("LDST", $sformatf("ldst_out differs from ldst_in two cycles before in %0d bits",
+                                 $countones(ldst_out_seen ^ ldst_in_2)));
       end
     end
-    ldst_seen_2 <= ldst_seen_1;
-    ldst_seen_1 <= ldst_in;
+    ldst_in_2 <= ldst_in_1;
+    ldst_in_1 <= ldst_in;
     ldst_cycles++;
     if (ldst_toggle) begin
       ldst_in_q[LDST_W-1:32] <= ~ldst_in_q[LDST_W-1:32];
@@ -473,13 +474,13 @@ module tl1_tb;
       default: quad_out_ready_q <= 1'b0;
     endcase
 
-    // OUTSTANDING window of a status read
-    if (window_open) begin
-      if (l2.outstanding < window_min) begin
-        window_min = l2.outstanding;
+    // OUTSTANDING range over a status read
+    if (outstanding_window) begin
+      if (l2.outstanding < outstanding_min) begin
+        outstanding_min = l2.outstanding;
       end
-      if (l2.outstanding > window_max) begin
-        window_max = l2.outstanding;
+      if (l2.outstanding > outstanding_max) begin
+        outstanding_max = l2.outstanding;
       end
     end
 
@@ -524,7 +525,7 @@ module tl1_tb;
     repeat (12) @(posedge clk);
   endtask
 
-  // Asserts rst_n between edges, holds it for the given cycles and releases it between edges.
+  // Resets are asserted and released between clock edges.
   task automatic core_reset_assert();
     @(posedge clk);
     #(period_ns * 0.3);
@@ -545,6 +546,7 @@ module tl1_tb;
   task automatic lite_reset_release();
     #(period_ns * 0.4);
     lite_rst_n = 1'b1;
+    enable_expected = 1'b1;
   endtask
 
   // QUADS
@@ -570,7 +572,7 @@ module tl1_tb;
            && l2.stray_queue.size() == 0 && !l2.beat_valid;
   endfunction
 
-  task automatic wait_drained(int limit = 6000);
+  task automatic wait_drained(int limit = 6000, int settle = 16);
     int start;
     start = int'(cycle);
     while (!drained()) begin
@@ -581,7 +583,7 @@ module tl1_tb;
         return;
       end
     end
-    repeat (16) @(posedge clk);
+    repeat (settle) @(posedge clk);
   endtask
 
   task automatic wait_cycles(int count);
@@ -680,6 +682,9 @@ module tl1_tb;
                               int expected_resp = OKAY, int aw_delay = 0, int w_delay = 0);
     logic [1:0] resp;
     lite_write(addr, data, strb, resp, aw_delay, w_delay);
+    if (addr[LITE_ADDR_W-1:2] == REG_CONTROL[LITE_ADDR_W-1:2] && strb[0] && resp === 2'b00) begin
+      enable_expected = data[0];
+    end
     if (resp !== 2'(expected_resp)) begin
       report("REGISTER", $sformatf("write of %h to %h: response %b, expected %b", data, addr, resp, 2'(expected_resp)));
     end
@@ -708,7 +713,7 @@ module tl1_tb;
     end
   endtask
 
-  // Takes the baseline at a quiet point; with zero_expected the counters must read zero.
+  // Takes the baseline at a quiet point. With zero_expected the counters must read zero.
   task automatic take_baseline(bit zero_expected = 1'b0);
     read_counters(base_dut);
     bench_counts(base_bench);
@@ -766,20 +771,20 @@ module tl1_tb;
   task automatic check_status_busy();
     logic [31:0] data;
     logic [1:0] resp;
-    window_min = l2.outstanding;
-    window_max = l2.outstanding;
-    window_open = 1'b1;
+    outstanding_min = l2.outstanding;
+    outstanding_max = l2.outstanding;
+    outstanding_window = 1'b1;
     repeat (8) @(posedge clk);
     lite_read(REG_STATUS, data, resp);
     @(posedge clk);
-    window_open = 1'b0;
+    outstanding_window = 1'b0;
     if (resp !== 2'b00) begin
       report("STATUS", $sformatf("read response %b", resp));
     end else begin
-      if (int'(data[15:8]) < window_min || int'(data[15:8]) > window_max) begin
-        report("STATUS", $sformatf("OUTSTANDING %0d outside %0d..%0d over the read", data[15:8], window_min, window_max));
+      if (int'(data[15:8]) < outstanding_min || int'(data[15:8]) > outstanding_max) begin
+        report("STATUS", $sformatf("OUTSTANDING %0d outside %0d..%0d over the read", data[15:8], outstanding_min, outstanding_max));
       end
-      if (window_min > 0 && data[0] !== 1'b0) begin
+      if (outstanding_min > 0 && data[0] !== 1'b0) begin
         report("STATUS", "IDLE set while line reads were outstanding");
       end
     end
@@ -796,7 +801,7 @@ module tl1_tb;
     reference.min_version = version;
   endtask
 
-  // Invalidate-all through CONTROL; quads accepted after the response must see the image it names.
+  // Invalidate-all through CONTROL. Quads accepted after the response must see the image it names.
   task automatic invalidate_all(bit change_memory, bit check_response = 1'b1);
     int version;
     logic [1:0] resp;
@@ -829,6 +834,18 @@ module tl1_tb;
   endtask
 
   // TESTS
+  // Sends two lines on every bank, in four quads, and normally waits for them.
+  task automatic send_banks(logic [LINE_W-1:0] lines [NUM_BANKS], int warp, logic [LINE_W-1:0] more [NUM_BANKS],
+                            bit wait_for_them = 1'b1);
+    send(quad_of(warp, lines_of(lines[0], lines[1], lines[2], lines[3])));
+    send(quad_of(warp + 1, lines_of(lines[4], lines[5], lines[6], lines[7])));
+    send(quad_of(warp + 2, lines_of(more[0], more[1], more[2], more[3])));
+    send(quad_of(warp + 3, lines_of(more[4], more[5], more[6], more[7])));
+    if (wait_for_them) begin
+      wait_drained(6000, 2);
+    end
+  endtask
+
   task automatic change_memory();
     l2.version++;
     reference.max_version = l2.version;
@@ -944,7 +961,7 @@ module tl1_tb;
     wait_drained();
     first_out = out_mark_cycle;
     if (source.stalls != stalls) begin
-      report("THROUGHPUT", $sformatf("quad_in_ready_seen low for %0d cycles under spread hits", source.stalls - stalls));
+      report("THROUGHPUT", $sformatf("quad_in_ready low for %0d cycles under spread hits", source.stalls - stalls));
     end
     if (port_out_count - count_before != 200 || last_out_cycle - first_out != 199) begin
       report("THROUGHPUT", $sformatf("200 spread hits left over %0d cycles", last_out_cycle - first_out + 1));
@@ -957,7 +974,17 @@ module tl1_tb;
     logic [LINE_W-1:0] shared;
     logic [LINE_W-1:0] merged;
     logic [LINE_W-1:0] first;
+    logic [LINE_W-1:0] touched [NUM_BANKS];
+    logic [LINE_W-1:0] other [NUM_BANKS];
+    logic [LINE_W-1:0] newest [NUM_BANKS];
+    logic [LINE_W-1:0] touched_high [NUM_BANKS];
+    logic [LINE_W-1:0] other_high [NUM_BANKS];
+    logic [LINE_W-1:0] newest_high [NUM_BANKS];
+    logic [LINE_W-1:0] previous_touched [NUM_BANKS];
+    logic [LINE_W-1:0] previous_newest [NUM_BANKS];
     int ars;
+    int hits;
+    int misses;
 
     l2.base_latency = 30;
     l2.latency_step = 7;
@@ -999,8 +1026,53 @@ module tl1_tb;
     end
     check_counters(8 * 3 + 2, 8 + 4 + 2);
 
+    // pseudo-LRU: the way touched last in a set is never the victim of its next miss. Sets s and
+    // s + 8 of every bank go together. Each round's miss is followed by a hit on the touched line
+    // while the miss's fill is still pending, then by hits in another set.
+    l2.base_latency = 30;
+    l2.latency_step = 0;
+    l2.arready_percent = 100;
+    hits = 0;
+    misses = 0;
+    for (int set = 0; set < NUM_SETS / 2; set++) begin
+      // three other lines, then the touched one, so that every way holds a line
+      for (int k = 0; k < NUM_WAYS; k++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          other[b] = fresh_line(b, set);
+          other_high[b] = fresh_line(b, set + NUM_SETS / 2);
+        end
+        send_banks(other, 4, other_high);
+        misses += 16;
+      end
+      touched = other;
+      touched_high = other_high;
+      for (int round = 0; round < 4; round++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          newest[b] = fresh_line(b, set);
+          newest_high[b] = fresh_line(b, set + NUM_SETS / 2);
+        end
+        send_banks(newest, 16, newest_high, 1'b0);
+        wait_cycles(10);
+        send_banks(touched, 8, touched_high);
+        misses += 16;
+        hits += 16;
+        if (set > 0) begin
+          send_banks((round % 2) ? previous_newest : previous_touched, 12, (round % 2) ? previous_touched : previous_newest);
+          hits += 16;
+        end
+      end
+      send_banks(touched, 8, touched_high);
+      hits += 16;
+      previous_touched = touched;
+      previous_newest = newest;
+    end
+    wait_drained();
+    check_counters(hits, misses);
+
     // random hits, misses, merges and evictions with jittered latency and idle beats
+    l2.base_latency = 30;
     l2.latency_step = 7;
+    l2.arready_percent = 70;
     l2.latency_jitter = 20;
     l2.r_idle_percent = 10;
     random_traffic(500, 16, 20, 20, 15, 0, 3, 2);
@@ -1061,6 +1133,7 @@ module tl1_tb;
   // BACKPRESSURE
   task automatic run_backpressure();
     logic [AXI_ID_W-1:0] id;
+    quad_lines_t lines;
     int stalls_before;
     int out_before [NUM_WARPS];
     int sent [NUM_WARPS];
@@ -1068,6 +1141,23 @@ module tl1_tb;
     l2.base_latency = 40;
     l2.interleave = 1'b1;
     reserve_stray_zone = 1'b1;
+    warm_banks(2, 9);
+
+    // back-to-back releases of spread hits into a full output queue, then ready one cycle in five
+    for (int round = 0; round < 2; round++) begin
+      out_ready_mode = round ? 1 : 3;
+      out_ready_percent = 20;
+      for (int i = 0; i < 48; i++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          lines[p] = make_line(((i % 2) * 4 + p) % NUM_BANKS, random_below(2), 9);
+        end
+        send(quad_of(i % NUM_WARPS, lines));
+      end
+      wait_cycles(80);
+      out_ready_mode = 0;
+      wait_drained();
+    end
+    check_counters();
 
     // random quad_out_ready
     out_ready_mode = 1;
@@ -1084,7 +1174,7 @@ module tl1_tb;
     end
     wait_cycles(300);
     if (source.stalls == stalls_before) begin
-      report("BACKPRESSURE", "quad_in_ready_seen never fell with quad_out_ready held low");
+      report("BACKPRESSURE", "quad_in_ready never fell with quad_out_ready held low");
     end
     out_ready_mode = 0;
     wait_drained();
@@ -1200,7 +1290,7 @@ module tl1_tb;
     wait_drained();
     check_counters();
     if (reference.error_pixels == 0) begin
-      report("ERRORS", "no pixel returned with quad_out_error_seen");
+      report("ERRORS", "no pixel returned with quad_out_error");
     end
 
     // stray beats on bank 7 sets 12 to 15, with valid and invalid ways, among fills of other lines
@@ -1237,7 +1327,6 @@ module tl1_tb;
     logic [LINE_W-1:0] bank_lines [$];
     quad_lines_t lines;
     int ars;
-    int accepted;
     int start;
 
     warm_banks(4, 30);
@@ -1311,6 +1400,37 @@ module tl1_tb;
     end
     check_counters(0, 48);
     l2.latency_step = 0;
+
+    // every bank's queues filled in turn, with lines crowded into seven sets so that some park with no way
+    l2.base_latency = 60;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      for (int i = 0; i < (REPLAY_DEPTH + REQ_QUEUE_DEPTH + 4) / PIXELS; i++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          lines[p] = fresh_line(b, (PIXELS * i + p + b) % 7);
+        end
+        send(quad_of(i, lines));
+      end
+      wait_drained(6000, 2);
+    end
+    check_counters(0, NUM_BANKS * PIXELS * ((REPLAY_DEPTH + REQ_QUEUE_DEPTH + 4) / PIXELS));
+
+    // four banks flooded together until their request and replay queues are full, eight times
+    // each, with one request before each flood so that the queues fill from every position
+    for (int group = 0; group < 2; group++) begin
+      for (int round = 0; round < REQ_QUEUE_DEPTH; round++) begin
+        send(quad_of(round, lines_of(make_line(4 * group, round % 4, 30), make_line(4 * group + 1, 0, 30),
+                                     make_line(4 * group + 2, 1, 30), make_line(4 * group + 3, 2, 30))));
+        wait_drained(6000, 2);
+        for (int i = 0; i < REPLAY_DEPTH + REQ_QUEUE_DEPTH && i < NUM_SLOTS; i++) begin
+          for (int p = 0; p < PIXELS; p++) begin
+            lines[p] = fresh_line(4 * group + p, (i + p + round) % NUM_SETS);
+          end
+          send(quad_of(i, lines));
+        end
+        wait_drained(6000, 2);
+      end
+    end
+    check_counters();
   endtask
 
   // INVALIDATE-ALL
@@ -1432,7 +1552,7 @@ module tl1_tb;
     end
     warm(warm_lines);
 
-    // core reset in traffic; the register block reads reset values meanwhile
+    // core reset in traffic, with reads of the reset values
     out_ready_mode = 1;
     out_ready_percent = 70;
     random_traffic(150, 32, 20, 10, 10, 0, 1, 0);
@@ -1508,6 +1628,28 @@ module tl1_tb;
       report("RESET", $sformatf("first write after the lite reset: %b", lite.result_resp[tags[3]]));
     end
     expect_read(REG_CONTROL, 32'h00000001);
+    wait_drained();
+    check_counters();
+
+    // lite reset with write addresses and reads waiting in the skid queues: none acts after it
+    lite.rready_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      tags[0] = lite.post_write(REG_CONTROL, 32'h0, 4'h1, 0, 60);
+    end
+    for (int i = 0; i < 3; i++) begin
+      tags[1] = lite.post_read(REG_IDENT);
+    end
+    repeat (10) @(posedge lite_clk);
+    lite_reset_assert();
+    repeat (4) @(posedge lite_clk);
+    lite.rready_percent = 100;
+    lite_reset_release();
+    expect_write(REG_IDENT, 32'h0, 4'hF);
+    expect_write(REG_STATUS, 32'h0, 4'hF);
+    expect_read(REG_CONTROL, 32'h00000001);
+    for (int i = 0; i < 10; i++) begin
+      send(random_quad(i, 5, 10, 10, 0, 0));
+    end
     wait_drained();
     check_counters();
 
@@ -1641,6 +1783,18 @@ module tl1_tb;
     l2.push_stray({3'd7, 4'd12, 2'd0}, 1'b0, 2'b00);
     wait_drained();
     check_counters(0, 0);
+
+    // every offset with one of address bits 6 to 11 set is unmapped, read while the counters are not zero
+    foreach (read_only[i]) begin
+      for (int bit_index = 6; bit_index < LITE_ADDR_W; bit_index++) begin
+        expect_read(read_only[i] | LITE_ADDR_W'(1 << bit_index), 32'h0, 32'hFFFFFFFF, SLVERR);
+      end
+    end
+    for (int bit_index = 6; bit_index < LITE_ADDR_W; bit_index++) begin
+      expect_read(REG_CONTROL | LITE_ADDR_W'(1 << bit_index), 32'h0, 32'hFFFFFFFF, SLVERR);
+      expect_write(REG_CONTROL | LITE_ADDR_W'(1 << bit_index), 32'h0, 4'h1, SLVERR);
+    end
+    expect_read(REG_CONTROL, 32'h00000001);
 
     // STATUS with line reads outstanding
     l2.base_latency = 200;
@@ -1808,10 +1962,21 @@ module tl1_tb;
     out_ready_mode = 0;
     wait_drained();
     check_counters();
+
+    // two warps with widely varying miss latency, so that done quads wait for older ones in every slot
+    l2.base_latency = 20;
+    l2.latency_jitter = 120;
+    out_ready_mode = 1;
+    out_ready_percent = 80;
+    random_traffic(400, 2, 40, 10, 10, 0, 3, 0);
+    out_ready_mode = 0;
+    wait_drained();
+    check_counters();
+    l2.latency_jitter = 0;
   endtask
 
   // THROUGH BUS
-  // ldst_out_seen follows ldst_in by two cycles in every run; here through each reset and both together.
+  // ldst_out follows ldst_in by two cycles in every run. Here it is checked through each reset and both.
   task automatic run_throughbus();
     warm_banks(2, 5);
     take_baseline();
@@ -1857,6 +2022,8 @@ module tl1_tb;
       "workload": watchdog_cycles = 8000;
       "latency": watchdog_cycles = 4000;
       "throughbus": watchdog_cycles = 4000;
+      "backpressure": watchdog_cycles = 25000;
+      "replay": watchdog_cycles = 25000;
       default: watchdog_cycles = 15000;
     endcase
 
