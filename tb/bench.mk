@@ -12,10 +12,10 @@ BENCH_CELLS := tb/tl1_cell_models.sv
 BENCH_PROGRAM := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # A run passes when its last line of its own, after the simulator's closing report, is BENCH PASS.
-bench_verdict = grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: ' -e '^ *$$' $(1) | tail -1
+bench_verdict = grep -v -e '^- ' -e '^FIGURE ' $(SIM_LOG_LINES) -e '^ *$$' $(1) | tail -1
 bench_seconds = awk -v start=$(1) -v end=$(2) 'BEGIN { printf "%6.2f", (end - start) / 1e9 }'
 
-.PHONY: bench bench-poppy bench-runs
+.PHONY: bench bench-fourstate bench-runs
 
 # The run list in the form of the bench's plusargs in design.json.
 bench-runs:
@@ -45,7 +45,7 @@ bench: $(BENCH_PROGRAM)
 
 # FOUR-STATE SIMULATOR
 # bench_simulate comes from tools/tools.mk: $(call bench_simulate,FILE_LIST,TOP,PLUSARGS).
-bench-poppy:
+bench-fourstate:
 	$(if $(bench_simulate),,$(error bench_simulate is not defined; tools/tools.mk names the simulator))
 	@mkdir -p $(BENCH_DIR)/fourstate
 	@printf '%s\n' "--timescale 1ns/1ps" $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/fourstate/files.f

@@ -35,6 +35,7 @@ module tl1_l2_model
   int arready_percent = 100;
   bit arready_hold = 1'b0;
   int r_idle_percent = 0;
+  bit r_hold = 1'b0;             // holds every read's beats
   bit interleave = 1'b0;
   int version = 0;               // memory image served to new reads
   int invalidates_started = 0;   // kept by the bench
@@ -270,7 +271,7 @@ module tl1_l2_model
       void'(stray_queue.pop_front());
       return;
     end
-    if (r_idle_percent > 0 && chance(r_idle_percent)) begin
+    if (r_hold || (r_idle_percent > 0 && chance(r_idle_percent))) begin
       beat_valid <= 1'b0;
       return;
     end

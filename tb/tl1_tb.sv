@@ -982,9 +982,12 @@ module tl1_tb;
     logic [LINE_W-1:0] newest_high [NUM_BANKS];
     logic [LINE_W-1:0] previous_touched [NUM_BANKS];
     logic [LINE_W-1:0] previous_newest [NUM_BANKS];
+    logic [LINE_W-1:0] group_lines [5];
     int ars;
     int hits;
     int misses;
+    int start;
+    int out_before;
 
     l2.base_latency = 30;
     l2.latency_step = 7;
@@ -1025,6 +1028,54 @@ module tl1_tb;
       report("FULL_SET", $sformatf("at most %0d reads out on one set, expected all %0d ways", l2.set_outstanding_max, NUM_WAYS));
     end
     check_counters(8 * 3 + 2, 8 + 4 + 2);
+
+    // wake of an entry with no way, and each way held until its replay: four lines of bank 0 set 3
+    // pending with the reads held, a fifth line parked with no way, then the four returned
+    l2.latency_step = 0;
+    l2.base_latency = 20;
+    l2.interleave = 1'b1;
+    ars = l2.ar_count;
+    for (int i = 0; i < 5; i++) begin
+      group_lines[i] = fresh_line(0, 3);
+    end
+    l2.r_hold = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      send(quad_of(0, lines_of(group_lines[i], make_line(1, i % 4, 3), make_line(2, 0, 3), make_line(3, 1, 3))), 2);
+    end
+    wait_cycles(80);
+    if (l2.ar_count - ars != NUM_WAYS) begin
+      report("NO_WAY", $sformatf("%0d line requests with every way of the set pending, expected %0d", l2.ar_count - ars, NUM_WAYS));
+    end
+    l2.r_hold = 1'b0;
+    wait_drained();
+    if (l2.ar_count - ars != 5) begin
+      report("NO_WAY", $sformatf("%0d line requests for five lines of one set, expected 5", l2.ar_count - ars));
+    end
+    check_counters(15, 5);
+
+    // a request with no way behind a stream of misses into its set: it must return, however late,
+    // since new requests can take each freed way first
+    reference.progress_limit = 20000;
+    for (int round = 0; round < 2; round++) begin
+      l2.base_latency = round ? 40 : 10;
+      first = fresh_line(0, 0);
+      start = int'(cycle);
+      for (int i = 0; i < 30; i++) begin
+        send_paced(quad_of(1, lines_of(fresh_line(0, 0), fresh_line(0, 0), fresh_line(0, 0), fresh_line(0, 0))));
+        if (i == 2) begin
+          out_before = reference.warp_out_count[0];
+          send(quad_of(0, lines_of(first, make_line(1, 0, 3), make_line(2, 1, 3), make_line(3, 2, 3))));
+        end
+      end
+      wait_drained();
+      if (reference.warp_out_count[0] != out_before + 1) begin
+        report("NO_WAY", "the quad behind the stream did not return");
+      end
+      $display("NOTE a request with no way in a stream of misses to its set, L2 latency %0d: the stream took %0d cycles",
+               l2.base_latency, int'(cycle) - start);
+    end
+    reference.progress_limit = 3000;
+    check_counters();
 
     // pseudo-LRU: the way touched last in a set is never the victim of its next miss. Sets s and
     // s + 8 of every bank go together. Each round's miss is followed by a hit on the touched line
@@ -1327,6 +1378,8 @@ module tl1_tb;
     logic [LINE_W-1:0] bank_lines [$];
     quad_lines_t lines;
     int ars;
+    int stalls;
+    int count_before;
     int start;
 
     warm_banks(4, 30);
@@ -1381,6 +1434,28 @@ module tl1_tb;
       report("INTERLEAVE", "no beats of different reads were interleaved");
     end
     check_counters(0, 32);
+
+    // full replay queue on one line: twelve quads of one warp on line X of bank 0, with X's read held
+    l2.latency_step = 0;
+    line = fresh_line(0, 5);
+    ars = l2.ar_count;
+    stalls = source.stalls;
+    l2.r_hold = 1'b1;
+    count_before = port_in_count;
+    for (int i = 0; i < 12; i++) begin
+      send(quad_of(3, lines_of(line, line, line, line)));
+    end
+    wait_cycles(150);
+    if (source.stalls == stalls || port_in_count - count_before >= 12) begin
+      report("REPLAY_FULL", $sformatf("%0d of 12 quads on one held line accepted, and quad_in_ready fell for %0d cycles",
+                                      port_in_count - count_before, source.stalls - stalls));
+    end
+    l2.r_hold = 1'b0;
+    wait_drained();
+    if (l2.ar_count - ars != 1) begin
+      report("REPLAY_FULL", $sformatf("%0d line requests for one line", l2.ar_count - ars));
+    end
+    check_counters();
 
     // full replay queue: 48 misses on bank 5
     l2.latency_step = 100;
@@ -2024,6 +2099,7 @@ module tl1_tb;
       "throughbus": watchdog_cycles = 4000;
       "backpressure": watchdog_cycles = 25000;
       "replay": watchdog_cycles = 25000;
+      "misses": watchdog_cycles = 25000;
       default: watchdog_cycles = 15000;
     endcase
 
