@@ -12,7 +12,7 @@ hook floorplan
 
 # OUTLINE
 # Columns step by a partition and a channel, rows by a partition and the
-# spine. Each edge is rounded onto the M7 tracks in x and the rows in y, and
+# spine. Each edge is rounded onto the copy grid in x and the rows in y, and
 # the die onto whole sites and row pairs.
 proc snap {value step {direction nearest}} {
   set steps [expr {$value / $step}]
@@ -29,8 +29,11 @@ set bank_master [$db findMaster $bank_cell]
 set bank_width [expr {double([$bank_master getWidth]) / $units}]
 set bank_height [expr {double([$bank_master getHeight]) / $units}]
 
-set column_x0 [snap $margin_west $m7_pitch up]
-set column_step [snap [expr {$bank_width + $channel}] $m7_pitch]
+# Each copy's corner stands on 0.576 um, the least common multiple of the M3,
+# M5 and M7 pitches, so that the partition's M3 and M5 pins fall on the top's
+# tracks and its corner on the M7 grid.
+set column_x0 [snap $margin_west $copy_grid up]
+set column_step [snap [expr {$bank_width + $channel}] $copy_grid]
 set south_y [snap $south_strip $row_height up]
 set north_y [snap [expr {$south_y + $bank_height + $spine}] $row_height up]
 set spine_bottom [expr {$south_y + $bank_height}]
@@ -74,9 +77,55 @@ set centre_x [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list $centre_x 0] -force_to_die_boundary
 place_pin -pin_name lite_clk -layer M5 -location [list $centre_x $die_height] -force_to_die_boundary
 
+# The quad pins stand at an even pitch under the two middle south partitions,
+# the pixel fields together, so that each wire climbs to the spine on M7
+# straight over a partition. The channel mouths stay free, since the channels
+# carry only what M7 cannot.
+proc place_pins_along {ports spans layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set length 0.0
+  foreach span $spans { set length [expr {$length + [lindex $span 1] - [lindex $span 0]}] }
+  set pitch [expr {$length / [llength $ports]}]
+  set index 0
+  foreach port $ports {
+    set along [expr {($index + 0.5) * $pitch}]
+    foreach span $spans {
+      lassign $span left right
+      if {$along < $right - $left} break
+      set along [expr {$along - ($right - $left)}]
+    }
+    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set grid [[$block findTrackGrid [$tech findLayer $layer]] getGridX]
+    set track [pin_nearest_track $grid [expr {round(($left + $along) * $units)}]]
+    place_pin -pin_name $port -layer $layer -location [list [expr {double($track) / $units}] 0] \
+      -force_to_die_boundary
+    incr index
+  }
+  return $pitch
+}
+set quad_pins [ports_matching {quad_in_valid quad_in_ready quad_in_warp*}]
+for {set pixel 0} {$pixel < 4} {incr pixel} {
+  lappend quad_pins {*}[bus_bits quad_in_line [expr {34 * $pixel}] [expr {34 * $pixel + 33}]]
+  lappend quad_pins {*}[bus_bits quad_in_offset [expr {16 * $pixel}] [expr {16 * $pixel + 15}]]
+}
+lappend quad_pins {*}[ports_matching {quad_out_valid quad_out_ready quad_out_warp* quad_out_error* quad_out_texel*}]
+set pin_margin 1.08
+set quad_spans {}
+foreach column {1 2} {
+  set left [expr {$column_x0 + $column * $column_step}]
+  lappend quad_spans [list [expr {$left + $pin_margin}] [expr {$left + $bank_width - $pin_margin}]]
+}
+set quad_pitch [place_pins_along $quad_pins $quad_spans {M5 M7}]
+puts [format "quad pins: %d at %.3f um" [llength $quad_pins] $quad_pitch]
+
+# The other pins are placed for wire length: scan and the core reset under the
+# outer south partitions, the AXI ports across the middle of the north edge
+# and the through bus beside the spine.
 set middle_span [format %.3f-%.3f [expr {$centre_x - $port_span / 2}] [expr {$centre_x + $port_span / 2}]]
 set spine_span [format %.3f-%.3f $spine_bottom $spine_top]
-set_io_pin_constraint -pin_names [ports_matching {quad_* rst_n scan_en scan_in* scan_out*}] -region bottom:*
+set_io_pin_constraint -pin_names [ports_matching {rst_n scan_en scan_in* scan_out*}] -region bottom:*
 set_io_pin_constraint -pin_names [ports_matching {m_axi_* s_axil_* lite_rst_n}] -region top:$middle_span
 
 # Each AXI channel's pins stay together, so that a ready's load enables are
@@ -86,7 +135,8 @@ foreach channel {m_axi_ar* m_axi_r* s_axil_*} {
 }
 set_io_pin_constraint -pin_names [ports_matching ldst_in*] -region left:$spine_span
 set_io_pin_constraint -pin_names [ports_matching ldst_out*] -region right:$spine_span
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0
+set inner_south [format bottom:%.3f-%.3f [expr {$column_x0 + $bank_width}] [expr {$column_x0 + 3 * $column_step}]]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -exclude $inner_south
 
 # TAPS
 # Rows keep 1.08 um from the partitions, which leaves the router room to reach
@@ -107,49 +157,10 @@ set swapped [scan_swap $kit_scan_twins scan_en]
 global_connect
 puts "scan flops: $swapped"
 
-# PORT REGISTERS
-# The first register behind each input and the last in front of each output,
-# found through the port buffers. Ready inputs that drive a load enable and the
-# reset synchronizers, which serve ports on both edges, are left out.
-proc port_registers {ports} {
-  set found {}
-  foreach port $ports {
-    set bterm [[ord::get_db_block] findBTerm $port]
-    set front [list [$bterm getNet]]
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 3 && [llength $front]} {incr depth} {
-      set next {}
-      foreach net $front {
-        foreach iterm [$net getITerms] {
-          if {$forward != [$iterm isInputSignal]} continue
-          set inst [$iterm getInst]
-          if {[[$inst getMaster] isBlock]} continue
-          set cell [get_cells [$inst getName]]
-          if {[get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-            if {![string match u_*_reset.* [$inst getName]]} { dict set found [$inst getName] 1 }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"} {
-              if {[[$other getNet] getSigType] ni {POWER GROUND}} { lappend next [$other getNet] }
-            }
-          }
-        }
-      }
-      set front $next
-    }
-  }
-  dict keys $found
-}
-set load_enables {quad_out_ready m_axi_arready s_axil_bready s_axil_rready}
-set quad_registers [port_registers [lmap port [ports_matching quad_*] {
-  if {$port in $load_enables} continue
-  set port
-}]]
-set axi_registers [port_registers [lmap port [ports_matching {m_axi_* s_axil_*}] {
-  if {$port in $load_enables} continue
-  set port
-}]]
+# PLACEMENT REGIONS
+# The through-bus stages stand in the margins beside the spine. Other units
+# have no region, since the placer keeps a region's area for its members and
+# would push the unnamed logic of the flat netlist out into the strips.
 proc unit_cells {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -157,24 +168,6 @@ proc unit_cells {patterns} {
   }
   return $names
 }
-set west_registers [unit_cells u_ldst_west.*]
-set east_registers [unit_cells u_ldst_east.*]
-puts "port registers: quad [llength $quad_registers], axi [llength $axi_registers],\
-  through bus [llength $west_registers] west and [llength $east_registers] east"
-
-# The north strip also holds the miss arbiter's queues and AR register and
-# the register block with its counters, so that the loads of the AR ready stay
-# beside the AXI4 port. The arbiter's input registers are left free to stand
-# near their partitions, and the fill broadcast register, which feeds all eight,
-# to stand where its fan-out is shortest.
-set north_cells [lsort -unique [concat $axi_registers \
-  [lmap name [unit_cells u_miss_arb.*] { if {[string match u_miss_arb.in_* $name]} continue; set name }] \
-  [unit_cells {u_lite_regs.* u_event_counters.*}]]]
-
-# PLACEMENT REGIONS
-# The through-bus stages stand in the margins beside the spine, the quad port
-# registers along the south strip and the AXI4 and AXI4-Lite units in the
-# middle of the north strip. Other cells may share these areas.
 proc place_region {name box instances} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -185,25 +178,38 @@ proc place_region {name box instances} {
   set group [odb::dbGroup_create $region $name]
   foreach name $instances { $group addInst [$block findInst $name] }
 }
+set west_registers [unit_cells u_ldst_west.*]
+set east_registers [unit_cells u_ldst_east.*]
+puts "through-bus registers: [llength $west_registers] west and [llength $east_registers] east"
 set bank_left $column_x0
 set bank_right [expr {$column_x0 + 3 * $column_step + $bank_width}]
 set north_bottom [expr {$north_y + $bank_height}]
 place_region through_west [list $core_left $spine_bottom $bank_left $spine_top] $west_registers
 place_region through_east [list $bank_right $spine_bottom $core_right $spine_top] $east_registers
-set middle_left [expr {$centre_x - $port_span / 2}]
-set middle_right [expr {$centre_x + $port_span / 2}]
-place_region quad_ports [list $core_left $core_bottom $core_right $south_y] $quad_registers
-place_region north_units [list $middle_left $north_bottom $middle_right $core_top] $north_cells
 
-# CHANNEL BLOCKAGES
-# The quad wires climb through the channels beside the south partitions and
-# the fill and miss wires beside the north ones, so the placer keeps its cells
-# out of them. Buffers may still be legalized there.
-for {set column 0} {$column < 3} {incr column} {
-  set x1 [expr {$column_x0 + $column * $column_step + $bank_width}]
-  set x2 [expr {$column_x0 + ($column + 1) * $column_step}]
-  create_blockage -region [list $x1 $south_y $x2 $spine_bottom] -soft
-  create_blockage -region [list $x1 $north_y $x2 $north_bottom] -soft
+# KEEP-OUT
+# The channels and the edge margins beside the partitions hold no cells: an
+# exclusive region without members covers them. A cell in a channel takes the
+# tracks of the wires that climb to the spine, and a buffer that repair wants
+# over a partition would be legalized into the nearest channel, its wires then
+# running east-west over the partition where the top has no layer. The rows
+# and their taps stay, since OpenROAD's placement check needs rows at every
+# height, and a hard blockage over the taps would fail it.
+set block_db [ord::get_db_block]
+set units [$block_db getDbUnitsPerMicron]
+set keep_out [odb::dbRegion_create $block_db keep_out]
+$keep_out setRegionType EXCLUSIVE
+foreach {y1 y2} [list $south_y $spine_bottom $north_y $north_bottom] {
+  set edges [list $core_left]
+  for {set column 0} {$column < 4} {incr column} {
+    set left [expr {$column_x0 + $column * $column_step}]
+    lappend edges $left [expr {$left + $bank_width}]
+  }
+  lappend edges $core_right
+  foreach {x1 x2} $edges {
+    odb::dbBox_create $keep_out {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $units)} }]
+  }
 }
+odb::dbGroup_create $keep_out keep_out
 
 save_stage 01_floorplan

@@ -69,14 +69,23 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: M7 straps at the feed columns of each copy, on its M6 pins. The
-# core grid's M7 stays off the copies.
-define_pdn_grid -name banks -macro -cells $bank_cell -voltage_domains CORE
-add_pdn_stripe -grid banks -layer M7 -width $m7_width -pitch $m7_step -nets VDD \
-  -offset [lindex $columns(VDD) 0]
-add_pdn_stripe -grid banks -layer M7 -width $m7_width -pitch $m7_step -nets VSS \
-  -offset [lindex $columns(VSS) 0]
-add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid banks -layers {M7 M8}
+# core grid's M7 stays off the copies, and 1.08 um (the rows' margin) off
+# their interface edges, where the copy's own straps run on into the spine.
+# The columns do not step by whole strap pitches, so a core strap at a copy's
+# edge would stand up to half a pitch aside of the copy's strap, and the pair
+# would close M7 in that routing cell for the wires that cross the edge. The
+# margin stays off the strips, where the core's M7 straps are short stubs
+# under the M8 mesh; there pdngen would fill the narrow south strip with
+# half-width M8 straps that break the wide-metal spacing.
+foreach {row orient halo} {north R0 {0 1.08 0 0} south MX {0 0 0 1.08}} {
+  define_pdn_grid -name banks_$row -macro -cells $bank_cell -orient $orient -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid banks_$row -layer M7 -width $m7_width -pitch $m7_step -nets VDD \
+    -offset [lindex $columns(VDD) 0]
+  add_pdn_stripe -grid banks_$row -layer M7 -width $m7_width -pitch $m7_step -nets VSS \
+    -offset [lindex $columns(VSS) 0]
+  add_pdn_connect -grid banks_$row -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid banks_$row -layers {M7 M8}
+}
 
 pdngen
 check_supplies {VDD VSS}

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_top_stage 03_gpl
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-hook place
+hook erne_tl1_place
 estimate_parasitics -placement
 
 # DESIGN RULES

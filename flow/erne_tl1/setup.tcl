@@ -14,20 +14,26 @@ foreach file {kit stage pins scan checks} {
 }
 
 # PARTITION VIEWS
-# The bank flow's abstract and slow view, and the feed points of its grid.
+# Up to placement the top is timed on the placed partition's abstract and slow
+# view, whose clock is ideal like the top's. From the clock tree on it takes
+# the routed partition's views, one for each corner, whose clock pin carries
+# the partition's own insertion delay. Both LEFs come from the same floorplan.
 set bank_cell tl1_bank
 set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
 set bank_build [file join $root build $bank_cell]
 set bank_lef [file join $bank_build views $bank_cell.lef]
 set bank_lib [file join $bank_build views ${bank_cell}_slow.lib]
 set bank_feeds [file join $bank_build feeds.toml]
+set bank_routed [file join $bank_build views_07_eco]
+proc bank_routed_lib {corner} {
+  file join $::bank_routed ${::bank_cell}_[dict get {SS slow TT typical FF fast} $corner].lib
+}
 
 # FLOORPLAN
 # Two rows of four partitions with the spine between them. Widths are taken
 # from the wires that cross each strip, the margins from the through-bus
-# registers. Partition corners stand on the M7 tracks and the rows. The AXI
-# ports, their registers, the miss arbiter and the register block take the
-# middle of the north edge, across the two middle columns.
+# registers. Partition corners stand on the copy grid and the rows. The AXI
+# ports take the middle of the north edge, across the two middle columns.
 set margin_west 6.0
 set margin_east 6.0
 set channel 10.0
@@ -36,7 +42,7 @@ set spine 45.0
 set north_strip 17.0
 set port_span 240.0
 set core_margin 0.54
-set m7_pitch 0.064
+set copy_grid 0.576                 ;# corners of the copies, on the M3, M5 and M7 pitches
 set row_height $kit_row_height
 
 # ROUTING
@@ -101,4 +107,53 @@ proc read_top_timing {} {
 proc open_top_stage {stage} {
   read_top_timing
   open_stage $stage
+}
+
+# From the clock tree on, each step times the slow and the fast corner
+# together, each for setup and for hold, as sign-off does.
+proc open_top_corners {stage} {
+  define_corners slow fast
+  foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib [concat [kit_cell_libs $kit_corner] [kit_macro_libs] [list [bank_routed_lib $kit_corner]]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::kit_dont_use
+  unset_dont_use $::kit_layout_cells
+  read_db [stage_path $stage .odb]
+  read_kit_parasitics
+  hook open_stage
+}
+
+# Every endpoint must be timed. Inputs that the logic leaves unread (the low
+# AXI4-Lite address bits, the protection bits, unused write data) have no path
+# at all, but once the port delays follow the tree the timer lists them as
+# unconstrained endpoints; those alone are let through, by name.
+proc check_top_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set faults {}
+  set unread 0
+  set category ""
+  foreach line $lines {
+    if {[regexp {^Warning: (.*)$} $line -> category]} continue
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {[string match "*unconstrained endpoints*" $category]} {
+      set port [get_ports -quiet $name]
+      set net [get_nets -quiet $name]
+      set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net]] : 0}]
+      if {[llength $port] && [get_property $port direction] eq "input" && !$loads} {
+        incr unread
+        continue
+      }
+    }
+    lappend faults "$category: $name"
+  }
+  if {[llength $faults]} {
+    error "timing setup is not clean, see $report: [lrange $faults 0 4]"
+  }
+  puts "timing setup: clean but for $unread unread input ports"
 }

@@ -6,9 +6,10 @@ TOP_RTL := $(shell scripts/design_files design.json)
 TOP_SDC := constraints/erne_tl1.func.sdc
 TOP_FLOW := flow/erne_tl1/setup.tcl $(wildcard flow/lib/*.tcl) $(TOP_SDC) constraints/erne_tl1.sdc
 TOP_BANK := $(BANK)/views/tl1_bank.lef $(BANK)/views/tl1_bank_slow.lib $(BANK)/02_pdn.odb
-TOP_THREADS := 4
+TOP_THREADS := 6
 
 .PHONY: synth-top floorplan-top gpl-top place-top top-early-def early-top top-bumps top-image
+.PHONY: cts-top route-top eco-top final-top top-routed-image signoff-top
 
 # SYNTHESIS
 # The partition stays a box, timed by its slow view.
@@ -77,10 +78,61 @@ top-early-def: $(TOP)/early.def
 early-top: $(TOP)/early.def
 	signoff run signoff/erne_tl1.toml --early $(TOP)/early.def --out $(BUILD)/signoff-early-top
 
-# PICTURE
-# Drawn by OpenROAD from the placed DEF, without a display.
+# PICTURES
+# Drawn by OpenROAD from the placed and the final DEF, without a display.
 $(TOP)/reports/top_placed.png: $(TOP)/04_place.odb flow/erne_tl1/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit flow/erne_tl1/image.tcl \
-	  > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
+	IMAGE_STAGE=04_place QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  flow/erne_tl1/image.tcl > $(TOP)/logs/image.log 2>&1 || { tail -20 $(TOP)/logs/image.log; exit 1; }
 
 top-image: $(TOP)/reports/top_placed.png
+
+# CLOCK TREE, ROUTING AND ECO
+# From the tree on, the top is timed at the slow and fast corners together on
+# the routed partition's views, one written per corner.
+TOP_LATE_FLOW := flow/erne_tl1/reports.tcl $(BANK)/views_07_eco/tl1_bank.lef \
+  $(BANK)/views_07_eco/tl1_bank_slow.lib $(BANK)/views_07_eco/tl1_bank_fast.lib
+$(eval $(call top_stage,05_cts,clock,$(TOP)/04_place.odb))
+$(eval $(call top_stage,06_route,route,$(TOP)/05_cts.odb))
+$(eval $(call top_stage,07_eco,eco,$(TOP)/06_route.odb))
+$(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
+
+cts-top: $(TOP)/05_cts.odb
+route-top: $(TOP)/06_route.odb
+eco-top: $(TOP)/07_eco.odb
+
+# FINAL VIEWS
+# The database of the last stage is the final one.
+$(TOP)/final.def: $(TOP)/07_eco.odb
+	cp $(TOP)/07_eco.def $@
+
+$(TOP)/final.v: $(TOP)/07_eco.odb
+	cp $(TOP)/07_eco.v $@
+
+# GDS
+# The kit's cell layouts fill the standard cells and the routed partition's
+# own GDS fills its eight copies. The RAMs inside it stay empty, as the kit
+# ships them as abstracts alone.
+TOP_LEFS = $(KIT_LEFS) $(abspath $(BANK)/views/tl1_bank.lef)
+
+$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds flow/erne_tl1/gds.py
+	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech=$(KIT_LAYERS) -rd lefs="$(TOP_LEFS)" \
+	  -rd layouts="$(KIT_CELL_GDS)" -rd partition=tl1_bank -rd partition_gds=$(BANK)/final.gds \
+	  -rd allow_empty='fake(ram|regfile).*' -r flow/erne_tl1/gds.py \
+	  > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(TOP)/logs/gds.log
+
+final-top: $(TOP)/final.def $(TOP)/final.v $(TOP)/final.gds
+
+$(TOP)/reports/top_routed.png: $(TOP)/final.def flow/erne_tl1/image.tcl
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -threads $(TOP_THREADS) -no_splash -exit \
+	  flow/erne_tl1/image.tcl > $(TOP)/logs/image_routed.log 2>&1 || { tail -20 $(TOP)/logs/image_routed.log; exit 1; }
+
+top-routed-image: $(TOP)/reports/top_routed.png
+
+# SIGN-OFF OF THE TOP
+# The levels check reads the partition's own sign-off run, so that run must
+# stand first.
+signoff-top: final-top
+	@test -f $(BUILD)/signoff/tl1_bank/report.json || \
+	  { echo "signoff-top: run the partition's sign-off first (make signoff-bank)"; exit 1; }
+	signoff run signoff/erne_tl1.toml --out $(BUILD)/signoff/erne_tl1

@@ -1,0 +1,73 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+open_top_corners 04_place
+read_constraints $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+hook erne_tl1_cts
+
+# Clock nets are estimated as M5, the lower half of their layers. The kit's
+# single clock wire value (51 ohm/um) is near M2's and would make the tree
+# slower than it routes.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# CLOCK TREES
+# One tree for clk along the spine, out to the strips, the margins and the
+# eight partition pins, and one for lite_clk in the north strip. Each
+# partition pin is reached early by the partition's own insertion delay,
+# which its routed timing view gives as clock tree paths.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# LITE_CLK LATENCY
+# The tree builder does not balance the two trees, and the lite_clk tree
+# comes out about 270 ps ahead of clk. The two are timed as one pair, so
+# buffers go in front of the lite_clk tree, beside its root, until the mean
+# arrival at its registers is within half a buffer of that of clk at the slow
+# corner.
+set db_block [ord::get_db_block]
+set units [$db_block getDbUnitsPerMicron]
+set lite_port [$db_block findBTerm lite_clk]
+set lite_root [[lindex [[$lite_port getNet] getITerms] 0] getInst]
+lassign [$lite_root getLocation] root_x root_y
+set root_location [list [expr {double($root_x) / $units}] [expr {double($root_y) / $units}]]
+set gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival lite_clk slow]}]
+set step 0
+set stage 0
+while {$gap > $step / 2} {
+  set buffer [insert_buffer -net [[$lite_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location $root_location -buffer_name lite_clk_delay_$stage -net_name lite_clk_delay_$stage]
+  incr stage
+  estimate_parasitics -placement
+  set new_gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival lite_clk slow]}]
+  set step [expr {$gap - $new_gap}]
+  set gap $new_gap
+  if {$step <= 0} { error "a buffer in front of the lite_clk tree made it no later" }
+}
+puts [format "lite_clk tree: %d buffers in front, %.1f ps from clk at the slow corner" $stage $gap]
+detailed_placement
+estimate_parasitics -placement
+report_clock_figures 05_cts.tree
+
+# PORT BUDGETS
+# The port delays count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+# TIMING
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_figures 05_cts
+
+# CHECKS
+check_top_constraints [file join $build_dir reports 05_cts.check_setup.rpt]
+check_macros 0.001
+check_supplies {VDD VSS}
+
+save_stage 05_cts

@@ -1,0 +1,64 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+open_top_corners 05_cts
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+hook erne_tl1_route
+set reports [file join $build_dir reports]
+
+# GLOBAL ROUTE
+# Over the partitions the top has M7 alone, north-south, so every east-west
+# wire stays in the spine and the strips. The route must end without overflow.
+global_route -congestion_report_file [file join $reports 06_route.congestion.rpt]
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_clock_figures 06_route.global
+# Slew and load keep a tenth of their limits in hand for the extraction to
+# come, whose figures differ a little from those of the global routes.
+hook erne_tl1_route_repair
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+
+# DETAILED ROUTE
+# Signals stay on M1 to M7; M8 and M9 carry the power meshes alone.
+detailed_route -top_routing_layer [lindex [split $signal_layers -] end] \
+  -output_drc [file join $reports 06_route.drc.rpt]
+
+# The router can leave a net's wire closed on itself in a ring, which the
+# wiring check counts as a fault; the rings are opened here.
+set left [finish_route]
+if {$left} { error "$left routing markers left after the route" }
+
+# ASAP7 has no antenna rules; the check runs all the same, so that a kit with
+# them stops here.
+set antennas [check_antennas -report_file [file join $reports 06_route.antenna.rpt]]
+if {$antennas} { error "$antennas antenna violations, see $reports/06_route.antenna.rpt" }
+
+# FILLERS
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+# CHECKS
+detailed_route -check_only -output_drc [file join $reports 06_route.drc.rpt]
+set markers [count_markers [file join $reports 06_route.drc.rpt]]
+if {$markers} { error "$markers routing violations, see $reports/06_route.drc.rpt" }
+set faults [check_wiring]
+if {$faults} { error "$faults wiring faults" }
+check_top_constraints [file join $reports 06_route.check_setup.rpt]
+check_macros 0.001
+check_supplies {VDD VSS}
+
+save_routed 06_route
