@@ -1,0 +1,110 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS for setup and at
+FF for hold once both corners are timed (placement rows: SS, ideal clocks,
+estimated wires). Overflow is in global-route edges; DRC counts router markers
+or sign-off DRC violations. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - first synthesis, depths 12, 16, 24
+     - partition
+     - synthesis
+     - met (estimate)
+     - 0
+     -
+     -
+     -
+     - 9,665 / 10,454 / 11,503
+     -
+     - first synthesis
+   * - trial placement, depth 16
+     - partition
+     - detailed placement
+     - +157.7
+     - 0
+     - +11.4
+     -
+     -
+     - 11,556
+     - 2,410
+     - partition trial placement
+   * - trial placement, depth 24
+     - partition
+     - detailed placement
+     - +154.3
+     - 0
+     - +11.4
+     -
+     -
+     - 12,802
+     - 2,674
+     - partition trial placement
+   * - routing and sign-off
+     - partition
+     - GDS, SIGNOFF PASS
+     - +111
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 16,541
+     - 3,000
+     - partition clock tree, routing and sign-off
+   * - trial placement, first floorplan
+     - top
+     - detailed placement
+     - +9.1
+     - 0
+     - -4.0
+     - 25,024
+     -
+     - 53,947
+     - 9,262
+     - top trial placement and routability
+   * - trial placement, fill left free
+     - top
+     - detailed placement
+     - +36.3
+     - 0
+     - +10.9
+     - 11,304
+     -
+     - 57,607
+     - 9,394
+     - top trial placement and routability
+   * - routing, first
+     - top
+     - routed, extracted
+     - +69.2
+     - 0
+     - +6.7
+     - not read
+     - 0
+     - 61,060
+     - 8,848
+     - top routing
+   * - routing, last
+     - top
+     - routed, extracted
+     - +26.2
+     - 0
+     - +8.0
+     - not read
+     - 0
+     - 60,691
+     - 8,797
+     - top routing
