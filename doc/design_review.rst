@@ -205,9 +205,9 @@ flow stage or check that covers them.
        that held a way of the set as it passes T1, since the way it held may
        now be free. A request that parks with no way in the cycle of that
        beat enters the queue already woken.
-     - ``misses`` (every way of a set pending or held), cycle model with a
-       narrower wake (specification, Model checking). Directed cases not yet
-       written.
+     - ``misses`` (every way of a set pending or held, and five lines of one
+       set with the reads held), cycle model with a narrower wake
+       (specification, Model checking).
    * - R20
      - A request parked with no way can be overtaken without bound. When a way
        of its set frees, it is woken at the end of that cycle, but a new
@@ -222,4 +222,6 @@ flow stage or check that covers them.
        replay queue holds an entry of its set parked with no way, from a
        16-bit flag per set. In the reduced model this bounds the parks of a
        request to three.
-     - model variant with four replay entries; directed test not yet written
+     - model variant with four replay entries; ``misses`` streams misses into
+       one set behind the request and checks only that it returns, since no
+       bound holds as built

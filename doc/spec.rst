@@ -1477,8 +1477,8 @@ responses and to release beats in chosen cycles.
        lines of bank 0 than ``REPLAY_DEPTH``, no more in a set than it has
        ways, miss with long latency, and the bank's outstanding reads reach
        ``REPLAY_DEPTH`` and never exceed it.
-     - second form: ``replay`` (48 misses on bank 5). First form: not yet a
-       directed case.
+     - ``replay`` (twelve quads of one warp on one held line; and 48 misses
+       on bank 5 for the second form)
    * - Request with no way passed without bound (C2)
      - At a fixed L2 latency, swept from 10 to 40 cycles, warp 1 streams quads
        whose pixels all miss in bank 0 set 0, each at a new tag, for 2,000
@@ -1486,7 +1486,9 @@ responses and to release beats in chosen cycles.
        pixel at another new tag of bank 0 set 0. Warp 0's quad returns the
        right texels. With the proposed fix it leaves within a stated bound
        while warp 1 continues. As built, it can wait until the stream stops.
-     - not yet a directed case
+     - ``misses`` (a 30-quad stream at L2 latencies of 10 and 40; it checks
+       that the quad returns and prints the time taken, with no bound, since
+       the finding is open)
    * - Wake of an entry with no way (D1)
      - With R held, quads Q1 to Q4 each have one pixel at lines A, B, C and D
        of bank 0 set 3 (the other pixels hit), then Q5 has one at line E of
@@ -1494,12 +1496,12 @@ responses and to release beats in chosen cycles.
        for that set. Five ARs are issued, E's after one of A to D has returned
        and its requests have completed, and all five quads leave in order with
        the right texels.
-     - not yet a directed case (``misses`` sends seven lines to one set, with
-       the reads not held)
+     - ``misses`` (five lines of bank 0 set 3 with the reads held: four ARs
+       while held, five in all, counters checked)
    * - Way held until the replay (D2)
      - As the case above, and each of A to E is fetched exactly once (five AR
        transfers, FILLS = 5), so no quad waits for a second fetch of its line.
-     - not yet a directed case
+     - ``misses`` (the same case: exactly five ARs and five fills)
    * - Same-cycle wake
      - Q1 with line L of bank 0 misses. Its first beat is returned and the
        second held. Q2 with line L follows, and the second beat is released k
