@@ -203,3 +203,10 @@ runs/top_routed.png: $(TOP)/reports/top_routed.png
 
 runs/bank_routed.png: $(BANK)/reports/bank_routed.png
 	convert $< -resize 600x -colors 64 $@
+
+# WHOLE SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each, and
+# the own checks on the final layouts.
+.PHONY: signoff
+signoff: ram-libs
+	scripts/signoff_all.sh
