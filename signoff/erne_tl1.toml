@@ -32,7 +32,8 @@ gds = "build/tl1_bank/final.gds"
 lib = { slow = "build/tl1_bank/views/tl1_bank_slow.lib", typical = "build/tl1_bank/views/tl1_bank_typical.lib", fast = "build/tl1_bank/views/tl1_bank_fast.lib" }
 
 # Ports the specification gives no budget: scan, clocks and resets in func,
-# and every port in shift, where half the 10 ns period is left on each side.
+# and every port in shift, whose SDC keeps the functional budgets (the
+# tightest of them 0.4 ns) at the 10 ns shift period.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -44,8 +45,8 @@ load_ff = 5.0
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
