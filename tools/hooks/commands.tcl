@@ -1,0 +1,34 @@
+# The kit's extraction rules, which the tool also reads for its estimates of
+# wires on global routes.
+proc load_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+# Wires extracted from the routed layout with the rules loaded above, and
+# loaded into timing at every corner that the session has.
+proc extract_wires {} {
+  extract_parasitics -for_timing
+}
+
+# The router's own check of a routed layout, with its markers written to
+# REPORT.
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+# Mends the markers that detailed routing left and opens rings of wire;
+# returns the number of markers left.
+proc mend_routes {} {
+  return [finish_route]
+}
+
+# Opens, dead ends, rings and joints by metal alone; returns the fault count.
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# Timing and limits repaired on extracted wires, the changed nets routed and
+# extracted again, with the router's markers written to REPORT.
+proc repair_routed {hold_margin report} {
+  repair_routed_timing -hold_margin $hold_margin -route_args [list -output_drc $report]
+}
