@@ -36,8 +36,8 @@ set gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival lite_cl
 set step 0
 set stage 0
 while {$gap > $step / 2} {
-  set buffer [insert_buffer -net [[$lite_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -location $root_location -buffer_name lite_clk_delay_$stage -net_name lite_clk_delay_$stage]
+  insert_buffer -net [[$lite_port getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location $root_location -buffer_name lite_clk_delay_$stage -net_name lite_clk_delay_$stage
   incr stage
   estimate_parasitics -placement
   set new_gap [expr {[mean_register_arrival clk slow] - [mean_register_arrival lite_clk slow]}]

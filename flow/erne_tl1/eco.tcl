@@ -5,12 +5,19 @@ open_top_corners 06_route
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+load_extraction_rules $extraction_rules
 hook erne_tl1_eco
 set reports [file join $build_dir reports]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+# scan_en is held by case analysis in both modes, which hides its buffer tree
+# from the slew and load limits that sign-off holds it to. Through the round
+# the case analysis is lifted and the port's paths are left untimed, so that
+# its tree is checked and repaired for limits alone; the constraints are read
+# again before the checks.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+extract_wires
 set misses {}
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -32,7 +39,7 @@ if {[llength $misses]} {
     if {[$master getType] eq "CORE_SPACER"} { dict set filler_masters [$master getName] 1 }
   }
   remove_fillers
-  repair_routed_timing -hold_margin 2 -route_args [list -output_drc [file join $reports 07_eco.drc.rpt]]
+  repair_routed 2 [file join $reports 07_eco.drc.rpt]
   filler_placement [dict keys $filler_masters]
   global_connect
 } else {
@@ -40,11 +47,15 @@ if {[llength $misses]} {
 }
 
 # CHECKS
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+# What is left goes to the log and on to sign-off, which judges it.
+if {[string trim $limits] ne ""} { puts "ECO: limits still broken after the round:\n$limits" }
+read_constraints $flow_sdc
 check_placement -verbose
-detailed_route -check_only -output_drc [file join $reports 07_eco.drc.rpt]
+check_routes [file join $reports 07_eco.drc.rpt]
 set markers [count_markers [file join $reports 07_eco.drc.rpt]]
 if {$markers} { error "$markers routing violations, see $reports/07_eco.drc.rpt" }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} { error "$faults wiring faults" }
 set antennas [check_antennas -report_file [file join $reports 07_eco.antenna.rpt]]
 if {$antennas} { error "$antennas antenna violations, see $reports/07_eco.antenna.rpt" }

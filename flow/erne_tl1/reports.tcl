@@ -169,7 +169,7 @@ proc save_routed {stage} {
   }
   write_verilog -remove_cells [list $::kit_tap_cell {*}[dict keys $fillers]] [stage_path $stage .v]
 
-  extract_parasitics -for_timing
+  extract_wires
   set reports [file join $::build_dir reports]
   # Fillers count as neither cells nor used area.
   set figures [design_figures]

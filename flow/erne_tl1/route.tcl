@@ -5,7 +5,7 @@ open_top_corners 05_cts
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+load_extraction_rules $extraction_rules
 hook erne_tl1_route
 set reports [file join $build_dir reports]
 
@@ -17,10 +17,17 @@ global_route -congestion_report_file [file join $reports 06_route.congestion.rpt
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_clock_figures 06_route.global
-# Slew and load keep a tenth of their limits in hand for the extraction to
-# come, whose figures differ a little from those of the global routes.
-hook erne_tl1_route_repair
-repair_design -slew_margin 10 -cap_margin 10
+
+# Slew and load keep a fifth and a tenth of their limits in hand for the
+# extraction to come, whose slews came out up to 9% above those of the global
+# routes. scan_en is held by case analysis in both modes, and repair leaves
+# the nets of a constant alone, but sign-off holds its buffer tree to the slew
+# limit too (branches came out at 350 ps against 320). The repair runs with
+# the case analysis lifted, and the constraints are read again after.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 10
+read_constraints $flow_sdc
+estimate_parasitics -global_routing
 repair_timing -setup
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 detailed_placement
@@ -38,7 +45,7 @@ detailed_route -top_routing_layer [lindex [split $signal_layers -] end] \
 
 # The router can leave a net's wire closed on itself in a ring, which the
 # wiring check counts as a fault; the rings are opened here.
-set left [finish_route]
+set left [mend_routes]
 if {$left} { error "$left routing markers left after the route" }
 
 # ASAP7 has no antenna rules; the check runs all the same, so that a kit with
@@ -52,10 +59,10 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-detailed_route -check_only -output_drc [file join $reports 06_route.drc.rpt]
+check_routes [file join $reports 06_route.drc.rpt]
 set markers [count_markers [file join $reports 06_route.drc.rpt]]
 if {$markers} { error "$markers routing violations, see $reports/06_route.drc.rpt" }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} { error "$faults wiring faults" }
 check_top_constraints [file join $reports 06_route.check_setup.rpt]
 check_macros 0.001

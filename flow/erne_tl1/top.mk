@@ -112,9 +112,9 @@ $(TOP)/final.v: $(TOP)/07_eco.odb
 # The kit's cell layouts fill the standard cells and the routed partition's
 # own GDS fills its eight copies. The RAMs inside it stay empty, as the kit
 # ships them as abstracts alone.
-TOP_LEFS = $(KIT_LEFS) $(abspath $(BANK)/views/tl1_bank.lef)
+TOP_LEFS = $(KIT_LEFS) $(abspath $(BANK)/views_07_eco/tl1_bank.lef)
 
-$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds flow/erne_tl1/gds.py
+$(TOP)/final.gds: $(TOP)/final.def $(BANK)/final.gds $(BANK)/views_07_eco/tl1_bank.lef flow/erne_tl1/gds.py
 	klayout -zz -rd def_file=$< -rd out_file=$@ -rd tech=$(KIT_LAYERS) -rd lefs="$(TOP_LEFS)" \
 	  -rd layouts="$(KIT_CELL_GDS)" -rd partition=tl1_bank -rd partition_gds=$(BANK)/final.gds \
 	  -rd allow_empty='fake(ram|regfile).*' -r flow/erne_tl1/gds.py \
@@ -135,4 +135,4 @@ top-routed-image: $(TOP)/reports/top_routed.png
 signoff-top: final-top
 	@test -f $(BUILD)/signoff/tl1_bank/report.json || \
 	  { echo "signoff-top: run the partition's sign-off first (make signoff-bank)"; exit 1; }
-	signoff run signoff/erne_tl1.toml --out $(BUILD)/signoff/erne_tl1
+	signoff run signoff/erne_tl1.toml -j 4 --out $(BUILD)/signoff/erne_tl1

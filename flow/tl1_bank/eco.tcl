@@ -6,12 +6,12 @@ open_corners 06_route
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+load_extraction_rules $extraction_rules
 hook eco
 set reports [file join $build_dir reports]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing
+extract_wires
 set misses {}
 foreach corner {slow fast} {
   foreach side {max min} {
@@ -33,7 +33,7 @@ if {[llength $misses]} {
     if {[$master getType] eq "CORE_SPACER"} { dict set filler_masters [$master getName] 1 }
   }
   remove_fillers
-  repair_routed_timing -hold_margin 2 -route_args [list -output_drc [file join $reports 07_eco.drc.rpt]]
+  repair_routed 2 [file join $reports 07_eco.drc.rpt]
   filler_placement [dict keys $filler_masters]
   global_connect
 } else {
@@ -42,10 +42,10 @@ if {[llength $misses]} {
 
 # CHECKS
 check_placement -verbose
-detailed_route -check_only -output_drc [file join $reports 07_eco.drc.rpt]
+check_routes [file join $reports 07_eco.drc.rpt]
 set markers [count_markers [file join $reports 07_eco.drc.rpt]]
 if {$markers} { error "$markers routing violations, see $reports/07_eco.drc.rpt" }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} { error "$faults wiring faults" }
 set antennas [check_antennas -report_file [file join $reports 07_eco.antenna.rpt]]
 if {$antennas} { error "$antennas antenna violations, see $reports/07_eco.antenna.rpt" }

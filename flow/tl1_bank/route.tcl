@@ -6,7 +6,7 @@ open_corners 05_cts
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
+load_extraction_rules $extraction_rules
 hook route
 set reports [file join $build_dir reports]
 
@@ -75,10 +75,10 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-detailed_route -check_only -output_drc [file join $reports 06_route.drc.rpt]
+check_routes [file join $reports 06_route.drc.rpt]
 set markers [count_markers [file join $reports 06_route.drc.rpt]]
 if {$markers} { error "$markers routing violations, see $reports/06_route.drc.rpt" }
-set faults [check_wiring]
+set faults [wiring_faults]
 if {$faults} { error "$faults wiring faults" }
 check_constraints [file join $reports 06_route.check_setup.rpt]
 check_macros

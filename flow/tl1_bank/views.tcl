@@ -23,8 +23,8 @@ read_constraints $flow_sdc
 if {$stage eq "04_place"} {
   estimate_parasitics -placement
 } else {
-  set_extraction_rules_file [file join $kit_dir rcx_patterns.rules]
-  extract_parasitics -for_timing
+  load_extraction_rules $extraction_rules
+  extract_wires
 }
 
 file mkdir $views
