@@ -27,9 +27,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "tl1_bank"
-lef = "build/tl1_bank/views/tl1_bank.lef"
+lef = "build/tl1_bank/views_07_eco/tl1_bank.lef"
 gds = "build/tl1_bank/final.gds"
-lib = { slow = "build/tl1_bank/views/tl1_bank_slow.lib", typical = "build/tl1_bank/views/tl1_bank_typical.lib", fast = "build/tl1_bank/views/tl1_bank_fast.lib" }
+lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build/tl1_bank/views_07_eco/tl1_bank_typical.lib", fast = "build/tl1_bank/views_07_eco/tl1_bank_fast.lib" }
 
 # Ports the specification gives no budget: scan, clocks and resets in func,
 # and every port in shift, whose SDC keeps the functional budgets (the
