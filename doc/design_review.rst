@@ -9,7 +9,7 @@ the interface document, or the reason for making none. R1 to R13 came from the
 first pass and R14 to R18 from a second pass over the corrected plan. R19 came
 from working the bank's replay rules cycle by cycle as its RTL was written, and
 the protocol models confirmed it and added its second case. R20 came from the
-protocol models and is open: its fix is proposed and not yet in the RTL.
+protocol models, and its fix is in the RTL.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -218,10 +218,14 @@ flow stage or check that covers them.
        ways + 2 replay entries and ways + 2 lines in one set, which the bank
        has (4 ways, ``REPLAY_DEPTH`` 24).
      - high
-     - Open, not in the RTL. Proposed: hold a new request at T0 while the
-       replay queue holds an entry of its set parked with no way, from a
-       16-bit flag per set. In the reduced model this bounds the parks of a
+     - Fixed in the RTL. A new request waits at T0 while an entry of its set
+       is parked with no way (a 16-bit vector formed from the replay entries)
+       or replays with no way in T1. Between invalidates such a
+       request is then passed at most once, by the new request granted in the
+       cycle of its park. In the reduced model the hold bounds the parks of a
        request to three.
-     - model variant with four replay entries; ``misses`` streams misses into
-       one set behind the request and checks only that it returns, since no
-       bound holds as built
+     - model variant with four replay entries; assertion ``no_way_passed`` in
+       the four-state runs; ``misses`` streams misses into one set behind the
+       request and checks that it returns; the last phase of ``replay`` sends
+       nine warps missing into one set and holds every quad to a latency bound
+       (it fails without the hold)

@@ -773,12 +773,14 @@ A request meeting a discarded way
 A set with every way pending or held
    Requests that find no way park without an AR. They look up again when a
    last beat of their set arrives, or when a request that held a way of their
-   set replays, since either can free a way. They complete once other misses
-   to that set pause; under a sustained stream of new misses to the same set a
-   request without a way can be overtaken again and again (an open finding of
-   the protocol models, see the specification). The number of ARs for a line can then exceed one, since a line can be
+   set replays, since either can free a way. While such a request waits, a
+   new request of the same set waits at the head of the bank's request queue,
+   and every later request of that bank waits behind it. Between invalidates
+   at most one request that reached the bank after it is given a way of the
+   set first, so it completes under a sustained stream of new misses to the
+   set. The number of ARs for a line can exceed one, since a line can be
    evicted and fetched again. The order in which such requests obtain a way is
-   free.
+   otherwise free.
 
 A hit on a way chosen as a victim
    A request that hit a valid way before a later miss chose it as a victim

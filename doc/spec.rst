@@ -277,7 +277,8 @@ Tag pipe
    data RAMs in that cycle. Stage T0 grants, in this order, a fill beat, an
    invalidate, a woken replay entry (the lowest-numbered first) and the head
    of the request queue. A new request also needs a free replay entry, which
-   it reserves at T0, and waits while none is free. A fill's match against
+   it reserves at T0, and waits while none is free or while an entry of its
+   set has no way (finding C2). A fill's match against
    every replay entry and its grant against a new request are one cycle by
    requirement. This is the hardest path in the design. Stage T1 reads the
    set's four tags from flops and compares. A hit presents {set, way} to the
@@ -492,6 +493,9 @@ interface document.
   woken entries leaves a request with no way parked for good.
 * Woken entries arbitrate for T0 behind fill beats and invalidates and ahead
   of new requests, the lowest-numbered entry first.
+* A new request waits at T0 while an entry of its set has no way, parked in
+  the replay queue or replaying in T1. It is the head of the request queue,
+  so the bank's later requests wait behind it, whatever their set.
 * A beat whose ID names a way that is neither pending nor discarded is dropped
   and counted. It writes nothing and changes no state. A dropped last beat
   still takes part in the wake match at T0, which at most makes entries look
@@ -740,7 +744,7 @@ D2, holding the way until the replay
    as a victim. In T1 the replay holds nothing, so its own hold does not count
    in its own victim choice (decision 6).
 
-C2, a request with no way passed without bound (open)
+C2, a request with no way passed without bound
    A request parked with no way can be overtaken without bound, because when
    a way frees, a new request admitted in that same cycle reaches T1 first and
    takes it. In a variant of the cycle model with four replay entries and four
@@ -759,15 +763,65 @@ C2, a request with no way passed without bound (open)
 
    The case needs at least ways + 2 replay entries and ways + 2 lines in one
    set, so it cannot occur at the minimum size. The bank has 4 ways and
-   ``REPLAY_DEPTH`` 24, and it does not hold new requests back for entries
-   waiting with no way. A request can therefore starve while other requests
-   keep missing into its set, and its warp stops at ``quad_out`` while other
-   warps pass. The proposed fix holds a new request at T0 while the replay
-   queue holds an entry of its set parked with no way, from a 16-bit flag per
-   set. In the reduced model (four entries, five lines, no invalidates and no
-   error responses) it bounds the parks of a request to three. The held
-   request is the head of the request queue, so the bank's later requests wait
-   behind it. The fix is not in the RTL.
+   ``REPLAY_DEPTH`` 24, so a request could starve while other requests keep
+   missing into its set, and its warp would stop at ``quad_out`` while other
+   warps pass. In the reduced model (four entries, five lines, no invalidates
+   and no error responses), holding new requests of the set bounds the parks
+   of a request to three.
+
+   The design holds a new request at T0 while its set has an entry with no
+   way:
+
+   * The replay queue forms ``no_way_sets``, one bit per set, from the state
+     flops of its entries. A bit is set while an entry of that set is parked
+     with no way.
+   * The tag pipe adds the set of a replay in T1 whose entry had no way, from
+     one flop beside the T1 register, because that entry is not parked while
+     it is in T1.
+   * A new request is granted T0 only while the bit of its set is clear.
+
+   Without the T1 term, the case comes back in a weaker form. In the T1 cycle
+   of the entry's replay a new request of the set is granted, and although it
+   cannot take a way there, it parks with no way in a lower-numbered entry and
+   wins the next wake.
+
+   The vector is read from flops, so a park with no way is seen at T0 one
+   cycle later. The new request granted in the cycle of that park cannot take
+   a way in its own T1. T0 granted nothing else in that cycle, so no entry
+   left the queue and no fill entered, and the parking request changed no tag,
+   so the new request sees exactly the ways that the parking request saw. It
+   can still park with no way and win a later wake. The assertion
+   ``no_way_passed`` in the tag pipe checks that a new request never allocates
+   while an entry of its set is parked with no way.
+
+   Bound. Between invalidates, a request that has parked with no way is passed
+   at most once, that is, at most one request granted after it is given a way
+   of its set before it. From its park until it leaves T1 with a way, the bit
+   of its set stays set, so only the request granted in the cycle of the park
+   can join it, and entries that already hold a way hit when they replay. An
+   invalidate can send an entry that holds a way back to a miss, so each
+   invalidate can add one pass for each entry of the set. The number of parks
+   is bounded less tightly, because a last beat or a replay in the set wakes
+   the entries with no way whether or not a way is free (see D1).
+
+   Deadlock. A held request waits only for the entries of its set that have
+   no way, and these wait only for a way of the set to become free. Every way
+   that is not free is pending, discarded or held by a parked entry. The fill
+   of a pending or discarded way is never refused and wakes the entries
+   parked on it, woken entries replay ahead of new requests, and a replay that
+   held a way wakes the entries with no way as it passes T1. None of these
+   steps needs a new request, a request credit or a free replay entry. A miss
+   may wait for a miss credit, but credits return from the miss arbiter
+   whatever the request queue does. No new entry joins the set while the bit
+   is set, so its entries with no way all get a way, the bit clears and the
+   held request is granted.
+
+   An entry leaves the vector when its replay is granted, and its T1 flop
+   then covers it for one cycle. Nothing else clears an entry but a hit and a
+   core reset, which clears every entry and the T1 flop. A hit on a way with
+   the error bit retires its entry like any hit. An invalidate clears no
+   entry and changes no hold, and the last beat of a discarded way still
+   wakes the entries of its set with no way.
 
 Order of woken entries
    The models let any woken entry win T0. The design takes the lowest-numbered
@@ -800,8 +854,8 @@ while way 1 is pending for X.
 
 Still open:
 
-* C2 and its fix were checked only at four entries, without invalidates and
-  error responses.
+* The hold of C2 was model-checked only in the reduced variant, without
+  invalidates and error responses, and without the T1 term of the design.
 * The design's T0 order (invalidate ahead of woken entries) and its wider wake
   of entries with no way are not the rules the models check.
 * The message model checks error responses only on reads of set 1 and has no
@@ -1429,7 +1483,8 @@ stops a hung run, and all runs together take under 40 s in Verilator.
      - non-OKAY beats and stray beats
    * - ``replay``
      - wake in the cycle of a park, fill beats next to hits on the same RAM
-       half, interleaved beats, replay and request queues filled
+       half, interleaved beats, replay and request queues filled, a stream of
+       misses into one set under a latency bound
    * - ``invalidate``
      - invalidate-all against pending fills and requests in flight
    * - ``resets``
@@ -1484,11 +1539,12 @@ responses and to release beats in chosen cycles.
        whose pixels all miss in bank 0 set 0, each at a new tag, for 2,000
        cycles. After warp 1's first two quads, warp 0 sends one quad with a
        pixel at another new tag of bank 0 set 0. Warp 0's quad returns the
-       right texels. With the proposed fix it leaves within a stated bound
-       while warp 1 continues. As built, it can wait until the stream stops.
+       right texels and leaves while warp 1 continues. Without the hold of
+       C2 it could wait until the stream stops.
      - ``misses`` (a 30-quad stream at L2 latencies of 10 and 40; it checks
-       that the quad returns and prints the time taken, with no bound, since
-       the finding is open)
+       that the quad returns); ``replay``, last phase (nine warps miss into
+       bank 0 set 0 at L2 latencies of 10 and 40, and every quad returns
+       within 18 + 14 x (latency + 20) cycles, 438 and 858)
    * - Wake of an entry with no way (D1)
      - With R held, quads Q1 to Q4 each have one pixel at lines A, B, C and D
        of bank 0 set 3 (the other pixels hit), then Q5 has one at line E of

@@ -95,6 +95,7 @@ module tl1_bank
   logic [PIXEL_W-1:0]            woken_pixel;
   logic                          woken_has_way;
   logic                          replay;
+  logic [NUM_SETS-1:0]           no_way_sets;
   logic [INDEX_W-1:0]            index;
   logic                          retire;
   logic                          park;
@@ -208,6 +209,7 @@ module tl1_bank
     .woken_pixel      (woken_pixel),
     .woken_has_way    (woken_has_way),
     .replay           (replay),
+    .no_way_sets      (no_way_sets),
     .index            (index),
     .retire           (retire),
     .park             (park),
@@ -276,6 +278,7 @@ module tl1_bank
     .park_woken      (park_woken),
     .query_set       (lookup_set),
     .held            (held),
+    .no_way_sets     (no_way_sets),
     .miss_available  (miss_available),
     .miss_line       (waiting_miss_line),
     .miss_way        (waiting_miss_way),

@@ -48,6 +48,6 @@ module tl1_bank_miss_sender
     miss_way <= way;
   end
 
-  credit_overflow: assert property (@(posedge clk) disable iff (reset) !(credit_return && !take && credits == CREDIT_W'(MISS_CREDITS)));
+  credit_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(credit_return && !take && credits == CREDIT_W'(MISS_CREDITS)));
 
 endmodule

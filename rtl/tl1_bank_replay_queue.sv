@@ -48,6 +48,9 @@ module tl1_bank_replay_queue
   input  logic [SET_W-1:0]                 query_set,
   output logic [NUM_WAYS-1:0]              held,
 
+  // SETS WITH AN ENTRY PARKED WITH NO WAY
+  output logic [NUM_SETS-1:0]              no_way_sets,
+
   // MISSES NOT YET SENT
   output logic                             miss_available,
   output logic [BANK_LINE_W-1:0]           miss_line,
@@ -162,6 +165,16 @@ module tl1_bank_replay_queue
     end
   end
 
+  // ENTRIES WITH NO WAY, BY SET
+  always_comb begin
+    no_way_sets = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int s = 0; s < NUM_SETS; s++) begin
+        no_way_sets[s] = no_way_sets[s] | (parked[e] & ~has_way[e] & (line[e][SET_W-1:0] == SET_W'(s)));
+      end
+    end
+  end
+
   // ENTRIES
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                       target;
@@ -244,6 +257,6 @@ module tl1_bank_replay_queue
 
   assign empty = ~|valid;
 
-  park_in_flight: assert property (@(posedge clk) disable iff (reset) !((park || retire) && !(valid[index] && !parked[index])));
+  park_in_flight: assert property (@(posedge clk) disable iff (reset !== 1'b0) !((park || retire) && !(valid[index] && !parked[index])));
 
 endmodule

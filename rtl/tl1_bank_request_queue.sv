@@ -91,6 +91,6 @@ module tl1_bank_request_queue
   assign {head_line, head_offset, head_slot, head_pixel} = head_entry;
   assign empty = ~stored;
 
-  overflow: assert property (@(posedge clk) disable iff (reset) !(push && !pop && count == (POINTER_W + 1)'(DEPTH)));
+  overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !pop && count == (POINTER_W + 1)'(DEPTH)));
 
 endmodule

@@ -36,6 +36,7 @@ module tl1_bank_tag_pipe
   input  logic [PIXEL_W-1:0]               woken_pixel,
   input  logic                             woken_has_way,
   output logic                             replay,
+  input  logic [NUM_SETS-1:0]              no_way_sets,
 
   // REPLAY QUEUE IN T1
   output logic [$clog2(REPLAY_DEPTH)-1:0]  index,
@@ -88,6 +89,8 @@ module tl1_bank_tag_pipe
   logic                             grant_replay;
   logic                             grant_new;
   logic                             grant_any;
+  logic [NUM_SETS-1:0]              waiting_sets;
+  logic                             request_waits;
   logic                             t1_clk;
 
   logic                             t1_fill;
@@ -95,6 +98,7 @@ module tl1_bank_tag_pipe
   logic                             t1_request;
   logic                             t1_first;
   logic                             t1_release;
+  logic                             t1_no_way;
   logic [SET_W-1:0]                 t1_set;
   logic [NUM_SETS-1:0]              t1_set_select;
   logic [SET_W-1:0]                 t0_set;
@@ -142,8 +146,15 @@ module tl1_bank_tag_pipe
   assign grant_fill = fill_valid;
   assign grant_invalidate = ~fill_valid & invalidate_request;
   assign grant_replay = ~fill_valid & ~invalidate_request & woken_available;
-  assign grant_new = ~fill_valid & ~invalidate_request & ~woken_available & request_valid & free_available;
-  assign grant_any = fill_valid | invalidate_request | woken_available | (request_valid & free_available);
+  assign grant_new = ~fill_valid & ~invalidate_request & ~woken_available & request_valid & free_available & ~request_waits;
+  assign grant_any = fill_valid | invalidate_request | woken_available | (request_valid & free_available & ~request_waits);
+
+  // NEW REQUEST HOLD
+  // A new request waits while an entry of its set has no way, parked or
+  // replaying in T1, so that a way freed in the set goes to that entry.
+  // Without the hold a stream of misses to the set can pass it forever.
+  assign waiting_sets = no_way_sets | (t1_set_select & {NUM_SETS{t1_no_way}});
+  assign request_waits = waiting_sets[request_line[SET_W-1:0]];
 
   assign request_take = grant_new;
   assign reserve = grant_new;
@@ -165,12 +176,14 @@ module tl1_bank_tag_pipe
       t1_request <= 1'b0;
       t1_first <= 1'b0;
       t1_release <= 1'b0;
+      t1_no_way <= 1'b0;
     end else begin
       t1_fill <= grant_fill;
       t1_invalidate <= grant_invalidate;
       t1_request <= grant_replay | grant_new;
       t1_first <= grant_new;
       t1_release <= grant_replay & woken_has_way;
+      t1_no_way <= grant_replay & ~woken_has_way;
     end
   end
 
@@ -330,6 +343,10 @@ module tl1_bank_tag_pipe
       drop_event <= t1_fill & ~fill_accept;
     end
   end
+
+  // A new request granted as an entry of its set parks with no way sees the
+  // ways that entry saw, so it cannot allocate.
+  no_way_passed: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(allocate && t1_first && no_way_sets[t1_set]));
 
   assign active = t1_fill | t1_invalidate | t1_request | invalidate_request | fill_valid;
 
