@@ -35,6 +35,7 @@ module tl1_ref_model
   int max_version = 0;           // image the L2 serves now
   int progress_limit = 3000;     // cycles a warp may wait for its next quad
   bit measure_latency = 1'b0;
+  int latency_limit = 0;         // cycles from acceptance to return, checked while not 0
 
   // STATE
   expected_t warp_queue [NUM_WARPS][$];
@@ -49,6 +50,8 @@ module tl1_ref_model
   int in_flight_max = 0;
   int latency_max = 0;
   int latency_count = 0;
+  int latency_over = 0;          // quads found in flight longer than latency_limit
+  int latency_over_serial [NUM_WARPS];
   int error_pixels = 0;          // pixels returned with quad_out_error
   bit in_reset = 1'b1;
 
@@ -63,6 +66,7 @@ module tl1_ref_model
       warp_out_count[w] = 0;
       warp_wait_start[w] = 0;
       warp_stuck_reported[w] = 1'b0;
+      latency_over_serial[w] = -1;
     end
   end
 
@@ -244,6 +248,20 @@ module tl1_ref_model
           report("PROGRESS", $sformatf("warp %0d has %0d quads out and none returned for %0d cycles",
                                        w, warp_queue[w].size(), progress_limit));
           warp_stuck_reported[w] = 1'b1;
+        end
+      end
+
+      // The oldest quad of a warp is its longest in flight. Only the first over the limit is reported.
+      for (int w = 0; w < NUM_WARPS; w++) begin
+        if (latency_limit > 0 && warp_queue[w].size() > 0
+            && int'(cycle) - int'(warp_queue[w][0].accept_cycle) > latency_limit
+            && int'(warp_queue[w][0].serial) != latency_over_serial[w]) begin
+          latency_over_serial[w] = int'(warp_queue[w][0].serial);
+          latency_over++;
+          if (latency_over == 1) begin
+            report("LATENCY_BOUND", $sformatf("warp %0d quad %0d accepted in cycle %0d still out after %0d cycles",
+                                              w, warp_queue[w][0].serial, warp_queue[w][0].accept_cycle, latency_limit));
+          end
         end
       end
     end

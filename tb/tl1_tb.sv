@@ -1381,6 +1381,10 @@ module tl1_tb;
     int stalls;
     int count_before;
     int start;
+    int latencies [2];
+    int rounds;
+    int bound;
+    int worst;
 
     warm_banks(4, 30);
     take_baseline();
@@ -1506,6 +1510,49 @@ module tl1_tb;
       end
     end
     check_counters();
+
+    // no starvation in a crowded set: nine warps stream quads whose four pixels miss at new tags of
+    // bank 0 set 0, so that the set's ways stay pending or held, later requests park with no way, and
+    // fills free ways while new misses of the set keep arriving
+    l2.interleave = 1'b0;
+    latencies = '{10, 40};
+    reference.measure_latency = 1'b1;
+    worst = 0;
+    foreach (latencies[k]) begin
+      l2.base_latency = latencies[k];
+
+      // With new requests held while an entry of the set has no way, a request is given a way after at
+      // most 48 others (24 replay entries, 8 request-queue entries, three quads in the port register and
+      // skid queue, three pixels of its own quad and the one later request that can pass it), served
+      // four at a time by the set's ways, each line holding its way for the L2 latency and 20 cycles of
+      // miss path and replay. Its own fetch is one round more, and four pixels on one bank add 18 cycles.
+      rounds = (REPLAY_DEPTH + REQ_QUEUE_DEPTH + 4 * PIXELS + 1 + NUM_WAYS - 1) / NUM_WAYS + 1;
+      bound = 18 + rounds * (l2.base_latency + 20);
+      reference.latency_limit = bound;
+      reference.latency_over = 0;
+      reference.latency_max = 0;
+
+      ars = l2.ar_count;
+      for (int i = 0; i < 36; i++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          lines[p] = fresh_line(0, 0);
+        end
+        send_paced(quad_of(i % 9, lines));
+      end
+      wait_drained();
+      if (l2.ar_count - ars != 36 * PIXELS) begin
+        report("STARVATION", $sformatf("%0d line requests for %0d new lines", l2.ar_count - ars, 36 * PIXELS));
+      end
+      $display("NOTE L2 latency %0d: largest quad latency %0d cycles against a bound of %0d, %0d quads over it",
+               l2.base_latency, reference.latency_max, bound, reference.latency_over);
+      if (reference.latency_max > worst) begin
+        worst = reference.latency_max;
+      end
+    end
+    reference.latency_limit = 0;
+    reference.measure_latency = 1'b0;
+    $display("FIGURE starvation_latency_cycles %0d", worst);
+    check_counters(0, 2 * 36 * PIXELS);
   endtask
 
   // INVALIDATE-ALL
