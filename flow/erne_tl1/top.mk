@@ -136,3 +136,41 @@ signoff-top: final-top
 	@test -f $(BUILD)/signoff/tl1_bank/report.json || \
 	  { echo "signoff-top: run the partition's sign-off first (make signoff-bank)"; exit 1; }
 	signoff run signoff/erne_tl1.toml -j 4 --out $(BUILD)/signoff/erne_tl1
+
+# VIEWS OF THE ROUTED TOP
+# LEF, Liberty for each corner and SPEF, one corner a session.
+$(STAMPS)/erne_tl1.views.sum: $(TOP)/07_eco.odb flow/erne_tl1/views.tcl $(TOP_FLOW) $(TOP_LATE_FLOW) \
+    $(BANK)/views_07_eco/tl1_bank_typical.lib $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(TOP)/views/erne_tl1.lef: private PNR_THREADS := $(TOP_THREADS)
+$(TOP)/views/erne_tl1.lef: $(STAMPS)/erne_tl1.views.sum
+	@mkdir -p $(TOP)/logs
+	VIEW_CORNER=SS $(call layout,flow/erne_tl1/views.tcl,$(TOP)/logs/views_slow.log)
+	VIEW_CORNER=TT $(call layout,flow/erne_tl1/views.tcl,$(TOP)/logs/views_typical.log)
+	VIEW_CORNER=FF $(call layout,flow/erne_tl1/views.tcl,$(TOP)/logs/views_fast.log)
+
+final-views-top: $(TOP)/views/erne_tl1.lef
+
+# HAND-OFF
+# Both levels' GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC
+# of each mode, gathered in one folder for each level.
+HANDOFF := $(BUILD)/handoff
+.PHONY: final-views-top handoff
+
+handoff: final-bank final-views-bank final-top final-views-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tl1_bank $(HANDOFF)/erne_tl1
+	cp $(BANK)/final.gds $(BANK)/final.v $(HANDOFF)/tl1_bank/
+	cp $(BANK)/views_07_eco/tl1_bank.lef $(BANK)/views_07_eco/tl1_bank.spef \
+	  $(BANK)/views_07_eco/tl1_bank_slow.lib $(BANK)/views_07_eco/tl1_bank_typical.lib \
+	  $(BANK)/views_07_eco/tl1_bank_fast.lib $(HANDOFF)/tl1_bank/
+	cp constraints/tl1_bank.sdc constraints/tl1_bank.func.sdc constraints/tl1_bank.shift.sdc $(HANDOFF)/tl1_bank/
+	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/erne_tl1/
+	cp $(TOP)/views/erne_tl1.lef $(TOP)/views/erne_tl1.spef $(TOP)/views/erne_tl1_slow.lib \
+	  $(TOP)/views/erne_tl1_typical.lib $(TOP)/views/erne_tl1_fast.lib $(HANDOFF)/erne_tl1/
+	cp constraints/erne_tl1.sdc constraints/erne_tl1.func.sdc constraints/erne_tl1.shift.sdc $(HANDOFF)/erne_tl1/
+	cd $(HANDOFF) && for level in tl1_bank erne_tl1; do \
+	  mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; done
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@cat $(HANDOFF)/SHA256SUMS
