@@ -3,11 +3,9 @@ erne-tl1 integration notes
 
 erne-tl1 is the texture L1 cache of one shader core, delivered as one hard
 block: the top ``erne_tl1`` with eight copies of the hardened partition
-``tl1_bank`` inside. On the trial-netlist floorplan the block is
-477.468 x 241.920 um. It uses every metal layer up to M9 (signals up to M7, M8
-and M9 for power only), so the chip routes nothing across it. The outline is
-fixed at RTL freeze, and the figures below that depend on it are those of the
-trial-netlist floorplan. Port behaviour, packing and registers are in the
+``tl1_bank`` inside. The block is 484.164 x 245.160 um, the outline fixed at
+RTL freeze. It uses every metal layer up to M9 (signals up to M7, M8 and M9
+for power only), so the chip routes nothing across it. Port behaviour, packing and registers are in the
 erne-tl1 interface document, and the design in the erne-tl1 specification.
 
 Clocks
@@ -203,7 +201,7 @@ switches. The supply comes in from bumps over the whole outline:
 
 * 50 bumps, 10 columns by 5 rows on a 50 um pitch, VDD and VSS alternating
   like a checkerboard. The array is centred on the block, with the first bump
-  (VDD) at (13.734, 20.960) um from its origin. The chip's bump map must
+  (VDD) at (17.082, 22.580) um from its origin. The chip's bump map must
   match this pitch and phase, because the M8 and M9 straps are aligned to it.
 * The block assumes a pad of 16 um over its M9 straps and takes each bump as
   held at the supply voltage (0.63 V at the slow corner). The drop in the

@@ -869,13 +869,13 @@ Each counterexample is a testbench case, listed under Verification.
 Floorplan
 ---------
 
-The die is about 2:1 with its long side east-west. The outline is fixed at RTL
-freeze from 53% utilization, counted over the standard cells of all levels and
-the 32 SRAMs, and is then a goal on ``die_area_um2``. The sizes down to Die
-and partition size are the plan's estimates from planned cell counts. The flow
-builds the trial-netlist floorplan given after them, which rounds those sizes
-onto the track and row grids. Both are derived again at RTL freeze from
-measured areas.
+The die is about 2:1 with its long side east-west. The outline was fixed at
+RTL freeze from 53% utilization, counted over the standard cells of all levels
+and the 32 SRAMs, and is a goal on ``die_area_um2`` from then on. The sizes
+down to Die and partition size are the plan's estimates from planned cell
+counts. The floorplan at RTL freeze, given after them, takes the same
+arithmetic to the measured areas and rounds its sizes onto the track and row
+grids.
 
 Areas
 ~~~~~
@@ -1011,22 +1011,23 @@ RAMs have their pins on the M4 edge at x = 0, so RAM A is mirrored (MY) at the
 west end and RAM B sits R0 at the east end, and both turn their pins toward
 the logic between them (108 - 2 x 33.25 = 41.5 um wide).
 
-Trial-netlist floorplan
+Floorplan at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-This is the floorplan that the flow builds on the trial netlists of the first
-synthesis. It takes the plan's sizes and rounds them onto the grids that the
-partition copies must share. It is derived again at RTL freeze from measured
-areas.
+The flow builds this floorplan from the areas measured at RTL freeze (see RTL
+freeze). Until then it built the trial-netlist floorplan, which took the
+plan's sizes: a partition of 108.864 x 85.86 um and a die of 477.468 x
+241.920 um.
 
-The partition is 108.864 x 85.86 um (9,347 um2).
+The partition is 110.592 x 87.48 um (9,675 um2).
 
-* Width: the planned 108 um, rounded to whole steps of 1.728 um, the least
-  common multiple of the M7 pitch (0.064), the site (0.054) and the M1 pitch
-  (0.036), so that every copy stands on the top's M7 tracks:
-  63 x 1.728 = 108.864 um.
-* Height: the planned 86 um, rounded to whole row pairs of 0.54 um, so that
-  rows, rails and straps mirror onto themselves in MX: 159 x 0.54 = 85.86 um.
+* Width: 111 um, rounded to whole steps of 1.728 um, the least common
+  multiple of the M7 pitch (0.064), the site (0.054) and the M1 pitch (0.036),
+  so that every copy stands on the top's M7 tracks: 64 x 1.728 = 110.592 um.
+* Height: 86.5 um, taken as whole row pairs of 0.54 um so that rows, rails and
+  straps mirror onto themselves in MX, with two pairs added because the areas
+  measured on the first outline of this size came to 53.6% of it:
+  162 x 0.54 = 87.48 um.
 * The core edge is 1.08 um inside the outline, and each RAM stands against
   it with its origin on the 0.048 um pitch of M4 and M5. The data RAMs sit
   along the far edge, RAM A mirrored at the west end and RAM B upright at the
@@ -1036,7 +1037,7 @@ The partition is 108.864 x 85.86 um (9,347 um2).
   edge are held to half density, so that the RAM's nets can turn from M4 onto
   M3 and M5.
 
-The die is 477.468 x 241.920 um (115,509 um2, 1.97:1). Partition corners stand
+The die is 484.164 x 245.160 um (118,698 um2, 1.97:1). Partition corners stand
 on the M7 tracks in x and on the rows (0.27 um) in y, and the die edges on
 whole site pairs (0.108 um) in x and whole row pairs in y.
 
@@ -1049,16 +1050,16 @@ whole site pairs (0.108 um) in x and whole row pairs in y.
      - Built (um)
    * - west margin
      - 6
-     - up to an M7 track
-     - 6.016
+     - up to the copy grid (0.576)
+     - 6.336
    * - partition and channel, per column
-     - 108.864 + 10
-     - nearest M7 track
-     - 118.848 (channel 9.984)
+     - 110.592 + 10
+     - nearest step of the copy grid
+     - 120.384 (channel 9.792)
    * - east margin
      - 6
      - die width up to a site pair
-     - 6.044
+     - 6.084
    * - south strip
      - 8
      - up to a row
@@ -1072,10 +1073,10 @@ whole site pairs (0.108 um) in x and whole row pairs in y.
      - die height up to a row pair
      - 17.01
 
-* Width: 6.016 + 4 x 108.864 + 3 x 9.984 + 6.044 = 477.468 um.
-* Height: 8.10 + 85.86 + 45.09 + 85.86 + 17.01 = 241.920 um.
-* With the plan's estimated 59,692 um2 of cells and RAMs, this die would be at
-  51.7%.
+* Width: 6.336 + 4 x 110.592 + 3 x 9.792 + 6.084 = 484.164 um.
+* Height: 8.10 + 87.48 + 45.09 + 87.48 + 17.01 = 245.160 um.
+* The measured 62,625 um2 of cells and RAMs of the freeze run fill 52.8% of
+  it.
 
 The top's cells are placed by region, and other cells may share each region:
 
@@ -1099,11 +1100,10 @@ and east edges within the height of the spine.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The outline and the partition size are set at RTL freeze from measured areas,
-with the arithmetic above repeated on them. Until then the table holds the
-figures of the runs named in it. The first synthesis is of the trial netlists,
-with the partitions kept as boxes in the top's synthesis. The trial placement
-is that of the trial-netlist floorplan.
+The table holds the figures of the runs named in it. The first synthesis is of
+the trial netlists, with the partitions kept as boxes in the top's synthesis.
+The trial placement is that of the trial-netlist floorplan. The freeze run
+takes the frozen RTL to its routed databases on the floorplan at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1142,16 +1142,16 @@ is that of the trial-netlist floorplan.
      - trial placement
    * - standard-cell area (um2)
      - 30,300
-     - entered at RTL freeze
-     -
+     - 33,232 (8 x 3,060.5 + 8,748.4)
+     - freeze run
    * - partition (um)
      - 108 x 84
-     - 108.864 x 85.86
-     - trial-netlist floorplan
+     - 110.592 x 87.48
+     - floorplan at RTL freeze
    * - die (um)
      - 474 x 238
-     - 477.468 x 241.920
-     - trial-netlist floorplan
+     - 484.164 x 245.160
+     - floorplan at RTL freeze
 
 The estimate of 202,000 cells is not reached. At the largest accepted depth
 the first synthesis gives about 123,300 cells. Of the top's own cells, the
@@ -1164,9 +1164,9 @@ Power grid
 ----------
 
 The supply enters from package bumps on a 50 um pitch, alternating VDD and VSS
-like a checkerboard, over the whole outline. On the trial-netlist die the
+like a checkerboard, over the whole outline. On the die of the RTL freeze the
 array has 10 columns and 5 rows, 50 bumps with 25 of each net, centred on the
-die, so the first bump (VDD) stands at (13.734, 20.960) um. There is one supply
+die, so the first bump (VDD) stands at (17.082, 22.580) um. There is one supply
 domain, with the nets VDD and VSS.
 
 .. list-table::
@@ -1226,7 +1226,7 @@ the distance to the nearest sleep transistor. We apply this at both levels.
   every partition placement.
 
 The grid is sized for margin first and is not thinned later to win tracks.
-These are the widths and pitches of the trial-netlist floorplan. The power
+These are the widths and pitches of the floorplan at RTL freeze. The power
 grid scripts hold the values.
 
 .. list-table::
@@ -1449,6 +1449,60 @@ Global placement is timing-driven. Nets on failing paths get weights that grow
 as their slack falls, as in the net-weighting method of Timing-Driven
 Placement (Net-Based Approach), so the long spine and port wires are pulled
 short first.
+
+RTL freeze
+----------
+
+The RTL is frozen. The last changes before freeze were the hold of finding C2
+in the bank's tag pipe and the bank assertions' behaviour under an unknown
+reset. From freeze on, an RTL change needs a reason from a report, a review or
+a failing test, and CI measures line and branch coverage at both levels on
+every run.
+
+The outline was derived from areas measured with the frozen RTL, laid out on
+the trial-netlist floorplan: 3,053 um2 of cells in a partition, 8,861 um2 in
+the top, and 3,674 um2 of RAMs in a partition, 62,676 um2 in all. At 53% that
+needs about 118,300 um2, or 486 x 243 um at 2:1, and the floorplan at RTL
+freeze rounds it onto the grids as described there. On a first outline of
+that size (partition 110.592 x 86.40 um) the areas grew to 63,103 um2, 53.6%,
+so the partition was made two row pairs taller.
+
+The freeze run gives these areas on the final outline. Cell areas are of the
+routed databases without fillers, and the RAM areas are those of their
+abstracts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - RAMs
+     - RAM area (um2)
+   * - partition, one copy
+     - 17,129
+     - 3,060.5
+     - 2 x 64x256 and 2 x 128x64
+     - 3,674.0
+   * - partitions, eight copies
+     - 137,032
+     - 24,484
+     - 32
+     - 29,392
+   * - top, own
+     - 59,343
+     - 8,748
+     -
+     -
+   * - all levels
+     - 196,375
+     - 33,232
+     - 32
+     - 29,392
+
+* Die: 484.164 x 245.160 um, 118,698 um2 (1.97:1, long side east-west).
+* Utilization: (33,232 + 29,392) / 118,698 = 52.8%.
+* Partition: 110.592 x 87.48 um, 9,675 um2, 69.6% of it in cells and RAMs.
 
 Verification
 ------------

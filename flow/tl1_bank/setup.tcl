@@ -10,17 +10,19 @@ foreach file {kit stage pins scan checks} {
 }
 
 # OUTLINE
-# The plan's die of 475 x 238 um (53% of it in cells and RAMs) holds four
-# columns between two 6 um margins and three 10 um channels, (475 - 12 - 30) / 4
-# = 108.25 um, and two rows beside the 8 um south strip, 45 um spine and 12 um
-# north strip, (238 - 65) / 2 = 86.5 um. Both figures are set again from
-# measured area at RTL freeze. The width is then a whole number of 1.728 um
-# steps, the least common multiple of the M7 pitch (0.064), the site (0.054)
-# and the M1 pitch (0.036), so that copies stand on the top's M7 grid. The
-# height is a whole number of row pairs (0.54 um), so that rows, rails and
-# straps mirror onto themselves in MX.
-set plan_width 108
-set plan_height 86
+# Set at RTL freeze from measured areas. The partition's cells (3,053 um2) and
+# RAMs (3,674 um2) eight times and the top's cells (8,861 um2) make 62,676 um2,
+# which at 53% needs about 118,300 um2, or 486 x 243 um at 2:1. Four columns
+# between two 6 um margins and three 10 um channels give (486 - 42) / 4 =
+# 111 um, taken as 64 steps of 1.728 um, the least common multiple of the M7
+# pitch (0.064), the site (0.054) and the M1 pitch (0.036), so that copies
+# stand on the top's M7 grid. Two rows beside the 8 um south strip, 45 um
+# spine and 17 um north strip give (243 - 70) / 2 = 86.5 um, taken as 162 row
+# pairs (0.54 um) so that rows, rails and straps mirror onto themselves in MX.
+# That is two pairs more than 86.5 um gives, because the cells measured on the
+# first such outline came to 53.6% of it.
+set plan_width 110.6
+set plan_height 87.5
 set die_width [expr {1.728 * round($plan_width / 1.728)}]
 set die_height [expr {0.540 * round($plan_height / 0.540)}]
 set core_margin 1.080
