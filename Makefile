@@ -210,3 +210,16 @@ runs/bank_routed.png: $(BANK)/reports/bank_routed.png
 .PHONY: signoff
 signoff: ram-libs
 	scripts/signoff_all.sh
+
+# IR MAPS
+# The static drop of each rail from each level's sign-off run, drawn from its
+# voltage tables at the supply of that analysis (0.7 V, TT).
+IR_VOLTS := 0.7
+runs/ir_%.png: FORCE
+	@level=$(word 1,$(subst _, ,$*)); rail=$(lastword $(subst _, ,$*)); \
+	case $$level in bank) name=tl1_bank ;; top) name=erne_tl1 ;; *) echo "ir map: no level $$level"; exit 1 ;; esac; \
+	scripts/ir_map.py --voltage $(BUILD)/signoff/$$name/ir/$$rail.voltage.csv --rail $$rail --volts $(IR_VOLTS) \
+	  --bin 0.5 --def $(BUILD)/$$name/final.def --title $$name --out $@
+
+.PHONY: ir-maps
+ir-maps: runs/ir_bank_VDD.png runs/ir_bank_VSS.png runs/ir_top_VDD.png runs/ir_top_VSS.png

@@ -25,10 +25,14 @@ name = "fakeregfile_128x64"
 lib = { typical = "build/power/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
+# The gate-level runs take the partition's routed netlist, as the chip will.
+# Its RTL would bring the bank's assertions, which fire from a random start
+# before the reset has reached the partition.
 [[macro]]
 name = "tl1_bank"
 lef = "build/tl1_bank/views_07_eco/tl1_bank.lef"
 gds = "build/tl1_bank/final.gds"
+model = ["build/tl1_bank/final.v"]
 lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build/tl1_bank/views_07_eco/tl1_bank_typical.lib", fast = "build/tl1_bank/views_07_eco/tl1_bank_fast.lib" }
 
 # Ports the specification gives no budget: scan, clocks and resets in func,
