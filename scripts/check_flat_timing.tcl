@@ -93,6 +93,12 @@ if {$parasitics eq "spef"} {
 }
 
 # CONSTRAINTS
+# On the routed netlists the port budgets follow the built trees, as in the
+# flow and in sign-off, so the constraints are read with the trees marked
+# built.
+if {$parasitics eq "spef"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc
 if {$parasitics eq "spef"} {
   set_propagated_clock [all_clocks]
