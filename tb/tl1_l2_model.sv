@@ -52,6 +52,7 @@ module tl1_l2_model
   bit                read_lagging [NUM_IDS];
   bit                lagging_lines [logic [LINE_W-1:0]];  // lines of quads in flight at an invalidate's response
   int                read_order [$];
+  logic [AXI_ID_W-1:0] line_id [logic [LINE_W-1:0]];      // ID of the latest read of each line
 
   // STRAY BEATS
   typedef struct packed {
@@ -206,6 +207,7 @@ module tl1_l2_model
       lagging_lines.delete(line);
     end
     read_order.push_back(id);
+    line_id[line] = arid;
     ar_count++;
     outstanding++;
     bank_outstanding[bank]++;

@@ -846,6 +846,29 @@ module tl1_tb;
     end
   endtask
 
+  // Sends one line on every bank, in two quads, and waits for them.
+  task automatic send_row(logic [LINE_W-1:0] lines [NUM_BANKS], int warp);
+    send(quad_of(warp, lines_of(lines[0], lines[1], lines[2], lines[3])));
+    send(quad_of(warp + 1, lines_of(lines[4], lines[5], lines[6], lines[7])));
+    wait_drained(6000, 2);
+  endtask
+
+  // PSEUDO-LRU OF ONE SET
+  // Bit 0 names the half of the next victim, bits 1 and 2 the way within the lower and upper half.
+  function automatic logic [2:0] plru_touch(logic [2:0] tree, int way);
+    tree[0] = !way[1];
+    if (way[1]) begin
+      tree[2] = !way[0];
+    end else begin
+      tree[1] = !way[0];
+    end
+    return tree;
+  endfunction
+
+  function automatic int plru_victim(logic [2:0] tree);
+    return tree[0] ? 2 + int'(tree[2]) : int'(tree[1]);
+  endfunction
+
   task automatic change_memory();
     l2.version++;
     reference.max_version = l2.version;
@@ -983,6 +1006,12 @@ module tl1_tb;
     logic [LINE_W-1:0] previous_touched [NUM_BANKS];
     logic [LINE_W-1:0] previous_newest [NUM_BANKS];
     logic [LINE_W-1:0] group_lines [5];
+    logic [LINE_W-1:0] row [NUM_BANKS];
+    logic [LINE_W-1:0] way_line [NUM_BANKS][NUM_WAYS];
+    logic [2:0] tree [NUM_BANKS];
+    int fetched [NUM_BANKS][NUM_WAYS];
+    int touch_order [4][2];
+    int victim;
     int ars;
     int hits;
     int misses;
@@ -1119,6 +1148,68 @@ module tl1_tb;
     end
     wait_drained();
     check_counters(hits, misses);
+
+    // exact victims in set 7 of every bank. The tree is followed as the Victim rule of the bank
+    // gives it: four misses fill the set, hits reorder it, and between the set's misses other sets
+    // of the bank miss and hit, which must leave set 7's tree alone.
+    l2.interleave = 1'b0;
+    for (int k = 0; k < NUM_WAYS; k++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        row[b] = fresh_line(b, 7);
+      end
+      send_row(row, 20);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        fetched[b][k] = int'(l2.line_id[row[b]][WAY_W-1:0]);
+        way_line[b][fetched[b][k]] = row[b];
+      end
+    end
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      // Four misses into an idle set take four ways, each in the half that the one before left.
+      if (fetched[b][1] / 2 == fetched[b][0] / 2 || fetched[b][2] != (fetched[b][0] ^ 1)
+          || fetched[b][3] != (fetched[b][1] ^ 1)) begin
+        report("VICTIM", $sformatf("bank %0d set 7 filled ways %0d %0d %0d %0d in turn", b,
+                                   fetched[b][0], fetched[b][1], fetched[b][2], fetched[b][3]));
+      end
+      tree[b] = 3'b000;
+      for (int k = 0; k < NUM_WAYS; k++) begin
+        tree[b] = plru_touch(tree[b], fetched[b][k]);
+      end
+    end
+    touch_order = '{'{2, 0}, '{1, 3}, '{3, 2}, '{0, 1}};
+    for (int round = 0; round < 4; round++) begin
+      // hits on two ways
+      for (int h = 0; h < 2; h++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          row[b] = way_line[b][touch_order[round][h]];
+          tree[b] = plru_touch(tree[b], touch_order[round][h]);
+        end
+        send_row(row, 22);
+      end
+
+      // other sets of the bank
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        row[b] = fresh_line(b, 8 + round);
+      end
+      send_row(row, 24);
+      send_row(row, 26);
+
+      // the next miss of set 7
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        row[b] = fresh_line(b, 7);
+      end
+      send_row(row, 28);
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        victim = int'(l2.line_id[row[b]][WAY_W-1:0]);
+        if (victim != plru_victim(tree[b])) begin
+          report("VICTIM", $sformatf("bank %0d set 7 round %0d: miss filled way %0d, expected way %0d", b, round,
+                                     victim, plru_victim(tree[b])));
+        end
+        way_line[b][victim] = row[b];
+        tree[b] = plru_touch(tree[b], victim);
+      end
+    end
+    l2.interleave = 1'b1;
+    check_counters();
 
     // random hits, misses, merges and evictions with jittered latency and idle beats
     l2.base_latency = 30;
@@ -1385,6 +1476,14 @@ module tl1_tb;
     int rounds;
     int bound;
     int worst;
+    logic [LINE_W-1:0] probe [NUM_BANKS];
+    logic [LINE_W-1:0] early_hit [NUM_BANKS];
+    logic [LINE_W-1:0] same_set_hit [NUM_BANKS];
+    logic [LINE_W-1:0] filler [NUM_BANKS];
+    logic [LINE_W-1:0] crowd [5];
+    logic [LINE_W-1:0] warm_lines [$];
+    int out_before;
+    int crowded;
 
     warm_banks(4, 30);
     take_baseline();
@@ -1553,6 +1652,76 @@ module tl1_tb;
     reference.measure_latency = 1'b0;
     $display("FIGURE starvation_latency_cycles %0d", worst);
     check_counters(0, 2 * 36 * PIXELS);
+
+    // lines that stay valid through the two cases below
+    l2.base_latency = 20;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      crowded = (2 * b + 4) % NUM_SETS;
+      probe[b] = make_line(b, crowded + 1, 31);
+      early_hit[b] = make_line(b, (crowded + 2) % NUM_SETS, 31);
+      same_set_hit[b] = make_line(b, 3, 32);
+      filler[b] = make_line(b, (crowded + 8) % NUM_SETS, 31);
+      warm_lines.push_back(probe[b]);
+      warm_lines.push_back(early_hit[b]);
+      warm_lines.push_back(same_set_hit[b]);
+      warm_lines.push_back(filler[b]);
+    end
+    warm(warm_lines);
+    take_baseline();
+
+    // an entry with no way holds only its own set: in each bank, with every read held, A to D take
+    // the four ways of an even set, a hit between C and D leaves entry 3 free, and E parks with no
+    // way in it. A later hit of the next set must return while E waits.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      crowded = (2 * b + 4) % NUM_SETS;
+      for (int i = 0; i < 5; i++) begin
+        crowd[i] = fresh_line(b, crowded);
+      end
+      l2.r_hold = 1'b1;
+      send(quad_of(24, lines_of(crowd[0], crowd[1], crowd[2], filler[(b + 4) % NUM_BANKS])));
+      send(quad_of(25, lines_of(early_hit[b], crowd[3], crowd[4], filler[(b + 4) % NUM_BANKS])));
+      out_before = reference.warp_out_count[26];
+      send(quad_of(26, lines_of(probe[b], filler[(b + 4) % NUM_BANKS], filler[(b + 5) % NUM_BANKS],
+                                filler[(b + 6) % NUM_BANKS])), 20);
+      wait_warp(26, out_before + 1, 150, "NO_WAY_HOLD");
+
+      // A request of the crowded set on the pending line A waits at the head of the bank's request queue
+      // while E has no way, and a later hit of the bank waits behind it.
+      out_before = reference.warp_out_count[30];
+      send(quad_of(29, lines_of(crowd[0], filler[(b + 4) % NUM_BANKS], filler[(b + 5) % NUM_BANKS],
+                                filler[(b + 6) % NUM_BANKS])));
+      send(quad_of(30, lines_of(early_hit[b], filler[(b + 4) % NUM_BANKS], filler[(b + 5) % NUM_BANKS],
+                                filler[(b + 6) % NUM_BANKS])), 4);
+      wait_cycles(100);
+      if (reference.warp_out_count[30] != out_before) begin
+        report("NO_WAY_HOLD", $sformatf("bank %0d returned a hit queued behind a request of a set with an entry parked with no way", b));
+      end
+      l2.r_hold = 1'b0;
+      wait_drained(6000, 2);
+    end
+    check_counters();
+
+    // a deep entry with a way holds no set: in each bank, with the read held, 23 requests on line X
+    // of set 3 fill entries 0 to 22, all with X's way, and a hit in set 3 must return, since only an
+    // entry with no way holds new requests of its set
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      send(quad_of(27, lines_of(same_set_hit[b], filler[(b + 4) % NUM_BANKS], filler[(b + 5) % NUM_BANKS],
+                                filler[(b + 6) % NUM_BANKS])));
+      wait_drained(6000, 2);
+      line = fresh_line(b, 3);
+      l2.r_hold = 1'b1;
+      for (int i = 0; i < 5; i++) begin
+        send(quad_of(27, lines_of(line, line, line, line)));
+      end
+      send(quad_of(27, lines_of(line, line, line, filler[(b + 4) % NUM_BANKS])));
+      out_before = reference.warp_out_count[28];
+      send(quad_of(28, lines_of(same_set_hit[b], filler[(b + 4) % NUM_BANKS], filler[(b + 5) % NUM_BANKS],
+                                filler[(b + 6) % NUM_BANKS])), 20);
+      wait_warp(28, out_before + 1, 150, "DEEP_ENTRY");
+      l2.r_hold = 1'b0;
+      wait_drained(6000, 2);
+    end
+    check_counters(NUM_BANKS * (4 + 1 + 4), NUM_BANKS * 23);
   endtask
 
   // INVALIDATE-ALL
@@ -1991,6 +2160,20 @@ module tl1_tb;
     lite.rready_percent = 100;
     lite.bready_percent = 100;
 
+    // three write addresses back to back with the data held back: the second waits in the address
+    // queue's second entry while the port already shows the third, and must keep its own address.
+    // An unmapped word answers SLVERR and a read-only register OKAY.
+    tags[0] = lite.post_write(REG_QUADS, 32'h0, 4'hF, 0, 12);
+    tags[1] = lite.post_write(12'h100, 32'h1, 4'h1);
+    tags[2] = lite.post_write(REG_CONTROL, 32'h1, 4'h1);
+    for (int i = 0; i < 3; i++) begin
+      wait_lite(tags[i], "a queued write");
+    end
+    if (lite.result_resp[tags[0]] !== 2'b00 || lite.result_resp[tags[1]] !== 2'b10 || lite.result_resp[tags[2]] !== 2'b00) begin
+      report("REGISTER", $sformatf("queued writes to QUADS, 0x100 and CONTROL answered %b %b %b, expected 00 10 00",
+                                   lite.result_resp[tags[0]], lite.result_resp[tags[1]], lite.result_resp[tags[2]]));
+    end
+
     // INVALIDATE reads back as zero
     invalidate_all(1'b0);
     expect_read(REG_CONTROL, 32'h00000001);
@@ -2002,6 +2185,7 @@ module tl1_tb;
     quad_lines_t hits;
     quad_lines_t lines;
     int warp_out;
+    int older_slots [2] = '{7, 10};
 
     warm_banks(4, 4);
     take_baseline();
@@ -2029,6 +2213,27 @@ module tl1_tb;
       send(quad_of(6, hits));
       send(quad_of(6, (gap % 2) ? lines_of(fresh_line(0, 6), hits[1], hits[2], hits[3]) : hits), gap);
       send(quad_of(6, hits), 1);
+      wait_drained();
+    end
+    check_counters();
+
+    // order kept in high slots: warp 11 takes slot 7 or 10 with a held miss and slot 21 with hits,
+    // the other slots hold hits of warp 10, and warp 12 is allocated last, so that the pair is of one
+    // warp while the quad at the port is of another
+    foreach (older_slots[k]) begin
+      out_ready_mode = 3;
+      l2.r_hold = 1'b1;
+      for (int slot = 0; slot < 23; slot++) begin
+        if (slot == older_slots[k]) begin
+          send(quad_of(11, lines_of(fresh_line(1, 7), hits[1], hits[2], hits[3])));
+        end else begin
+          send(quad_of((slot == 21) ? 11 : ((slot == 22) ? 12 : 10), hits));
+        end
+      end
+      wait_cycles(60);
+      out_ready_mode = 0;
+      wait_cycles(80);
+      l2.r_hold = 1'b0;
       wait_drained();
     end
     check_counters();
