@@ -34,12 +34,15 @@ set m7_width 0.544
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells of the spine, strips, channels and margins: rails and M5
-# straps as in the partition, and narrow M6 straps up to the M7 straps. The M6
-# pairs take about 7% of the spine's east-west tracks on that layer. The
-# spine's middle falls halfway between two M6 straps, so that the outermost
-# stand 2.6 um inside its rows and under the core's M7 straps, which stop
-# short of the copies (below). A strap at the very edge of the spine would be
-# left without a via to M7.
+# straps as in the partition, and narrow M6 straps up to the M7 straps, a
+# strap every 2.7 um with the nets alternating. At twice that pitch the top
+# rows of the north strip stood 9.6 um of M5 away from their nearest VDD
+# strap, and the port registers there dropped 2.17% against the top's 1.6%.
+# The pairs take about 14% of the spine's east-west tracks on M6. The spine's
+# middle falls halfway between two M6 straps, so that the outermost stand
+# 2.3 um inside its rows and under the core's M7 straps, which stop short of
+# the copies (below). A strap at the very edge of the spine would be left
+# without a via to M7.
 set spine_bottom 0
 set spine_top [expr {double([$die dy]) / $units}]
 foreach instance $bank_instances {
@@ -50,13 +53,14 @@ foreach instance $bank_instances {
     set spine_top [expr {min($spine_top, double([$box yMin]) / $units)}]
   }
 }
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m6_offset [expr {fmod(($spine_bottom + $spine_top) / 2 - $m6_pitch / 4 - $core_bottom, $m6_pitch / 2)}]
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] -pitch $m6_pitch \
+  -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_step / 2 - $m7_width}] \
   -pitch $m7_step -offset [lindex $columns(VDD) 0] -starts_with POWER
 
