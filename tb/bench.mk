@@ -24,7 +24,7 @@ bench-runs:
 # VERILATOR
 $(BENCH_PROGRAM): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	verilator --binary --timing --assert --timescale 1ns/1ps -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
 	  --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  -Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { grep -m 5 -A 3 '%Error' $(BENCH_DIR)/build.log; exit 1; }
