@@ -27,17 +27,19 @@ step() {
 # RUN-TIME RAM LIBERTY THAT THE SIGN-OFF CONFIGURATIONS NAME
 step ram-libs make ram-libs
 
-# FUNCTION AND COVERAGE AT BOTH LEVELS
+# FUNCTION AND COVERAGE OF THE PARTITION
 step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/bank-function"
-step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/top-function"
 
 # BANK FLOW THROUGH GLOBAL PLACEMENT, FLOORPLAN AND SCAN TARGETS
 step bank-flow make ci-flow
 step bank-equivalence make equiv-bank
 step bank-early signoff run signoff/tl1_bank.toml --early build/tl1_bank/03_gpl.def --out "$out/bank-early"
 
-# ROUTED BANK VIEWS, WHICH THE TOP IS TIMED ON
-step bank-views make final-views-bank
+# ROUTED PARTITION: ITS NETLIST IS THE TOP'S MODEL OF IT, ITS VIEWS TIME THE TOP
+step bank-final make final-bank final-views-bank
+
+# FUNCTION AND COVERAGE OF THE TOP
+step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/top-function"
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top-synthesis make synth-top
