@@ -17,6 +17,11 @@ set reports [file join $build_dir reports]
 # again before the checks.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+
+# Sign-off's extraction put a few slews up to 9% above the flow's (335 ps
+# against 308 on one net), so the round holds slews to 90% of the cells'
+# 320 ps limit.
+set_max_transition 288 [current_design]
 extract_wires
 set misses {}
 foreach corner {slow fast} {
