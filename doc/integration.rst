@@ -231,121 +231,58 @@ switches. The supply comes in from bumps over the whole outline:
 
 The peak workload is the testbench's sustained run. For analysis every RAM
 counts 5 mW per 64x256 and 2 mW per 128x64 at 1 GHz, 112 mW for the 32 RAMs.
-The block's peak power figure and the IR maps per rail have not been produced
-yet.
+Sign-off gives the block 199.3 mW at TT on that run, 19.1 mW of it in each
+partition. The static drop is 1.20% (VDD) and 1.27% (VSS) at the top and
+0.47% and 0.42% in the partition, and at 1.25 times the power the two add to
+at most 2.14%. The IR maps of each rail are in the project's run records.
 
 Hand-off views
 --------------
 
-``make`` builds the views under ``build/``. The partition's flow runs to its
-ECO stage and writes every view. The top's flow so far ends at placement, so
-its routed views are not yet written.
+``make handoff`` builds both levels from the committed files and gathers
+their views in ``build/handoff/``, one folder for each level, with a
+``SHA256SUMS`` list. Each Liberty view is written in a session of its own
+corner, from the constraints without their input drivers.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
-     - Target
-     - Path under ``build/``
-     - Target written
-   * - netlist, synthesized
-     - partition
-     - ``synth-bank``
-     - ``synth/tl1_bank.v``
-     - yes
-   * - netlist, routed
-     - partition
-     - ``final-bank``
-     - ``tl1_bank/final.v``
-     - yes
-   * - DEF, routed
-     - partition
-     - ``final-bank``
-     - ``tl1_bank/final.def``
-     - yes
+     - ``tl1_bank/``
+     - ``erne_tl1/``
    * - GDS
-     - partition
-     - ``gds-bank``
-     - ``tl1_bank/final.gds``
-     - yes
+     - ``tl1_bank.gds`` (RAMs as empty cells)
+     - ``erne_tl1.gds`` (the partition's GDS merged in)
    * - LEF
-     - partition
-     - ``final-views-bank``
-     - ``tl1_bank/views_07_eco/tl1_bank.lef``
-     - yes
-   * - Liberty, slow, typical and fast
-     - partition
-     - ``final-views-bank``
-     - ``tl1_bank/views_07_eco/tl1_bank_slow.lib``, ``_typical.lib``,
-       ``_fast.lib``
-     - yes
-   * - SPEF
-     - partition
-     - ``final-views-bank``
-     - ``tl1_bank/views_07_eco/tl1_bank.spef``
-     - yes
-   * - LEF and Liberty of the placed partition, for the top's flow
-     - partition
-     - ``bank-views``
-     - ``tl1_bank/views/``
-     - yes
-   * - netlist, synthesized
-     - top
-     - ``synth-top``
-     - ``synth/erne_tl1.v``
-     - yes
-   * - DEF and netlist, placed
-     - top
-     - ``place-top``
-     - ``erne_tl1/04_place.def``, ``erne_tl1/04_place.v``
-     - yes
-   * - bump feed points for sign-off
-     - top
-     - ``top-bumps``
-     - ``erne_tl1/power_sources.toml``
-     - yes
-   * - clock tree, routing and ECO
-     - top
-     -
-     -
-     - not yet
-   * - GDS, DEF and netlist, routed
-     - top
-     -
-     - ``erne_tl1/final.gds``, ``final.def``, ``final.v``
-     - not yet
-   * - LEF, Liberty per corner, SPEF
-     - top
-     -
-     -
-     - not yet
+     - ``tl1_bank.lef``
+     - ``erne_tl1.lef``
+   * - Liberty, SS, TT and FF
+     - ``tl1_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``erne_tl1_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist, routed
+     - ``tl1_bank.v``
+     - ``erne_tl1.v`` (the partition as a cell)
+   * - SPEF, extracted with the kit's rules
+     - ``tl1_bank.spef``
+     - ``erne_tl1.spef``
+   * - SDC per mode
+     - ``tl1_bank.func.sdc``, ``tl1_bank.shift.sdc`` with ``tl1_bank.sdc``
+     - ``erne_tl1.func.sdc``, ``erne_tl1.shift.sdc`` with ``erne_tl1.sdc``
 
-The SDC of each mode is committed, not built: ``constraints/erne_tl1.func.sdc``
-and ``constraints/erne_tl1.shift.sdc`` for the top, and
-``constraints/tl1_bank.func.sdc`` and ``constraints/tl1_bank.shift.sdc`` for
-the partition. They source the common file of their level and the SDC
+The SDC files of each mode source the common file of their level and the SDC
 procedures installed with the sign-off command, so they need that
-installation. A target that writes a self-contained SDC per mode under
-``build/`` is not yet written.
-
-The partition's GDS holds the RAMs as empty cells, because the kit has
-abstracts of these memories without a layout. The partition's routed views
-are timed on its built tree with parasitics extracted by the kit's rules, and
-the SPEF is that one extraction.
+installation. The kit has abstracts of the RAMs without a layout, so the RAMs
+stay empty cells in both GDS files.
 
 Known limitations
 -----------------
 
-* The design is not signed off. No level has yet passed the sign-off command,
-  and the testbench does not yet pass every run on the present RTL.
-* The top is placed, and its clock tree and routing are in progress. Until
-  they land there is no routed top and none of its hand-off views.
-* The outline, the partition size, the bump array and the feed points are
-  those of the trial-netlist floorplan. They are derived again at RTL freeze
-  from measured areas.
 * The RAMs (``fakeram7_64x256`` and ``fakeregfile_128x64``) have a typical
   Liberty view only, and their delays are derated by 10% each way. Timing and
   power figures that rest on them are estimates.
-* The peak workload's power, the IR maps and the timing reports per mode and
-  corner of the whole block come with sign-off.
+* The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device, and the RAMs are checked at their pins
+  only.
+* The kit has no antenna rules, so no antenna check applies.
+* The block's power and IR figures come from the testbench's sustained run,
+  without cell delays, so glitch power is left out.

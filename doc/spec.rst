@@ -1075,8 +1075,8 @@ whole site pairs (0.108 um) in x and whole row pairs in y.
 
 * Width: 6.336 + 4 x 110.592 + 3 x 9.792 + 6.084 = 484.164 um.
 * Height: 8.10 + 87.48 + 45.09 + 87.48 + 17.01 = 245.160 um.
-* The measured 62,625 um2 of cells and RAMs of the freeze run fill 52.8% of
-  it.
+* The 62,856 um2 of cells and RAMs of the signed-off layouts fill 53.0% of
+  it (52.8% before the top's denser M6 grid and its last ECO added buffers).
 
 The top's cells are placed by region, and other cells may share each region:
 
@@ -1102,8 +1102,8 @@ Measured figures
 
 The table holds the figures of the runs named in it. The first synthesis is of
 the trial netlists, with the partitions kept as boxes in the top's synthesis.
-The trial placement is that of the trial-netlist floorplan. The freeze run
-takes the frozen RTL to its routed databases on the floorplan at RTL freeze.
+The trial placement is that of the trial-netlist floorplan. The signed-off
+layouts are the frozen RTL's routed databases on the floorplan at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1142,8 +1142,8 @@ takes the frozen RTL to its routed databases on the floorplan at RTL freeze.
      - trial placement
    * - standard-cell area (um2)
      - 30,300
-     - 33,232 (8 x 3,060.5 + 8,748.4)
-     - freeze run
+     - 33,464 (8 x 3,060.5 + 8,979.7)
+     - signed-off layouts
    * - partition (um)
      - 108 x 84
      - 110.592 x 87.48
@@ -1250,9 +1250,10 @@ grid scripts hold the values.
      - straps every 2.7 um, alternating, about 20% of M6
    * - M6, top
      - 0.288
-     - 10.8
-     - a pair every 10.8 um in the spine, strips, channels and margins,
-       about 7% of the spine's M6 tracks
+     - 5.4
+     - a strap every 2.7 um, alternating, in the spine, strips, channels and
+       margins, about 14% of the spine's M6 tracks; at 10.8 um the north
+       strip's top rows dropped 2.17% on VDD
    * - M7
      - 0.544
      - 10.752
@@ -1467,8 +1468,8 @@ freeze rounds it onto the grids as described there. On a first outline of
 that size (partition 110.592 x 86.40 um) the areas grew to 63,103 um2, 53.6%,
 so the partition was made two row pairs taller.
 
-The freeze run gives these areas on the final outline. Cell areas are of the
-routed databases without fillers, and the RAM areas are those of their
+The signed-off layouts give these areas on the final outline. Cell areas are
+of the routed databases without fillers, and the RAM areas are those of their
 abstracts.
 
 .. list-table::
@@ -1490,18 +1491,18 @@ abstracts.
      - 32
      - 29,392
    * - top, own
-     - 59,343
-     - 8,748
+     - 62,755
+     - 8,980
      -
      -
    * - all levels
-     - 196,375
-     - 33,232
+     - 199,787
+     - 33,464
      - 32
      - 29,392
 
 * Die: 484.164 x 245.160 um, 118,698 um2 (1.97:1, long side east-west).
-* Utilization: (33,232 + 29,392) / 118,698 = 52.8%.
+* Utilization: (33,464 + 29,392) / 118,698 = 53.0%.
 * Partition: 110.592 x 87.48 um, 9,675 um2, 69.6% of it in cells and RAMs.
 
 Verification

@@ -108,3 +108,69 @@ or sign-off DRC violations. Area is standard-cell area.
      - 60,691
      - 8,797
      - top routing
+   * - flow on a new machine
+     - partition
+     - ECO stage, SIGNOFF PASS
+     - +111.4
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 16,541
+     - 3,000
+     - RTL freeze and sign-off of both levels
+   * - flow on a new machine, physical sign-off checks
+     - top
+     - ECO stage, sign-off without function
+     - +62.4
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - 61,865
+     - 8,925
+     - RTL freeze and sign-off of both levels
+   * - C2 hold, trial-netlist floorplan
+     - partition
+     - ECO stage
+     - +56.9
+     - 0
+     - +6.3
+     - not read
+     - 0
+     - 16,993
+     - 3,053
+     - RTL freeze and sign-off of both levels
+   * - C2 hold, trial-netlist floorplan
+     - top
+     - ECO stage
+     - +27.9
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - 61,929
+     - 8,861
+     - RTL freeze and sign-off of both levels
+   * - freeze run
+     - partition
+     - GDS, SIGNOFF PASS
+     - +80.0
+     - 0
+     - +7.1
+     - not read
+     - 0
+     - 17,129
+     - 3,061
+     - RTL freeze and sign-off of both levels
+   * - freeze run, final
+     - top
+     - GDS, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +6.8
+     - not read
+     - 0
+     - 62,755
+     - 8,980
+     - RTL freeze and sign-off of both levels

@@ -11,52 +11,47 @@ hardened partition `tl1_bank` placed eight times, with 32 SRAM macros.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: not signed off.** The partition `tl1_bank` is signed off (SIGNOFF
-PASS, recorded in `runs/signoff.csv`). The top is routed, but its whole
-sign-off run has not passed yet, so the design as a whole is not signed off.
-The RTL is not frozen. Open items are listed below and in `signoff/pending`.
+**Status: signed off.** Both levels pass the sign-off command on the frozen RTL: SIGNOFF PASS `tl1_bank` (28 checks) and SIGNOFF PASS `erne_tl1` (30 checks, among them the partition's own verdict), recorded in `runs/signoff.csv`. The own checks beside sign-off pass too, and `signoff/pending` is empty.
+
+The RTL is frozen (see RTL freeze in the specification). The die is
+484.164 x 245.160 um (118,698 um2), set from the measured areas at 53%
+utilization; the signed-off layouts fill 53.0% of it. IR maps of each rail at
+both levels are in `runs/` (`ir_bank_*.png`, `ir_top_*.png`).
 
 ## Targets and results
 
-Figures come from the partition's sign-off run and the top's last routing run
-on commit `ce3d8ea`; each row names the run that gave it (records in `runs/`).
+Figures come from the sign-off runs of both levels on commit `1440333` (records
+in `runs/`); each row names the run or check that gave it.
 
 | Target | Limit | Partition | Top | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS | ≥ 0 | +111 ps | +26 ps (flow, extracted) | partition sign-off; top routing record |
-| Hold, both modes, FF | ≥ 0 | +5.8 ps | +8.0 ps (flow, extracted) | partition sign-off; top routing record |
-| Static IR drop per rail at workload power | 0.8% / 1.6% (3% at 1.25 times peak, shared) | 0.63% | not measured yet | partition sign-off |
-| SLVT share of cells | ≤ 35% | 0.5% | 3.8% | flow reports of the routed databases |
+| Setup, both modes, SS | ≥ 0 | +80.0 ps | +55.8 ps | sign-off `slack` at each level |
+| Hold, both modes, FF | ≥ 0 | +7.1 ps | +6.8 ps | sign-off `slack` at each level |
+| Flat timing across the hierarchy, SS setup / FF hold | ≥ 0 | | +46.2 ps / +6.8 ps | `make check-flat-timing CHECK_STAGE=final` |
+| Static IR drop per rail at workload power | 0.8% / 1.6% | 0.47% / 0.42% | 1.20% / 1.27% | sign-off `ir` (VDD / VSS) |
+| Combined IR drop at 1.25 times workload power | 3% | | 2.14% (VDD, over `u_bank2`) / 2.08% (VSS) | `make check-ir-combined` |
+| Power, sustained workload, TT | | 19.1 mW each | 199.3 mW in all | sign-off `power` |
+| SLVT share of cells | ≤ 35% | 0.3% | 3.4% (1.2% flat) | `make check-vt CHECK_STAGE=final` |
 | Hit latency, uncontended | ≤ 16 cycles | | 12 cycles | testbench run `latency` |
 | Hit throughput, sustained | 1 quad per cycle | | 1.000 | testbench run `workload` |
-| Placed cells | about 202,000 | 16,541 each | 60,691 own | 193,019 in all (flow reports) |
+| Placed cells | about 202,000 | 17,129 each | 62,755 own | 199,787 in all (flow reports) |
+| Utilization over all levels | 53% | | 53.0% | `make check-utilization CHECK_STAGE=final` |
 | Coverage, lines and branches | ≥ 90% | | 100% / 100% | sign-off `coverage` at the top |
-| Mutants caught | 26 of 30, 14 of 20 | | 28 of 30, 14 of 20 | sign-off `mutants` at the top |
+| Mutants caught | 26 of 30, 14 of 20 | | 30 of 30, 18 of 20 | sign-off `mutants` at the top |
 
-## Closed and open
+## Open items
 
-Closed:
-- Specification, interface, integration notes and the design review table
-  (`doc/`), with the protocol models (`model/`, `make model`).
-- Full RTL and a self-checking testbench with a reference model and an L2
-  model: twelve runs, all passing in about ten seconds.
-- The partition from RTL to GDS, signed off: all 28 applicable checks pass,
-  among them mutants, gate-level simulation, equivalence, slack in both modes
-  at SS and FF, IR drop (0.63% against its 0.8% share), DRC and LVS.
-- The top routed at 1.0 GHz with no setup or hold violation in the flow's own
-  extracted timing.
-
-Open:
-- The top's whole sign-off run, and with it the top's IR drop, the combined IR
-  drop and the flat timing of the hierarchy.
-- The testbench's four-state run (`make bench-fourstate`) fails: three bank
-  assertions fire before reset has acted when the reset is unknown. `make
-  bench` builds the same runs in Verilator, as sign-off does, and passes.
-- A request parked with no way can be overtaken without bound by a sustained
-  stream of new misses to its set (found by the protocol models; fix proposed
-  in the specification, not in the RTL).
-- RTL freeze, and the outline re-derived from measured areas at 53%
-  utilization (today's die is 477.468 x 241.920 um at 52.1%).
+- Two mutants of the top's control draw survive (the bars are met). One
+  makes a bank read RAM B on a hit that needs only RAM A; it changes no port
+  in any cycle, only power. The other skips one LRU
+  update in a bank; it shows only when an invalidate lands in the one cycle
+  between two replays of a set, which the testbench cannot aim at from the
+  ports.
+- The C2 hold as built (with its T1 term) is not model-checked; the protocol
+  model checked the hold without invalidates or error responses.
+- The RAMs have a typical Liberty view only, derated by 10% each way, and
+  the kit has neither an LVS deck nor antenna rules (see the integration
+  notes).
 
 ## Building
 
@@ -68,17 +63,20 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function at both levels (design, bench, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels |
-| `make bench` | the twelve testbench runs |
+| `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels, the routed partition's views |
+| `make bench` | the twelve testbench runs in Verilator; `make bench-fourstate` runs them in four states |
 | `make model` | the two protocol models (outside CI) |
 | `make final-bank`, `make signoff-bank` | the partition to GDS, then its sign-off |
-| `make final-top`, `make signoff-top` | the top to GDS, then its sign-off |
-| `make checks` | the own checks beside sign-off: scan shift through every chain, four-state reset, SLVT share, utilization, channels, flat timing, combined IR |
+| `make final-top`, `make signoff-top` | the top to GDS, then its sign-off (after the partition's) |
+| `make handoff` | both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off at each, and the own checks |
+| `make checks CHECK_STAGE=final` | the own checks beside sign-off: scan shift through every chain, four-state reset, SLVT share, utilization, channels, flat timing, combined IR |
 | `make check-faults` | each own check run on its bad input, which it must fail |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes.
+inputs' content changes. The partition takes about two minutes from RTL to
+its views, the top about five, and each level's sign-off 15 to 50 minutes.
 
 ## Layout of the repository
 
@@ -90,7 +88,7 @@ inputs' content changes.
 | `model/` | Murphi models of the miss, fill and replay rules |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the layout flow: a small Tcl library and per-level stage scripts |
-| `tools/` | everything that names the four tools: make includes, synthesis scripts, equivalence job, log excerpts |
+| `tools/` | everything that names the four tools: make includes, synthesis scripts, layout hooks, equivalence job, log excerpts |
 | `signoff/` | sign-off configuration per level, locked limits, generated feed points, open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs, run records, layout pictures, report excerpts |
