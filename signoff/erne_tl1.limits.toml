@@ -67,3 +67,8 @@ min = 1.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# Outline fixed at RTL freeze: 484.164 x 245.160 um, 53% utilization over all levels
+[[goal]]
+figure = "die_area_um2"
+max = 118700

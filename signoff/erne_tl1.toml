@@ -88,11 +88,6 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release synchronized in tl1_reset_sync"
 
-# The outline fixed at RTL freeze from 53% utilization over all levels.
-[[goal]]
-figure = "die_area_um2"
-max = 118700
-
 # Activity for power: the steady-state window of the sustained run
 [power]
 workload = "test=workload"
