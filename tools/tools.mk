@@ -14,6 +14,10 @@ PNR_HOOKS := tools/hooks
 layout = FLOW_HOOKS=$(PNR_HOOKS) laypnr -threads $(PNR_THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
   || { grep -E 'ERROR|Error' $(2) | tail -20; exit 1; }
 
+# $(call route_overflow,LOG,REPORT): the overflow of each global route in a
+# stage's log, from the router's congestion tables; fails if there is none.
+route_overflow = tools/route_overflow.py $(1) $(2)
+
 # EQUIVALENCE
 EQCHECK_THREADS := 8
 # $(call equivalence,TOP,NETLIST,HINTS,WORK,LIBS,RTL,LOG)
