@@ -45,6 +45,7 @@ $(STAMPS)/tl1_bank.$(1).sum: $(3) flow/tl1_bank/$(2).tcl $(BANK_FLOW) $(TOOLS) F
 $(BANK)/$(1).odb: $(STAMPS)/tl1_bank.$(1).sum
 	@mkdir -p $(BANK)/logs
 	$$(call layout,flow/tl1_bank/$(2).tcl,$(BANK)/logs/$(1).log)
+	$$(stage_after)
 	@tail -1 $(BANK)/logs/$(1).log
 endef
 $(eval $(call bank_stage,01_floorplan,floorplan,$(SYNTH_DIR)/tl1_bank.v))
@@ -136,6 +137,10 @@ $(eval $(call bank_stage,06_route,route,$(BANK)/05_cts.odb))
 $(eval $(call bank_stage,07_eco,eco,$(BANK)/06_route.odb))
 $(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/tl1_bank.$(stage).sum: $(BANK_LATE_FLOW)))
 $(foreach stage,05_cts 06_route 07_eco,$(eval $(BANK)/$(stage).odb: private PNR_THREADS := 4))
+
+# A route whose overflow can't be read is no result.
+$(BANK)/06_route.odb: private stage_after = @$(call route_overflow,$(BANK)/logs/06_route.log,$(BANK)/reports/06_route.overflow) \
+  || { rm -f $@; exit 1; }
 
 .PHONY: cts-bank route-bank eco-bank gds-bank final-bank final-views-bank bank-image signoff-bank
 cts-bank: $(BANK)/05_cts.odb

@@ -11,8 +11,9 @@ set reports [file join $build_dir reports]
 
 # GLOBAL ROUTE
 # Over the partitions the top has M7 alone, north-south, so every east-west
-# wire stays in the spine and the strips. The route must end without overflow.
-global_route -congestion_report_file [file join $reports 06_route.congestion.rpt]
+# wire stays in the spine and the strips. Each global route prints its
+# congestion table (-verbose), from which the make step reads the overflow.
+global_route -verbose -congestion_report_file [file join $reports 06_route.congestion.rpt]
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -34,7 +35,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 global_route -start_incremental
-global_route -end_incremental
+global_route -end_incremental -verbose
 estimate_parasitics -global_routing
 puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 

@@ -38,6 +38,7 @@ $(TOP)/$(1).odb: private PNR_THREADS := $(TOP_THREADS)
 $(TOP)/$(1).odb: $(STAMPS)/erne_tl1.$(1).sum
 	@mkdir -p $(TOP)/logs
 	$$(call layout,flow/erne_tl1/$(2).tcl,$(TOP)/logs/$(1).log)
+	$$(stage_after)
 	@tail -1 $(TOP)/logs/$(1).log
 endef
 $(eval $(call top_stage,01_floorplan,floorplan,$(SYNTH_DIR)/erne_tl1.v))
@@ -95,6 +96,10 @@ $(eval $(call top_stage,05_cts,clock,$(TOP)/04_place.odb))
 $(eval $(call top_stage,06_route,route,$(TOP)/05_cts.odb))
 $(eval $(call top_stage,07_eco,eco,$(TOP)/06_route.odb))
 $(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
+
+# A route whose overflow can't be read is no result.
+$(TOP)/06_route.odb: private stage_after = @$(call route_overflow,$(TOP)/logs/06_route.log,$(TOP)/reports/06_route.overflow) \
+  || { rm -f $@; exit 1; }
 
 cts-top: $(TOP)/05_cts.odb
 route-top: $(TOP)/06_route.odb

@@ -18,7 +18,7 @@ set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M5 0.15
-global_route
+global_route -verbose
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -29,7 +29,7 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 40
 detailed_placement
 global_connect
 check_placement -verbose
-global_route -congestion_report_file [file join $reports 06_route.congestion.rpt]
+global_route -verbose -congestion_report_file [file join $reports 06_route.congestion.rpt]
 estimate_parasitics -global_routing
 puts "global route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
