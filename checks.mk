@@ -77,16 +77,18 @@ check-channels:
 
 # FLAT TIMING
 # Both levels' final netlists, with sign-off's parasitics, in both modes at
-# the slow and fast corners. The dry run times the placed netlists with ideal
+# the slow and fast corners, and in shift with scan_en free, which times the
+# scan enable's own tree. The dry run times the placed netlists with ideal
 # wires and clocks.
 CHECK_TOP_FINAL := build/erne_tl1/final.v
 CHECK_BANK_FINAL := build/tl1_bank/final.v
 CHECK_TOP_SIGNOFF := build/signoff/erne_tl1
 CHECK_BANK_SIGNOFF := build/signoff/tl1_bank
-FLAT_MODES := func shift
+FLAT_MODES := func shift shift_enable
 FLAT_CORNERS := slow fast
 FLAT_SDC_func := constraints/erne_tl1.func.sdc
 FLAT_SDC_shift := constraints/erne_tl1.shift.sdc
+FLAT_SDC_shift_enable := constraints/erne_tl1.shift_enable.sdc
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
 
@@ -126,13 +128,14 @@ check-ir-combined:
 
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults
-CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing ir-combined
+CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable ir-combined
 fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
 fault_says_xprop := ^FAULT m_axi_arvalid is unknown
 fault_says_vt := ^FAULT vt_slvt_heavy: SLVT is
 fault_says_utilization := ^FAULT utilization is
 fault_says_channels := ^FAULT channel east of u_bank0 is
 fault_says_flat-timing := ^FAULT func slow: setup slack is
+fault_says_scan-enable := ^FAULT shift_enable slow: scan_en setup slack is
 fault_says_ir-combined := ^FAULT VDD at u_bank
 
 .PHONY: $(addprefix fault-,$(CHECK_FAULT_NAMES))
@@ -182,6 +185,11 @@ fault-channels:
 fault-flat-timing:
 	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_SDC_func=tests/cases/flat_short_period.sdc CHECK_OUT=$(CHECK_FAULTS)/flat-timing
+
+# scan_en arrives 9.95 ns after the clock, which leaves its tree nothing.
+fault-scan-enable:
+	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=shift_enable FLAT_CORNERS=slow \
+	  FLAT_SDC_shift_enable=tests/cases/flat_scan_enable_late.sdc CHECK_OUT=$(CHECK_FAULTS)/scan-enable
 
 # Sign-off reports with 1.5% at the top and 1.2% in the partition on VDD.
 fault-ir-combined:

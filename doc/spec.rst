@@ -1400,6 +1400,35 @@ Each partition's chains come out at its interface edge and are joined to the
 top's ``scan_in`` and ``scan_out`` on the south edge. A simulation shifts a
 pattern through every chain in ``shift`` mode.
 
+The scan ports are timed at the 10 ns shift period against the clock of
+their chain (``clk``, or ``lite_clk`` for chain 36), with half the period
+outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay, max (ns)
+     - External delay, min (ns)
+     - Inside, setup (ns)
+   * - ``scan_in[*]``, ``scan_en``
+     - 5.0
+     - 0
+     - 10.0 - 5.0 - 0.03 = 4.97
+   * - ``scan_out[*]``
+     - 5.0
+     - 0
+     - 4.97
+
+Both sign-off modes hold ``scan_en`` constant by case analysis, so its own
+paths are timed in a third set of constraints, shift with ``scan_en`` free
+(``erne_tl1.shift_enable``). It covers the port, the buffer tree across the
+die and each of the 50,619 test enables of scan flops and clock gates, setup
+at SS and hold at FF, in the flat timing check. The flow repairs the tree for
+slew, load and hold on the routed top. Its setup is not repaired there, since
+``scan_en`` changes only in shift, but the tree is far inside its budget
+(the measured figures are in the run records).
+
 Timing budgets
 --------------
 

@@ -119,6 +119,32 @@ if {$hold < 0} {
   report_checks -path_delay min -digits 1
   incr faults
 }
+
+# SCAN ENABLE
+# In the shift_enable mode scan_en is free, and the mode is there for its
+# paths. Each must be timed, to every scan flop's and clock gate's test
+# enable (pin SE), in the partitions as in the top.
+if {$mode eq "shift_enable"} {
+  set port [get_ports scan_en]
+  set test_pins [llength [get_pins -hierarchical */SE]]
+  foreach side {max min} check {setup hold} {
+    set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+    if {![llength $paths]} { give_up "no $check path from scan_en is timed" }
+    set worst [get_property [lindex $paths 0] slack]
+    set ends [llength $paths]
+    puts [format "FLAT %-6s %-5s scan_en %s %8.1f ps at %d of %d test enables" $mode $corner $check $worst $ends $test_pins]
+    if {$ends < $test_pins} {
+      puts [format "FAULT %s %s: scan_en reaches %d of %d test enables" $mode $corner $ends $test_pins]
+      incr faults
+    }
+    if {$worst < 0} {
+      puts [format "FAULT %s %s: scan_en %s slack is %.1f ps" $mode $corner $check $worst]
+      report_checks -from $port -path_delay $side -digits 1
+      incr faults
+    }
+  }
+}
+
 if {$parasitics eq "none"} {
   puts "NOTE dry run without parasitics: wires are ideal and clocks are not propagated"
 }

@@ -11,12 +11,14 @@ set reports [file join $build_dir reports]
 
 # TIMING ON EXTRACTED WIRES
 # scan_en is held by case analysis in both modes, which hides its buffer tree
-# from the slew and load limits that sign-off holds it to. Through the round
-# the case analysis is lifted and the port's paths are left untimed, so that
-# its tree is checked and repaired for limits alone; the constraints are read
+# from the slew and load limits that sign-off holds it to, and from hold.
+# Through the round the case analysis is lifted, so that its tree is checked
+# and repaired for limits and hold. Its setup is left out here, since scan_en
+# changes only in shift, at the 10 ns period, where the flat timing check
+# times it; hold does not depend on the period. The constraints are read
 # again before the checks.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 # Sign-off's extraction put a few slews up to 9% above the flow's (335 ps
 # against 308 on one net), so the round holds slews to 90% of the cells'
