@@ -157,6 +157,20 @@ $(TOP)/views/erne_tl1.lef: $(STAMPS)/erne_tl1.views.sum
 
 final-views-top: $(TOP)/views/erne_tl1.lef
 
+# SIZE
+# Each level's placed cells split into what synthesis made, by unit, and what
+# the layout added: clock tree, hold, port and repair buffers, repair logic,
+# tie cells, taps, end caps and fillers.
+SIZE := $(BUILD)/size
+.PHONY: size-breakdown
+
+size-breakdown: $(BANK)/final.def $(BANK)/final.v $(TOP)/final.def $(TOP)/final.v
+	@mkdir -p $(SIZE)
+	scripts/size_breakdown.py --level tl1_bank --synth $(SYNTH_DIR)/tl1_bank.v --def $(BANK)/final.def \
+	  --final $(BANK)/final.v --blocks fakeram7_64x256,fakeregfile_128x64 --csv $(SIZE)/tl1_bank.csv
+	scripts/size_breakdown.py --level erne_tl1 --synth $(SYNTH_DIR)/erne_tl1.v --def $(TOP)/final.def \
+	  --final $(TOP)/final.v --blocks tl1_bank --csv $(SIZE)/erne_tl1.csv
+
 # HAND-OFF
 # Both levels' GDS, LEF, Liberty for each corner, netlist, SPEF and the SDC
 # of each mode, gathered in one folder for each level.
