@@ -124,7 +124,7 @@ CHECK_BANK_REPORT = $(CHECK_BANK_SIGNOFF)/report.json
 
 check-ir-combined:
 	scripts/check_ir_combined.py --top-report $(CHECK_TOP_REPORT) --bank-report $(CHECK_BANK_REPORT) \
-	  --scale 1.25 --limit-pct 3
+	  --scale 1.25 --limit-pct 3 --volts $(IR_VOLTS)
 
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults

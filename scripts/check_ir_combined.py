@@ -44,12 +44,11 @@ def rail_drops(path, name):
 
 
 # The top's worst drop at each partition's supply pins, where the run kept its voltage file.
-def partition_drops(folder, net, percent, volts):
+def partition_drops(folder, net, percent, supply):
     stem = re.sub(r"[^\w.!-]", "_", net)
     path = Path(folder) / "ir" / f"{stem}.voltage.csv"
     if not path.is_file() or percent <= 0:
         return None, path
-    supply = volts / (percent / 100)
     nominal = 0.0 if net.startswith(GROUNDS) else supply
     worst = {}
     with open(path) as stream:
@@ -69,6 +68,7 @@ def main():
     parser.add_argument("--bank-report", required=True)
     parser.add_argument("--scale", type=float, required=True, help="peak-workload power over the workload's own")
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--volts", type=float, required=True, help="the supply of the ir check")
     args = parser.parse_args()
 
     top = rail_drops(args.top_report, "erne_tl1")
@@ -82,7 +82,11 @@ def main():
     print(f"{'rail':<5} {'partition':<9} {'top %':>7} {'partition %':>12} {f'sum x {args.scale:g} %':>13} {'limit %':>8}")
     for net in sorted(top):
         top_percent, top_volts = top[net]
-        at_partitions, source = partition_drops(Path(args.top_report).parent, net, top_percent, top_volts)
+        # The report rounds the worst drop, so the supply is given, not derived from it.
+        if abs(top_volts / (top_percent / 100) - args.volts) > 0.01 * args.volts:
+            fail(f"{net}: the top's report gives {top_volts * 1e3:.2f} mV as {top_percent}%, "
+                 f"which does not fit a supply of {args.volts} V")
+        at_partitions, source = partition_drops(Path(args.top_report).parent, net, top_percent, args.volts)
         if at_partitions is None:
             at_partitions = {instance: top_percent for instance in BANK_INSTANCES}
             notes.append(f"{net}: {source} is missing, so every partition takes the top's worst drop")
