@@ -195,8 +195,11 @@ bank-image: $(BANK)/reports/bank_routed.png
 all: final-bank final-views-bank bank-image
 
 # SIGN-OFF OF THE BANK
+# SIGNOFF_FLAGS takes --record or --release for the runs that count.
+SIGNOFF_JOBS := 4
+SIGNOFF_FLAGS :=
 signoff-bank: final-bank ram-libs
-	signoff run signoff/tl1_bank.toml -j 4 --out $(BUILD)/signoff/tl1_bank
+	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tl1_bank
 
 # PICTURES FOR THE RUN RECORDS
 # Reduced copies of the layout pictures, committed under runs/.

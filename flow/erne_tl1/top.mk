@@ -140,7 +140,7 @@ top-routed-image: $(TOP)/reports/top_routed.png
 signoff-top: final-top
 	@test -f $(BUILD)/signoff/tl1_bank/report.json || \
 	  { echo "signoff-top: run the partition's sign-off first (make signoff-bank)"; exit 1; }
-	signoff run signoff/erne_tl1.toml -j 4 --out $(BUILD)/signoff/erne_tl1
+	signoff run signoff/erne_tl1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/erne_tl1
 
 # VIEWS OF THE ROUTED TOP
 # LEF, Liberty for each corner and SPEF, one corner a session.
