@@ -3,8 +3,19 @@ Runs
 
 One row for each run that decided something. Timing is at SS for setup and at
 FF for hold once both corners are timed (placement rows: SS, ideal clocks,
-estimated wires). Overflow is in global-route edges; DRC counts router markers
-or sign-off DRC violations. Area is standard-cell area.
+estimated wires). Overflow is in global-route edges for the trial placements,
+whose routes were run by hand. For routed runs it is the tracks over the
+router's adjusted capacity at the first and the last global route of the
+route stage (first / last), read from the stage's congestion tables; in no
+run that was read did an edge lack real tracks. DRC counts router markers or sign-off DRC
+violations. Area is standard-cell area.
+
+The route stage printed its congestion tables only from the closure runs on.
+The overflow of earlier rows comes from re-runs of their commits on the same
+machine with the tables printed, marked (re-run) where the re-run gave the
+row's cell count. The top's re-runs stopped after the route stage, so their
+count was compared with the ECO stage's of the row, which can only add
+cells. Rows whose runs could not be repeated say so.
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +70,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +111
      - 0
      - +5.8
-     - 0
+     - not logged; an earlier machine
      - 0
      - 16,541
      - 3,000
@@ -92,7 +103,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +69.2
      - 0
      - +6.7
-     - not read
+     - not logged; an earlier machine
      - 0
      - 61,060
      - 8,848
@@ -103,7 +114,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +26.2
      - 0
      - +8.0
-     - not read
+     - not logged; an earlier machine
      - 0
      - 60,691
      - 8,797
@@ -114,7 +125,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +111.4
      - 0
      - +5.8
-     - 0
+     - 10 / 13 (re-run)
      - 0
      - 16,541
      - 3,000
@@ -125,7 +136,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +62.4
      - 0
      - +7.1
-     - not read
+     - 0 / 0 in a re-run that did not repeat the row (62,843 cells at its route stage)
      - 0
      - 61,865
      - 8,925
@@ -136,7 +147,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +56.9
      - 0
      - +6.3
-     - not read
+     - 10 / 8 (re-run)
      - 0
      - 16,993
      - 3,053
@@ -147,7 +158,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +27.9
      - 0
      - +7.8
-     - not read
+     - 0 / 0 (re-run, 61,454 cells at its route stage)
      - 0
      - 61,929
      - 8,861
@@ -158,7 +169,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +80.0
      - 0
      - +7.1
-     - not read
+     - 16 / 25 (re-run)
      - 0
      - 17,129
      - 3,061
@@ -169,7 +180,7 @@ or sign-off DRC violations. Area is standard-cell area.
      - +55.8
      - 0
      - +6.8
-     - not read
+     - 0 / 0 (re-run, the row's 62,352 cells at the route stage)
      - 0
      - 62,755
      - 8,980
