@@ -9,7 +9,10 @@ the interface document, or the reason for making none. R1 to R13 came from the
 first pass and R14 to R18 from a second pass over the corrected plan. R19 came
 from working the bank's replay rules cycle by cycle as its RTL was written, and
 the protocol models confirmed it and added its second case. R20 came from the
-protocol models, and its fix is in the RTL.
+protocol models, and its fix is in the RTL. R21 to R28 came from reading that
+fix, the hold of new requests at T0, for failing cases, and the hold model was
+written to check them. R21 and R22 are costs of the fix that we accept, and
+the others found no fault, for the reason given.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -224,8 +227,112 @@ flow stage or check that covers them.
        request is then passed at most once, by the new request granted in the
        cycle of its park. In the reduced model the hold bounds the parks of a
        request to three.
-     - model variant with four replay entries; assertion ``no_way_passed`` in
-       the four-state runs; ``misses`` streams misses into one set behind the
-       request and checks that it returns; the last phase of ``replay`` sends
-       nine warps missing into one set and holds every quad to a latency bound
-       (it fails without the hold)
+     - model variant with four replay entries; hold model (the hold as
+       built, with invalidates and error responses); assertion
+       ``no_way_passed`` in the four-state runs; ``misses`` streams misses into
+       one set behind the request and checks that it returns; the last phase
+       of ``replay`` sends nine warps missing into one set and holds every quad
+       to a latency bound (it fails without the hold)
+   * - R21
+     - A request held at T0 is the head of the bank's request queue, so every
+       later request of the bank waits behind it, hits in other sets
+       included. Once the queue's 8 entries are full the crossbar has no
+       credit for the bank, and the next quad with a pixel on that bank stops
+       at the crossbar with every quad behind it. The wait lasts until every
+       entry of the set with no way has a way, at least one L2 round trip.
+     - medium
+     - No change. Letting later requests pass the head would need a request
+       queue that reorders. The held request waits only for the entries of
+       its set with no way, which need fills and replays but never a new
+       request, a credit or a free entry, so the wait ends. A set has such
+       entries only while all its ways are pending or held.
+     - ``replay`` (a request of a crowded set waits at the head while an
+       entry has no way, and a later hit of the bank behind it must return);
+       hold model with three entries (every request completes, in one set)
+   * - R22
+     - With the hold, a request with no way can still be passed by requests
+       already in the queue: the one new request granted in the cycle of its
+       park, lower-numbered entries with no way that the same event wakes,
+       and after an invalidate every entry of the set that held a way and
+       misses again. It parks again each time.
+     - medium
+     - No change. No new request joins the set while it waits, so the
+       requests that can pass it are the entries present at its park, and
+       each takes a way of the set at most once between invalidates. The
+       number of its parks is not bounded by a model.
+     - hold model ("one new request at most joins a set while an entry waits
+       with no way", "an entry with no way is passed twice between
+       invalidates"); last phase of ``replay`` (latency bound)
+   * - R23
+     - An invalidate between the park of a request with no way and its
+       replay. Pending ways turn discarded and valid ways invalid, while the
+       entries stay as they are. A valid way that turned invalid stays held
+       until its entry replays, and the request with no way can be woken by
+       the fill of a discarded way and take that way before the entries
+       parked on it replay and miss again.
+     - low
+     - No change. An invalidate changes no entry, so ``no_way_sets`` and the
+       hold go on through it. The fill of a discarded way still wakes the
+       entries of its set with no way, and the entries that lose their line
+       miss again, each at most once for that invalidate.
+     - hold model (invalidate in any cycle; "entry without a way has a wake
+       coming", "parked entry waits on a way fetching its line", and no hit
+       reads data of a read made before the last invalidate)
+   * - R24
+     - A non-OKAY response for a line on which requests are parked, while
+       the set also has entries with no way.
+     - low
+     - No change. The hold, the wake and the park do not look at the
+       response. The last beat makes the way valid with its error bit set and
+       wakes the entries on the way and with no way in the set, and their
+       hits retire with the error like any hit.
+     - hold model (error on either beat, and every hit returns the OR of the
+       error bits of the beats that filled its way); ``errors`` (error
+       responses, with no entry parked with no way on purpose)
+   * - R25
+     - A set with two entries with no way. One event wakes both, the
+       lower-numbered one replays first and takes the only free way, and the
+       other parks again. Between the two replays neither may drop out of the
+       hold.
+     - low
+     - No change. While one of them replays, the other is parked and keeps
+       the set's bit of ``no_way_sets`` set, and the T1 flop covers the one
+       in T1.
+     - hold model (four entries and two ways, so two entries with no way
+       beside two with a way)
+   * - R26
+     - A last beat for the set is at T0 in the cycle in which a request parks
+       with no way in T1. The beat's wake match at T0 misses the parking
+       request, and its bit of ``no_way_sets`` is seen at T0 only in the next
+       cycle.
+     - low
+     - No change. T0 goes to the beat, so no new request is granted in that
+       cycle, and the parking request enters the queue already woken
+       (``park_woken``). In the next cycle the set's bit is set and the woken
+       entry replays ahead of any new request.
+     - hold model ("entry without a way has a wake coming"); ``replay``
+       sweeps the same cycle for a request that parks on the beat's way, not
+       with no way
+   * - R27
+     - A woken entry that held a way finds it taken when it replays, because
+       the last beat of its discarded way also woke a lower-numbered entry
+       with no way, which replayed first and took it. It parks with no way,
+       but the T1 flop of the hold is 0 because its entry had a way when it
+       was granted, so a new request of the set can be granted in that cycle.
+     - low
+     - No change. That request sees the ways the parking request saw and
+       cannot take one in its own T1 (``no_way_passed``), so it is the one
+       request that can join the set, as in the cycle of a first park.
+     - hold model (assertion ``no_way_passed`` and "one new request at most
+       joins a set while an entry waits with no way")
+   * - R28
+     - A core reset while entries of a set are parked with no way and the
+       head of the request queue is held.
+     - low
+     - No change. The reset clears every entry's valid, parked and woken
+       flags, the T1 flop of the hold and the request queue, so the hold
+       clears with them, and the first request after the reset is granted
+       like any other.
+     - none for this case. ``resets`` resets in traffic with reads
+       outstanding, but not with an entry parked with no way on purpose.
+       Core reset is not in the hold model.
