@@ -311,13 +311,16 @@ Miss sender
 Data stage
    Two ``tl1_data_ram``, each addressed by {set, way} (64 entries). RAM A holds
    rows 0 and 1 of every line (texels 0 to 7) and RAM B rows 2 and 3 (texels 8
-   to 15). A hit reads only the halves its offsets need. Four 16:1 selects of
-   32 bits fill a 128-bit register.
+   to 15). A hit reads RAM A when one of its four offsets is below 8 and RAM
+   B when one is 8 or above, and each fill beat that is not dropped writes
+   one of them. Neither RAM is enabled in any other cycle. Four 16:1 selects
+   of 32 bits fill a 128-bit register.
 
 Return buffer
    Two ``tl1_return_ram`` indexed {slot, pixel}. RAM 0 holds texels 0 and 1 of
-   the set and RAM 1 texels 2 and 3. The done notice {slot, pixel, error}
-   leaves the partition as the write is made.
+   the set and RAM 1 texels 2 and 3. Both are written once for every hit and
+   read once for every read from the gather, and in no other cycle. The done
+   notice {slot, pixel, error} leaves the partition as the write is made.
 
 Hit latency
 ~~~~~~~~~~~
@@ -518,15 +521,18 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The miss, fill and replay rules are model-checked in Murphi with rumur
-2025.02.02 (the Debian package). ``make model`` runs both models outside CI.
-It generates each verifier with two threads, compiles it with ``-O2 -mcx16``
-and fails if a verifier exits with an error, does not report "No error found"
-or runs longer than 300 s. ``make model-faults`` plants two faults in copies of
-the models and fails unless each is caught.
+2025.02.02 (the Debian package). ``make model`` runs three models outside CI:
+the message model, the cycle model of the rules and the hold model, a cycle
+model of the bank's tag pipe as built, which runs twice. It generates each
+verifier with four threads, compiles it with ``-O2 -mcx16`` and fails if a
+verifier exits with an error, does not report "No error found" or runs longer
+than 300 s. ``make model-faults`` plants 15 faults in copies of the models
+and fails unless each is caught with its expected message.
 
-Both models are built at the smallest size at which requests collide: one
-bank, two sets of two ways, three replay entries and four lines, three of them
-in set 0 and one in set 1. Idle fields are left undefined (free entries and
+The message model and the cycle model are built at the smallest size at which
+requests collide: one bank, two sets of two ways, three replay entries and
+four lines, three of them in set 0 and one in set 1. The hold model has its
+own size (see Cycle model). Idle fields are left undefined (free entries and
 slots, invalid ways and their data, finished reads, unused T1 fields). Each
 step also ends by sorting the replay entries (the quad slots in the message
 model), ordering the two ways of every set together with the LRU bit, and
@@ -542,21 +548,32 @@ Without it the cycle model did not finish in 15 minutes.
    * - Model
      - Size
      - States
-     - Run time (2 threads)
+     - Run time (4 threads)
      - Result
    * - message model (``model/message.m``)
      - as above, with 2 warps and 3 quad slots of one pixel each
      - 1,483,625
-     - 113 to 126 s
+     - 39 to 50 s
      - no error
    * - cycle model (``model/tag_pipe.m``)
      - as above
      - 470,049
-     - 100 s (38 s search, the rest the liveness proof)
+     - 62 to 68 s (13 s search, the rest the liveness proof)
+     - no error, liveness proved
+   * - hold model (``model/hold.m``)
+     - one set of two ways, four replay entries, four lines
+     - 2,596,645
+     - 127 to 154 s
+     - no error
+   * - hold model, progress run (``hold_progress``)
+     - as above with three replay entries
+     - 139,526
+     - 48 to 50 s (6 to 8 s search, the rest the liveness proof)
      - no error, liveness proved
 
-Compiling each verifier takes about 15 s more. ``make model`` took 3 min 51 s
-to 4 min 11 s in all and ``make model-faults`` 22 s.
+Compiling each verifier takes about 7 s more. ``make model`` took 5 min 21 s
+in all and ``make model-faults`` 4 min 21 s. With two threads the
+message and cycle models took 113 to 126 s and 100 s.
 
 Message model
 ^^^^^^^^^^^^^
@@ -631,10 +648,57 @@ It leaves out:
 * the real sizes (4 ways, 16 sets, ``REPLAY_DEPTH`` 24). Finding C2 below
   needs more entries and lines and was found in a larger variant.
 
+The hold model (``model/hold.m``) takes the same steps but follows the bank's
+RTL as built, so that the hold of finding C2 is checked as the design has it.
+A comment at each rule names the signal of the tag pipe, the replay queue or
+the tag array that it stands for. It covers:
+
+* T0 arbitration in the design's order: fill beat, invalidate (the pulse or
+  the waiting flag), the lowest-numbered woken entry, and the head of the
+  request queue, which needs a free entry and waits while the bit of its set
+  in ``waiting_sets`` is set. The head stays until T0 takes it.
+* both terms of the hold: ``no_way_sets`` from the entries parked with no way,
+  and the T1 flop of a replay whose entry had no way
+* the lowest-numbered free entry, reserved at T0
+* the T1 lookup with hit, merge, the victim among the ways that are neither
+  busy nor held (the pseudo-LRU tree within one half), park with and without
+  a way, ``park_woken``, retire on a hit and the assertion ``no_way_passed``
+* the wake as built: a last beat at T0 wakes the entries on its way and the
+  entries of its set with no way, and a replay that held a way wakes the
+  entries of its set with no way as it passes T1
+* invalidate-all, error responses on either beat, the error bit, and the RAM
+  half that each accepted beat writes
+* reads at the L2 by ID, interleaved beats of different IDs, and a first beat
+  as early as the cycle after the miss
+
+It is built at the smallest size at which a request with no way can be
+passed, that is ways + 2 entries and lines in one set: one set of two ways,
+four replay entries and four lines. Ways and lines are folded as in the other
+models. Entries are not sorted, because the queue takes the lowest-numbered
+free and woken entries, and their order decides which request takes a freed
+way.
+
+It leaves out:
+
+* a second set. With a second set of one line the search had passed 4 million
+  states at 300 s, so it was cut. The set index of the hold, and the wait of
+  other sets' requests behind a held head, are not checked by it.
+* a liveness property at this size. After the 2.6 million states of the
+  search, rumur's final liveness pass proved about 60 states a second. The
+  property is therefore proved on a copy with three replay entries
+  (``hold_progress``, which ``make model`` makes from the same file). There a
+  request with no way can wait and hold the head of the request queue, but
+  cannot be passed.
+* a bound on parks. With a park counter in each entry the search passed
+  9 million states in 390 s.
+* core reset, the miss path with its credits (a miss is an outstanding read at
+  once), texel offsets and the data stage
+
 Properties
 ^^^^^^^^^^
 
-Both models check the following invariants.
+All three models check the following invariants, the hold model without
+the bound on parks.
 
 * Data. A hit never returns a half that was not filled, data of another line,
   or data read before the invalidate that preceded the request's issue. Its
@@ -650,11 +714,25 @@ Both models check the following invariants.
 * Progress. A request parks at most twice between invalidates, and a third
   park is an error.
 
-The cycle model also proves that from every state all requests can complete.
+The cycle model and the three-entry run of the hold model also prove that from
+every state all requests can complete.
 The message model checks that quads of one warp are released in issue order
 and that the oldest quad of each warp can always be released. It has no
 liveness property, because a core reset empties every slot and would make one
 vacuous.
+
+The hold model checks data more strictly. No hit reads a RAM half written by a
+read made before the most recent invalidate, whether or not the request was
+issued before it. It also checks the hold. A request waits with no way from
+the T1 cycle in which it parks with no way until the T1 cycle in which it
+leaves with a way or hits.
+
+* A new request never allocates in T1 while an entry of its set is parked
+  with no way (the assertion ``no_way_passed``).
+* At most one new request of a set is granted while an entry of that set
+  waits with no way.
+* Bound. Between invalidates, the requests granted while an entry waits with
+  no way take at most one way of its set before it.
 
 Decisions
 ^^^^^^^^^
@@ -783,7 +861,8 @@ C2, a request with no way passed without bound
    Without the T1 term, the case comes back in a weaker form. In the T1 cycle
    of the entry's replay a new request of the set is granted, and although it
    cannot take a way there, it parks with no way in a lower-numbered entry and
-   wins the next wake.
+   wins the next wake. The hold model fails without the T1 term (see Hold as
+   built).
 
    The vector is read from flops, so a park with no way is seen at T0 one
    cycle later. The new request granted in the cycle of that park cannot take
@@ -795,14 +874,17 @@ C2, a request with no way passed without bound
    while an entry of its set is parked with no way.
 
    Bound. Between invalidates, a request that has parked with no way is passed
-   at most once, that is, at most one request granted after it is given a way
-   of its set before it. From its park until it leaves T1 with a way, the bit
-   of its set stays set, so only the request granted in the cycle of the park
-   can join it, and entries that already hold a way hit when they replay. An
-   invalidate can send an entry that holds a way back to a miss, so each
-   invalidate can add one pass for each entry of the set. The number of parks
-   is bounded less tightly, because a last beat or a replay in the set wakes
-   the entries with no way whether or not a way is free (see D1).
+   at most once by the requests granted while it waits, that is, at most one
+   of them is given a way of its set before it. From its park until it leaves
+   T1 with a way, the bit of its set stays set, so only the request granted in
+   the cycle of the park can join it, and entries that already hold a way hit
+   when they replay. Requests granted before its wait began are not held back
+   by it. Each of them takes a way of the set at most once between
+   invalidates, and an invalidate can send an entry that holds a way back to a
+   miss, so each invalidate can add one pass for each entry of the set. The
+   number of parks is bounded less tightly, because a last beat or a replay in
+   the set wakes the entries with no way whether or not a way is free (see
+   D1).
 
    Deadlock. A held request waits only for the entries of its set that have
    no way, and these wait only for a way of the set to become free. Every way
@@ -836,6 +918,88 @@ Holding misses
    two credits. The models give misses no back-pressure, so neither the
    credits nor this order is checked.
 
+Hold as built
+   The hold model checks the hold of C2 as the RTL has it, with its T1 term,
+   the design's T0 order and wake, invalidates and error responses on either
+   beat. It found no counterexample, so it adds no testbench case. Without
+   the T1 term it fails in 13 cycles, when a second new request is granted
+   while an entry of its set waits with no way. Lines A, B and C share the
+   set:
+
+   * A and B miss into ways 0 and 1 (entries 0 and 1), and C parks with no way
+     in entry 2. In the cycle of that park a second request for B is granted,
+     the one request that may join, and merges into entry 3.
+   * B's beats return. The last beat wakes entries 1 and 3 and C. Entry 1
+     replays and hits, and C replays, finds way 0 pending and way 1 held by
+     the woken entry 3, and parks again.
+   * An invalidate makes way 0 discarded and way 1 invalid. Entry 3 replays,
+     misses into way 1 again and wakes C as it passes T1. C replays and parks
+     with no way once more, and in its T1 cycle a third request for B is
+     granted, which the T1 term would have held.
+
+   The planted faults of the hold model, each a one-line change of the
+   design's rules, and the property that catches each. The last one runs on
+   the three-entry copy. With four threads the trace that a run finds can
+   differ in length between runs.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Fault
+        - Change
+        - Fails with
+      * - ``hold_without_t1_term``
+        - the hold without the T1 flop
+        - one new request at most joins a set while an entry waits with no
+          way
+      * - ``no_hold``
+        - no hold
+        - a new request allocates while its set has an entry with no way
+          (``no_way_passed``)
+      * - ``last_beat_invalidates``
+        - a last beat leaves a pending way invalid, so every request misses
+          again
+        - an entry with no way is passed twice between invalidates
+      * - ``error_overwritten``
+        - a beat's response replaces the error bit instead of setting it
+        - hit returns the wrong error bit
+      * - ``invalidate_keeps_pending``
+        - an invalidate leaves pending ways live
+        - hit returns data read before the last invalidate
+      * - ``first_half_lost``
+        - the first beat writes no RAM half
+        - hit returns a half that was never filled
+      * - ``merge_ignored``
+        - a request never merges on a pending way
+        - one way per line
+      * - ``busy_kept``
+        - a last beat leaves its way busy
+        - read outstanding exactly while the way is busy
+      * - ``miss_parks_without_way``
+        - a new miss parks without the way it allocated
+        - busy way has a request parked on it
+      * - ``late_merge_asleep``
+        - a merge in the cycle of its way's last beat enters the queue
+          asleep
+        - parked entry waits on a way fetching its line
+      * - ``held_way_evicted``
+        - the victim may be a held way
+        - held way is not evicted before its replay
+      * - ``no_release_wake``
+        - a replay that held a way wakes nobody
+        - entry without a way has a wake coming
+      * - ``replay_behind_head``
+        - woken entries wait while a new request is at the head, so a held
+          head and the woken entry with no way that it waits for block each
+          other
+        - every request completes (liveness)
+
+   Letting the victim be a busy way changes nothing in the hold model (the
+   same 2,596,645 states and no error), because every busy way is held, so the
+   check that a way is never fetched again while its read is outstanding has
+   no planted fault. Nor has the assertion
+   ``park_in_flight``, which no one-line change of the rules reaches.
+
 Two planted changes were not caught, and both explain a rule:
 
 * Letting the victim be a discarded way changes nothing, because a discarded
@@ -844,8 +1008,9 @@ Two planted changes were not caught, and both explain a rule:
   fill leaves the way invalid and the request misses again. It only costs a
   park, so the rule that a discarded way never matches serves progress.
 
-``make model-faults`` keeps two planted faults. Without the same-cycle wake
-the cycle model fails "parked entry waits on a way fetching its line" after 6
+``make model-faults`` keeps two planted faults in the first two models and the
+thirteen of the hold model above. Without the same-cycle wake the cycle model
+fails "parked entry waits on a way fetching its line" after 6
 steps. With a discarded way turning valid at its last beat the message model
 fails "one way per line" after 6 steps. In the message model's trace X misses
 into way 0, its first beat arrives, the invalidate is requested and applied,
@@ -854,10 +1019,10 @@ while way 1 is pending for X.
 
 Still open:
 
-* The hold of C2 was model-checked only in the reduced variant, without
-  invalidates and error responses, and without the T1 term of the design.
-* The design's T0 order (invalidate ahead of woken entries) and its wider wake
-  of entries with no way are not the rules the models check.
+* The hold model checks the design's T0 order (invalidate ahead of woken
+  entries), its wider wake of entries with no way and the hold of C2 in one
+  set and with no bound on parks, and proves liveness for them only with
+  three replay entries.
 * The message model checks error responses only on reads of set 1 and has no
   liveness property.
 * Decision 9 rests on fill beats and hits using the RAMs in the same stage. If
@@ -1160,6 +1325,78 @@ output queue with the gather takes about 12,300 and the scoreboard about
 repair buffers (at the top, on the long spine and strip wires) and the clock
 trees add their own cells.
 
+Cells from synthesis to layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signed-off layouts hold 17,129 cells in each partition and 62,763 in the
+top, against 12,057 and 31,279 synthesized (``make size-breakdown``, on the
+layouts of the closure run; the top's synthesis count leaves out the eight
+partition boxes). Scan adds no cell, since every flop is swapped for its scan
+twin under the same name. Synthesized gates without a name of their own are
+counted with the unit whose registers they feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Partition
+     - Top
+   * - synthesized, kept
+     - 11,949 of 12,057
+     - 30,546 of 31,279
+   * - of them ``u_tag_pipe`` / ``u_replay_queue`` / ``u_data_stage``
+     - 4,592 / 3,525 / 1,746
+     -
+   * - of them ``u_gather`` / ``u_scoreboard`` / ``u_xbar``
+     -
+     - 11,154 / 9,568 / 3,080
+   * - clock tree
+     - 405
+     - 1,055
+   * - hold buffers
+     - 3,456
+     - 11,830
+   * - port buffers
+     - 517
+     - 1,707
+   * - repair buffers
+     - 607
+     - 16,634
+   * - repair logic
+     - 68
+     - 955
+   * - tie cells
+     - 127
+     - 36
+   * - placed cells
+     - 17,129
+     - 62,763
+   * - taps / end caps / fillers
+     - 384 / 632 / 63,139
+     - 2,952 / 7,120 / 973,878
+
+At the top the 31,484 added cells go as follows:
+
+* Repair buffers (16,634) drive the long wires. 6,003 of them feed output
+  ports, chiefly the 512 texel bits that leave at the south edge, 4,130 the
+  gather's inputs from the eight partitions, and 2,586 the through bus
+  between its west and east stages, 480 um apart.
+* Hold buffers (11,830) pad short register-to-register paths. With the
+  early and late derates of 5% on clock paths of about 380 ps that share
+  only their trunk, and 8 ps of hold uncertainty, a path between flops on
+  different branches needs up to about 40 ps of data delay. The gather's texel pipeline takes 6,471 of them, the crossbar
+  1,549, the through bus 1,401 and the fill distribution 1,394.
+* Port buffers (1,707) separate the port pins from the logic inside, and
+  the clock trees of ``clk`` and ``lite_clk`` take 1,055 cells.
+* Repair logic (955 cells) replaces synthesized gates on the slowest paths
+  (733 synthesized cells are gone), mostly in the gather and the miss
+  arbiter.
+
+In the partition the hold buffers (3,456) dominate, on the paths from its
+input ports, whose budget starts at the mean clock arrival, and between the
+tag and replay registers. The 127 tie cells hold the return RAMs' unused
+inputs.
+
 Power grid
 ----------
 
@@ -1320,7 +1557,11 @@ RAM power
 
 For analysis every RAM counts 5 mW per 64x256 and 2 mW per 128x64 at 1 GHz,
 given as ``power.macro_mw``. In the peak workload every bank is active, so a
-partition's RAMs count 2 x 5 + 2 x 2 = 14 mW and all 32 count 112 mW.
+partition's RAMs count 2 x 5 + 2 x 2 = 14 mW and all 32 count 112 mW. The
+figure holds only while each RAM is enabled for its own accesses alone, as
+the data stage and return buffer under Bank units give them, and our own
+build of the testbench counts the enables at the RAM pins against those
+rules (see Verification).
 
 The kit's Liberty for these RAMs carries its own clock-pin energy (about
 2.7 mW per clock at 1 GHz) and leakage, which would be counted on top of
@@ -1543,8 +1784,14 @@ someone other than the RTL's author. Its reference model keeps the L2 memory
 image, predicts the texels and error bits of every quad from the rules in the
 interface document, and checks the order of quads within each warp. It
 instantiates ``erne_tl1`` as ``dut`` with no parameter override and uses no
-hierarchical references into it. Each run ends with ``BENCH PASS``, a watchdog
-stops a hung run, and all runs together take under 40 s in Verilator.
+hierarchical references into it. Our own build of it (``make bench``) also
+binds a monitor into the model of each RAM macro, which counts the macro's
+read and write enables at its pins. At every counter check the testbench
+then compares these counts with what the accepted quads and the L2 beats
+call for. The sign-off command's bench may not reach inside the design, so
+its builds leave the monitors out and skip this comparison. Each run ends
+with ``BENCH PASS``, a watchdog stops a hung run, and all runs together take
+under 40 s in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -1558,7 +1805,9 @@ stops a hung run, and all runs together take under 40 s in Verilator.
    * - ``latency``
      - uncontended hits. Prints ``FIGURE hit_latency_cycles``, the worst seen.
    * - ``misses``
-     - misses, merges on pending ways, evictions, sets with every way pending
+     - misses, merges on pending ways, evictions, sets with every way pending,
+       and the victim of every miss in every set of every bank against the
+       testbench's own pseudo-LRU tree
    * - ``conflicts``
      - two, three and four pixels of a quad on one bank and on one line
    * - ``backpressure``
@@ -1568,9 +1817,13 @@ stops a hung run, and all runs together take under 40 s in Verilator.
    * - ``replay``
      - wake in the cycle of a park, fill beats next to hits on the same RAM
        half, interleaved beats, replay and request queues filled, a stream of
-       misses into one set under a latency bound
+       misses into one set under a latency bound, hits in every set beside
+       entries parked with a way
    * - ``invalidate``
-     - invalidate-all against pending fills and requests in flight
+     - invalidate-all against pending fills and requests in flight, and in
+       every bank an invalidate between the replays of two requests on one
+       way, after which the victim of the next miss shows that the first
+       replay's hit updated the tree
    * - ``resets``
      - each reset alone in mid-traffic, and an access in the first cycle after
        each reset
@@ -1598,6 +1851,11 @@ Testbench cases from the models
 Each finding of the models gives one case at the ports. Line L has bank
 L[2:0], set L[6:3] and tag L[33:7]. The L2 model must be able to hold R
 responses and to release beats in chosen cycles.
+
+The hold model found no counterexample against the design as built, so it
+adds no case. The T1 term of the hold has no case of its own. The runs
+``misses`` and ``replay`` stream misses into one set, and whether either fails
+without that term was not tried.
 
 .. list-table::
    :header-rows: 1

@@ -36,6 +36,7 @@ module tl1_l2_model
   bit arready_hold = 1'b0;
   int r_idle_percent = 0;
   bit r_hold = 1'b0;             // holds every read's beats
+  int release_plan [$];          // under r_hold, one entry a cycle: a read's next beat by id, or -1 for none
   bit interleave = 1'b0;
   int version = 0;               // memory image served to new reads
   int invalidates_started = 0;   // kept by the bench
@@ -271,6 +272,15 @@ module tl1_l2_model
       beat_resp_q <= stray_queue[0].resp;
       beat_data <= stray_queue[0].data;
       void'(stray_queue.pop_front());
+      return;
+    end
+    if (r_hold && release_plan.size() > 0) begin
+      chosen = release_plan.pop_front();
+      if (chosen >= 0 && read_valid[chosen]) begin
+        load_beat(chosen);
+      end else begin
+        beat_valid <= 1'b0;
+      end
       return;
     end
     if (r_hold || (r_idle_percent > 0 && chance(r_idle_percent))) begin

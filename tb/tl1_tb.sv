@@ -302,6 +302,14 @@ module tl1_tb;
   int base_dut [COUNTERS];
   int base_bench [COUNTERS];
 
+  // RAM enables that the accepted quads call for, and their baseline. The enables are counted
+  // only where the build binds a monitor into every RAM and +ram_monitors gives their number.
+  int ram_monitors_expected = 0;
+  int line_reads_due = 0;
+  int return_accesses_due = 0;
+  int ram_base_seen [4];
+  int ram_base_due [4];
+
   // workload window, marked by quads accepted
   int window_from = -1;
   int window_to = -1;
@@ -377,6 +385,7 @@ module tl1_tb;
 
     if (quad_in_valid === 1'b1 && quad_in_ready_seen === 1'b1 && rst_n === 1'b1) begin
       port_in_count++;
+      count_ram_work(quad_in_offset);
     end
     if (quad_out_valid_seen === 1'b1 && quad_out_ready === 1'b1 && rst_n === 1'b1) begin
       port_out_count++;
@@ -713,10 +722,63 @@ module tl1_tb;
     end
   endtask
 
+  // RAM ENABLES
+  // Every pixel hits once. Its hit reads RAM A if one of its offsets is below 8 and RAM B if one
+  // is 8 or above, and its texel set is written to both return RAMs and read back from both.
+  function automatic void count_ram_work(logic [PIXELS*TEXELS*OFFSET_W-1:0] offsets);
+    bit lower;
+    bit upper;
+    for (int p = 0; p < PIXELS; p++) begin
+      lower = 1'b0;
+      upper = 1'b0;
+      for (int t = 0; t < TEXELS; t++) begin
+        if (offsets[(p * TEXELS + t) * OFFSET_W + OFFSET_W - 1]) begin
+          upper = 1'b1;
+        end else begin
+          lower = 1'b1;
+        end
+      end
+      line_reads_due += int'(lower) + int'(upper);
+      return_accesses_due += 2;
+    end
+  endfunction
+
+  // Every fill beat that is not stray writes one line RAM.
+  function automatic void ram_counts(output int seen [4], output int due [4]);
+    seen[0] = line_ram_reads;
+    seen[1] = line_ram_writes;
+    seen[2] = return_ram_writes;
+    seen[3] = return_ram_reads;
+    due[0] = line_reads_due;
+    due[1] = l2.beat_count - l2.stray_beats;
+    due[2] = return_accesses_due;
+    due[3] = return_accesses_due;
+  endfunction
+
+  function automatic void check_ram_enables();
+    int seen [4];
+    int due [4];
+    string names [4];
+    if (ram_monitors_expected == 0) begin
+      return;
+    end
+    names = '{"line RAM reads", "line RAM writes", "return RAM writes", "return RAM reads"};
+    ram_counts(seen, due);
+    for (int i = 0; i < 4; i++) begin
+      if (seen[i] - ram_base_seen[i] != due[i] - ram_base_due[i]) begin
+        report("RAM_ENABLE", $sformatf("%0d %s since the last check, expected %0d", seen[i] - ram_base_seen[i],
+                                       names[i], due[i] - ram_base_due[i]));
+      end
+    end
+    ram_base_seen = seen;
+    ram_base_due = due;
+  endfunction
+
   // Takes the baseline at a quiet point. With zero_expected the counters must read zero.
   task automatic take_baseline(bit zero_expected = 1'b0);
     read_counters(base_dut);
     bench_counts(base_bench);
+    ram_counts(ram_base_seen, ram_base_due);
     if (zero_expected) begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (base_dut[i] != 0) begin
@@ -750,6 +812,7 @@ module tl1_tb;
     end
     base_dut = now_dut;
     base_bench = now_bench;
+    check_ram_enables();
   endtask
 
   // STATUS at a quiet point: IDLE unless reads are counted as outstanding.
@@ -844,13 +907,6 @@ module tl1_tb;
     if (wait_for_them) begin
       wait_drained(6000, 2);
     end
-  endtask
-
-  // Sends one line on every bank, in two quads, and waits for them.
-  task automatic send_row(logic [LINE_W-1:0] lines [NUM_BANKS], int warp);
-    send(quad_of(warp, lines_of(lines[0], lines[1], lines[2], lines[3])));
-    send(quad_of(warp + 1, lines_of(lines[4], lines[5], lines[6], lines[7])));
-    wait_drained(6000, 2);
   endtask
 
   // PSEUDO-LRU OF ONE SET
@@ -1006,10 +1062,11 @@ module tl1_tb;
     logic [LINE_W-1:0] previous_touched [NUM_BANKS];
     logic [LINE_W-1:0] previous_newest [NUM_BANKS];
     logic [LINE_W-1:0] group_lines [5];
-    logic [LINE_W-1:0] row [NUM_BANKS];
-    logic [LINE_W-1:0] way_line [NUM_BANKS][NUM_WAYS];
-    logic [2:0] tree [NUM_BANKS];
-    int fetched [NUM_BANKS][NUM_WAYS];
+    logic [LINE_W-1:0] grid [NUM_SETS][NUM_BANKS];
+    logic [LINE_W-1:0] grid_lines [$];
+    logic [LINE_W-1:0] way_line [NUM_SETS][NUM_BANKS][NUM_WAYS];
+    logic [2:0] tree [NUM_SETS][NUM_BANKS];
+    int fetched [NUM_SETS][NUM_BANKS][NUM_WAYS];
     int touch_order [4][2];
     int victim;
     int ars;
@@ -1149,67 +1206,79 @@ module tl1_tb;
     wait_drained();
     check_counters(hits, misses);
 
-    // exact victims in set 7 of every bank. The tree is followed as the Victim rule of the bank
-    // gives it: four misses fill the set, hits reorder it, and between the set's misses other sets
-    // of the bank miss and hit, which must leave set 7's tree alone.
+    // exact victims in every set of every bank. The tree is followed as the Victim rule of the bank
+    // gives it: four misses fill each set, hits reorder it, and each set's misses and hits are mixed
+    // with those of the bank's other sets, which must leave its tree alone. Every step sends one
+    // line of each set and bank and waits for it, so the order within a set is known.
     l2.interleave = 1'b0;
     for (int k = 0; k < NUM_WAYS; k++) begin
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        row[b] = fresh_line(b, 7);
+      grid_lines.delete();
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          grid[s][b] = fresh_line(b, s);
+          grid_lines.push_back(grid[s][b]);
+        end
       end
-      send_row(row, 20);
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        fetched[b][k] = int'(l2.line_id[row[b]][WAY_W-1:0]);
-        way_line[b][fetched[b][k]] = row[b];
+      warm(grid_lines);
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          fetched[s][b][k] = int'(l2.line_id[grid[s][b]][WAY_W-1:0]);
+          way_line[s][b][fetched[s][b][k]] = grid[s][b];
+        end
       end
     end
-    for (int b = 0; b < NUM_BANKS; b++) begin
-      // Four misses into an idle set take four ways, each in the half that the one before left.
-      if (fetched[b][1] / 2 == fetched[b][0] / 2 || fetched[b][2] != (fetched[b][0] ^ 1)
-          || fetched[b][3] != (fetched[b][1] ^ 1)) begin
-        report("VICTIM", $sformatf("bank %0d set 7 filled ways %0d %0d %0d %0d in turn", b,
-                                   fetched[b][0], fetched[b][1], fetched[b][2], fetched[b][3]));
-      end
-      tree[b] = 3'b000;
-      for (int k = 0; k < NUM_WAYS; k++) begin
-        tree[b] = plru_touch(tree[b], fetched[b][k]);
+    for (int s = 0; s < NUM_SETS; s++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        // Four misses into an idle set take four ways, each in the half that the one before left.
+        if (fetched[s][b][1] / 2 == fetched[s][b][0] / 2 || fetched[s][b][2] != (fetched[s][b][0] ^ 1)
+            || fetched[s][b][3] != (fetched[s][b][1] ^ 1)) begin
+          report("VICTIM", $sformatf("bank %0d set %0d filled ways %0d %0d %0d %0d in turn", b, s,
+                                     fetched[s][b][0], fetched[s][b][1], fetched[s][b][2], fetched[s][b][3]));
+        end
+        tree[s][b] = 3'b000;
+        for (int k = 0; k < NUM_WAYS; k++) begin
+          tree[s][b] = plru_touch(tree[s][b], fetched[s][b][k]);
+        end
       end
     end
     touch_order = '{'{2, 0}, '{1, 3}, '{3, 2}, '{0, 1}};
     for (int round = 0; round < 4; round++) begin
-      // hits on two ways
+      // hits on two ways, in an order that turns with the set
       for (int h = 0; h < 2; h++) begin
+        grid_lines.delete();
+        for (int s = 0; s < NUM_SETS; s++) begin
+          for (int b = 0; b < NUM_BANKS; b++) begin
+            victim = touch_order[(round + s) % 4][h];
+            grid_lines.push_back(way_line[s][b][victim]);
+            tree[s][b] = plru_touch(tree[s][b], victim);
+          end
+        end
+        warm(grid_lines);
+      end
+
+      // the next miss of every set
+      grid_lines.delete();
+      for (int s = 0; s < NUM_SETS; s++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-          row[b] = way_line[b][touch_order[round][h]];
-          tree[b] = plru_touch(tree[b], touch_order[round][h]);
+          grid[s][b] = fresh_line(b, s);
+          grid_lines.push_back(grid[s][b]);
         end
-        send_row(row, 22);
       end
-
-      // other sets of the bank
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        row[b] = fresh_line(b, 8 + round);
-      end
-      send_row(row, 24);
-      send_row(row, 26);
-
-      // the next miss of set 7
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        row[b] = fresh_line(b, 7);
-      end
-      send_row(row, 28);
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        victim = int'(l2.line_id[row[b]][WAY_W-1:0]);
-        if (victim != plru_victim(tree[b])) begin
-          report("VICTIM", $sformatf("bank %0d set 7 round %0d: miss filled way %0d, expected way %0d", b, round,
-                                     victim, plru_victim(tree[b])));
+      warm(grid_lines);
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          victim = int'(l2.line_id[grid[s][b]][WAY_W-1:0]);
+          if (victim != plru_victim(tree[s][b])) begin
+            report("VICTIM", $sformatf("bank %0d set %0d round %0d: miss filled way %0d, expected way %0d", b, s,
+                                       round, victim, plru_victim(tree[s][b])));
+          end
+          way_line[s][b][victim] = grid[s][b];
+          tree[s][b] = plru_touch(tree[s][b], victim);
         end
-        way_line[b][victim] = row[b];
-        tree[b] = plru_touch(tree[b], victim);
       end
     end
     l2.interleave = 1'b1;
-    check_counters();
+    check_counters(8 * NUM_SETS * NUM_BANKS, 8 * NUM_SETS * NUM_BANKS);
 
     // random hits, misses, merges and evictions with jittered latency and idle beats
     l2.base_latency = 30;
@@ -1484,6 +1553,7 @@ module tl1_tb;
     logic [LINE_W-1:0] warm_lines [$];
     int out_before;
     int crowded;
+    int group;
 
     warm_banks(4, 30);
     take_baseline();
@@ -1722,6 +1792,43 @@ module tl1_tb;
       wait_drained(6000, 2);
     end
     check_counters(NUM_BANKS * (4 + 1 + 4), NUM_BANKS * 23);
+
+    // entries with a way hold no set: with every read held, entries 0 to 15 of four banks park on new
+    // lines, each in a set of its own that moves with the bank, and then a hit in every set of those
+    // banks must return. Over the four rounds each of these entries parks in every set.
+    for (int round = 0; round < 4; round++) begin
+      group = round % 2;
+      warm_lines.delete();
+      for (int s = 0; s < NUM_SETS; s++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          warm_lines.push_back(make_line(PIXELS * group + p, s, 33));
+        end
+      end
+      warm(warm_lines);
+      l2.r_hold = 1'b1;
+      for (int k = 0; k < NUM_SETS; k++) begin
+        for (int p = 0; p < PIXELS; p++) begin
+          lines[p] = fresh_line(PIXELS * group + p, (k - PIXELS * group - p - 8 * (round / 2) + 2 * NUM_SETS) % NUM_SETS);
+        end
+        send(quad_of(k, lines));
+      end
+      out_before = reference.quads_out_total;
+      for (int s = 0; s < NUM_SETS; s++) begin
+        send(quad_of(NUM_SETS + s, lines_of(warm_lines[PIXELS * s], warm_lines[PIXELS * s + 1], warm_lines[PIXELS * s + 2],
+                                            warm_lines[PIXELS * s + 3])));
+      end
+      start = int'(cycle);
+      while (reference.quads_out_total - out_before < NUM_SETS && int'(cycle) - start < 300) begin
+        @(posedge clk);
+      end
+      if (reference.quads_out_total - out_before != NUM_SETS) begin
+        report("WAY_HOLD", $sformatf("banks %0d to %0d returned %0d of %0d hits beside entries parked with a way",
+                                     PIXELS * group, PIXELS * group + 3, reference.quads_out_total - out_before, NUM_SETS));
+      end
+      l2.r_hold = 1'b0;
+      wait_drained(6000, 2);
+    end
+    check_counters();
   endtask
 
   // INVALIDATE-ALL
@@ -1732,6 +1839,11 @@ module tl1_tb;
     quad_lines_t lines;
     quad_lines_t warm_quads [4];
     int tags [2];
+    logic [LINE_W-1:0] other_line;
+    logic [LINE_W-1:0] filler [$];
+    logic [AXI_ID_W-1:0] ids [4];
+    logic [AXI_ID_W-1:0] train_id;
+    int plan [$];
 
     l2.base_latency = 60;
     l2.latency_jitter = 20;
@@ -1826,6 +1938,72 @@ module tl1_tb;
     end
     wait_drained();
     check_counters(0, 16);
+
+    // an invalidate between the replays of two requests on one way, in set 6 of every bank. A and B
+    // miss into ways a0 and b0, an invalidate discards both, A misses into a1 with a second request
+    // merged, and B misses into b1. With a0 and b1 still pending, a1's read returns and the first
+    // request on A hits while the second holds a1, so no way is free. b0's read returns next and B's
+    // request merges onto b1. A train of beats for the bank's other sets then holds T0 while a second
+    // invalidate arrives, and the second request on A misses with a1 and b0 free. The hit moved the
+    // tree away from a1, so b0 must be the victim.
+    l2.base_latency = 20;
+    l2.interleave = 1'b0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      filler.push_back(make_line(b, 0, 34));
+    end
+    warm(filler);
+    take_baseline();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      line = fresh_line(b, 6);
+      other_line = fresh_line(b, 6);
+      l2.r_hold = 1'b1;
+      send_first(line, b, 0, ids[0]);
+      send_first(other_line, b, 1, ids[1]);
+      invalidate_all(1'b0);
+      send_first(line, b, 2, ids[2]);
+      send(quad_of(3, lines_of(line, filler[(b + 1) % NUM_BANKS], filler[(b + 2) % NUM_BANKS], filler[(b + 3) % NUM_BANKS])));
+      wait_cycles(10);
+      send_first(other_line, b, 4, ids[3]);
+      plan = '{ids[2], ids[2], -1, ids[1], ids[1], -1};
+      for (int i = 0; i < 16; i++) begin
+        send_first(fresh_line(b, (7 + i % 15) % NUM_SETS), b, 5 + i % 8, train_id);
+        plan.push_back(train_id);
+        plan.push_back(train_id);
+      end
+      l2.release_plan = plan;
+      // The write is posted 16 cycles into the plan. Its invalidate must reach the bank after B's
+      // replay and before the train ends, which posting it 4 to 32 cycles into the plan does.
+      wait_cycles(16);
+      invalidate_all(1'b0);
+      l2.r_hold = 1'b0;
+      wait_drained(6000, 2);
+      if (l2.line_id[line] == ids[2] || int'(l2.line_id[line][WAY_W-1:0]) != int'(ids[1][WAY_W-1:0])) begin
+        report("VICTIM", $sformatf("bank %0d: A's third read went to way %0d, expected B's first way %0d", b,
+                                   l2.line_id[line][WAY_W-1:0], ids[1][WAY_W-1:0]));
+      end
+    end
+    l2.interleave = 1'b1;
+    check_counters();
+  endtask
+
+  // Sends a quad whose pixel 0 misses on the line in bank 'bank' and whose other pixels go to other
+  // banks, and waits for the line's own read request.
+  task automatic send_first(logic [LINE_W-1:0] line, int bank, int warp, output logic [AXI_ID_W-1:0] id);
+    logic [AXI_ID_W-1:0] earlier;
+    bit asked;
+    int start;
+    asked = l2.line_id.exists(line);
+    earlier = asked ? l2.line_id[line] : '0;
+    start = int'(cycle);
+    send(quad_of(warp, lines_of(line, make_line((bank + 1) % NUM_BANKS, 0, 34), make_line((bank + 2) % NUM_BANKS, 0, 34),
+                                make_line((bank + 3) % NUM_BANKS, 0, 34))));
+    while (!(l2.line_id.exists(line) && (!asked || l2.line_id[line] != earlier)) && int'(cycle) - start < 200) begin
+      @(posedge clk);
+    end
+    id = l2.line_id.exists(line) ? l2.line_id[line] : '0;
+    if (int'(cycle) - start >= 200) begin
+      report("VICTIM", $sformatf("no read request for line %h of bank %0d", line, bank));
+    end
   endtask
 
   // RESETS
@@ -2344,6 +2522,9 @@ module tl1_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("ram_monitors=%d", ram_monitors_expected)) begin
+      ram_monitors_expected = 0;
+    end
     void'($urandom(seed));
     case (test_name)
       "workload": watchdog_cycles = 8000;
@@ -2356,6 +2537,9 @@ module tl1_tb;
     endcase
 
     power_on_reset();
+    if (ram_monitors != ram_monitors_expected && ram_monitors_expected != 0) begin
+      report("RAM_ENABLE", $sformatf("%0d RAM monitors bound, expected %0d", ram_monitors, ram_monitors_expected));
+    end
     take_baseline(1'b1);
     expect_read(REG_IDENT, IDENT_VALUE);
 

@@ -37,6 +37,27 @@ package tl1_tb_pkg;
     end
   endfunction
 
+  // RAM ENABLES
+  // Counted at the macros' pins by the monitors bound into the RAM models, so the same count
+  // comes from the RTL and from a netlist.
+  int ram_monitors = 0;
+  int line_ram_reads = 0;
+  int line_ram_writes = 0;
+  int return_ram_reads = 0;
+  int return_ram_writes = 0;
+
+  function automatic void count_ram_enable(bit return_ram, bit write);
+    if (return_ram && write) begin
+      return_ram_writes++;
+    end else if (return_ram) begin
+      return_ram_reads++;
+    end else if (write) begin
+      line_ram_writes++;
+    end else begin
+      line_ram_reads++;
+    end
+  endfunction
+
   // LINE ADDRESS FIELDS
   // Bits [33:32] = 2'b11 mark a line whose fill returns an error response, of the kind in
   // bits [31:30]. Bits [29:26] select the L2 latency class. Tags of ordinary lines use [25:7].

@@ -64,7 +64,7 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels, the routed partition's views |
-| `make bench` | the twelve testbench runs in Verilator; `make bench-fourstate` runs them in four states |
+| `make bench` | the twelve testbench runs in the simulator, in four states (see [tools/README.rst](tools/README.rst)) |
 | `make model` | the two protocol models (outside CI) |
 | `make final-bank`, `make signoff-bank` | the partition to GDS, then its sign-off |
 | `make final-top`, `make signoff-top` | the top to GDS, then its sign-off (after the partition's) |
