@@ -137,7 +137,7 @@ top-routed-image: $(TOP)/reports/top_routed.png
 # SIGN-OFF OF THE TOP
 # The levels check reads the partition's own sign-off run, so that run must
 # stand first.
-signoff-top: final-top
+signoff-top: final-top $(TOP)/power_sources.toml
 	@test -f $(BUILD)/signoff/tl1_bank/report.json || \
 	  { echo "signoff-top: run the partition's sign-off first (make signoff-bank)"; exit 1; }
 	signoff run signoff/erne_tl1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/erne_tl1
@@ -180,7 +180,7 @@ size-breakdown: $(BANK)/final.def $(BANK)/final.v $(TOP)/final.def $(TOP)/final.
 HANDOFF := $(BUILD)/handoff
 .PHONY: final-views-top handoff handoff-files
 
-handoff: final-bank final-views-bank final-top final-views-top
+handoff: final-bank final-views-bank final-top final-views-top $(TOP)/power_sources.toml
 	@test -f $(CHECK_BANK_SIGNOFF)/report.json -a -f $(CHECK_TOP_SIGNOFF)/report.json || \
 	  { echo "handoff: both levels' sign-off runs must stand first (make signoff)"; exit 1; }
 	$(MAKE) --no-print-directory handoff-files
