@@ -35,9 +35,42 @@ clocks are timed with 30 ps of setup and 8 ps of hold uncertainty, which must
 cover each clock's jitter and the skew between the two pins. No clock is
 asynchronous to another.
 
-Each partition and the top build their own trees from these pins. The block's
-insertion delay, which the chip's tree must balance, comes with the top's
-timing views, which are not yet written (see Hand-off views).
+Each partition and the top build their own trees from these pins. The
+chip's tree must balance to the insertion delay below, measured from the
+block's clock pins to the register clock pins on the final layouts with
+sign-off's parasitics, without derates, each pin driven by a
+``BUFx2_ASAP7_75t_R`` (``clocks/clocks.txt`` of the hand-off set, from the
+release run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+   * - ``clk`` at all 49,590 flops, min / mean / max
+     - 357.0 / 386.1 / 420.4
+     - 207.4 / 229.9 / 253.3
+   * - ``clk`` at the 32 RAMs, min / mean / max
+     - 305.4 / 319.9 / 334.7
+     - 189.3 / 197.3 / 207.6
+   * - ``lite_clk`` at its 128 flops, min / mean / max
+     - 385.6 / 393.0 / 399.0
+     - 232.8 / 238.1 / 241.7
+   * - skew at the port registers of each group, largest
+     - 38.6
+     - 33.8
+   * - partition alone, from its ``clk`` pin to its flops, min / mean / max
+     - 167.1 / 183.5 / 209.2
+     - 92.4 / 106.2 / 121.7
+
+The top's Liberty view gives ``clk`` a clock-tree path of 295.1 / 410.1 ps
+at SS and 180.7 / 244.2 ps at FF (min / max), about 10 ps short of the flat
+figures above at its latest (see Known limitations). The top times each partition on the partition's own
+view, whose clock-tree path from the ``clk`` pin (111.3 / 212.0 ps at SS) is
+added to the arrival of the top's tree at that pin. The flops of
+``u_bank0`` and ``u_bank4`` are clocked about 10 ps after the mean of the
+top's own flops, those of the other copies between -2 and +8 ps from it.
 
 Resets
 ------
@@ -87,6 +120,64 @@ synchronously, so the chip must observe the following:
 The through bus has no reset and keeps moving through both resets. After
 power-up ``ldst_out`` is unknown until two cycles after ``ldst_in`` is driven.
 
+Pins
+----
+
+Every signal pin stands on the die edge, on the layers below. The supply
+pins are the M9 straps (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - From the west or south corner (um)
+   * - south
+     - ``clk``
+     - M5
+     - 242.076
+   * - south
+     - ``quad_in_*`` (207 pins)
+     - M5, M7
+     - 127.9 to 189.1
+   * - south
+     - ``quad_out_*`` (523 pins)
+     - M5, M7
+     - 189.5 to 356.5
+   * - south
+     - ``rst_n``
+     - M5
+     - 367.5
+   * - south
+     - ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - M5, M7
+     - 2.0 to 457.2
+   * - north
+     - ``lite_clk``
+     - M5
+     - 242.076
+   * - north
+     - ``s_axil_*`` (112 pins), ``lite_rst_n``
+     - M7
+     - 217.1 to 238.7
+   * - north
+     - ``m_axi_*`` (341 pins)
+     - M5, M7
+     - 231.1 to 318.9
+   * - west
+     - ``ldst_in`` (288 pins)
+     - M4, M6
+     - 93.96 to 139.05
+   * - east
+     - ``ldst_out`` (288 pins)
+     - M4, M6
+     - 93.96 to 139.05
+
+The top's LEF (``erne_tl1.lef``) carries these pins with the shapes of the
+final layout, obstructions over the whole outline on M1 to M9, and VDD and
+VSS on M9. ``make handoff`` checks it against the final DEF.
+
 Ports
 -----
 
@@ -133,12 +224,12 @@ every input driven by a ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every output.
      - ``clk``
      - 500
      - 470
-   * - scan
+   * - scan (``shift``, 10 ns)
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - ``clk``, chain 36 on ``lite_clk``
-     - half the period
-     - half the period
+     - 5,000
+     - 4,970
 
 * Every input is captured in a register before any logic and every output
   comes from a register. The exceptions are the ready inputs
@@ -187,7 +278,12 @@ at 1. Capture is timed in ``func`` with ``scan_en`` at 0.
   data at each flop. Pattern tools must model a chain as n inversions.
 * The longest chain (2,639 flops) takes 26.4 us to load at 100 MHz.
 * ``scan_en`` goes unregistered to every scan flop and to the test enable of
-  every clock gate, which opens every gate during shift.
+  every clock gate, which opens every gate during shift. Its tree reaches
+  all 50,619 test enables of both levels. Timed with ``scan_en`` free at the
+  10 ns shift period and 5 ns of external delay, it has 2,423.5 ps of
+  setup slack at SS and 27.3 ps of hold slack at FF (flat timing check,
+  release run). It must be stable around each capture pulse; the block
+  times capture in ``func`` with ``scan_en`` at 0.
 * The four asynchronous flops of the two reset synchronizers are off the
   chains, and the RAMs are not covered by scan.
 * The chains exist only in the laid-out netlists. The RTL ties ``scan_out``
@@ -229,57 +325,173 @@ switches. The supply comes in from bumps over the whole outline:
      - 0.8%
      - 5.0 mV
 
-The peak workload is the testbench's sustained run. For analysis every RAM
-counts 5 mW per 64x256 and 2 mW per 128x64 at 1 GHz, 112 mW for the 32 RAMs.
-Sign-off gives the block 199.3 mW at TT on that run, 19.1 mW of it in each
-partition. The static drop is 1.20% (VDD) and 1.27% (VSS) at the top and
-0.47% and 0.42% in the partition, and at 1.25 times the power the two add to
-at most 2.14%. The IR maps of each rail are in the project's run records.
-
-Hand-off views
---------------
-
-``make handoff`` builds both levels from the committed files and gathers
-their views in ``build/handoff/``, one folder for each level, with a
-``SHA256SUMS`` list. Each Liberty view is written in a session of its own
-corner, from the constraints without their input drivers.
+The peak workload is the testbench's sustained run, whose activity is counted
+over its steady window of 2,000 ns (652.5 to 2,652.5 ns). For analysis every
+RAM counts 5 mW per 64x256 and 2 mW per 128x64 at 1 GHz, 112 mW for the 32
+RAMs. The power at TT (0.7 V), from the release run's tables
+(``power/erne_tl1.txt`` and ``power/tl1_bank.txt``):
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``tl1_bank/``
-     - ``erne_tl1/``
-   * - GDS
-     - ``tl1_bank.gds`` (RAMs as empty cells)
-     - ``erne_tl1.gds`` (the partition's GDS merged in)
-   * - LEF
-     - ``tl1_bank.lef``
-     - ``erne_tl1.lef``
-   * - Liberty, SS, TT and FF
-     - ``tl1_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``erne_tl1_slow.lib``, ``_typical.lib``, ``_fast.lib``
-   * - netlist, routed
-     - ``tl1_bank.v``
-     - ``erne_tl1.v`` (the partition as a cell)
-   * - SPEF, extracted with the kit's rules
-     - ``tl1_bank.spef``
-     - ``erne_tl1.spef``
-   * - SDC per mode
-     - ``tl1_bank.func.sdc``, ``tl1_bank.shift.sdc`` with ``tl1_bank.sdc``
-     - ``erne_tl1.func.sdc``, ``erne_tl1.shift.sdc`` with ``erne_tl1.sdc``
+   * - Group (mW)
+     - One partition
+     - Top's own cells
+     - Whole block
+   * - RAMs
+     - 14.26
+     - 0
+     - 114.10
+   * - clock tree
+     - 0.98
+     - 4.79
+     - 12.63
+   * - registers
+     - 2.00
+     - 11.65
+     - 27.63
+   * - other logic
+     - 1.86
+     - 30.55
+     - 45.45
+   * - total
+     - 19.10
+     - 46.99
+     - 199.82
 
-The SDC files of each mode source the common file of their level and the SDC
-procedures installed with the sign-off command, so they need that
-installation. The kit has abstracts of the RAMs without a layout, so the RAMs
-stay empty cells in both GDS files.
+The block has one supply, so VDD and VSS each carry 285.5 mA at this power.
+The RAMs' share rests on the figures per RAM above, not on a model of the
+RAMs, and is an estimate. The whole block's total includes 0.5 mW on the
+top's nets that the partitions drive, which sign-off's figure
+(199.3 mW) leaves out.
+
+Static drop per rail, from the release run's sign-off (each level at its own
+workload power) and the hand-off maps (the whole die at 1.25 times that
+power, each point the top's drop plus the partition's own at that copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map
+     - VDD
+     - VSS
+     - Limit
+   * - partition, 1.0 x
+     - 0.47%
+     - 0.42%
+     - 0.8%
+   * - top, 1.0 x
+     - 1.20%
+     - 1.27%
+     - 1.6%
+   * - whole die, 1.25 x
+     - 2.08% (14.58 mV, over ``u_bank2``)
+     - 2.08% (14.54 mV, over ``u_bank1``)
+     - 3%
+
+The pictures are ``ir/ir_*.png`` in the hand-off set and ``runs/ir_*.png`` in
+the project, with the data behind them in ``ir/*.csv``.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff/``, one
+folder for each level and one for each kind of report, with a
+``SHA256SUMS`` list. It needs both levels signed off first (``make
+signoff``), since the reports read the sign-off runs' parasitics, activity
+and drop. Each Liberty view is written in a session of its own corner, from
+the constraints without their input drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+     - Stage and corner
+     - Target
+   * - ``tl1_bank/tl1_bank.gds``
+     - partition layout, RAMs as empty cells
+     - final (07_eco)
+     - ``final-bank``
+   * - ``erne_tl1/erne_tl1.gds``
+     - block layout, the partition's GDS merged in
+     - final (07_eco)
+     - ``final-top``
+   * - ``*/LEVEL.lef``
+     - abstract: pins, obstructions over the outline (top: M1 to M9, VDD
+       and VSS on M9; partition: M1 to M6, VDD and VSS on M6)
+     - final
+     - ``final-views-bank``, ``final-views-top``
+   * - ``*/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF
+     - final, extracted, one corner a session
+     - ``final-views-bank``, ``final-views-top``
+   * - ``*/LEVEL.v``
+     - routed netlist, without supplies (the top holds the partition as a
+       cell)
+     - final
+     - ``final-bank``, ``final-top``
+   * - ``*/LEVEL.pg.v``
+     - routed netlist with VDD and VSS on every cell, taps kept, fillers left
+       out
+     - final
+     - ``handoff-views``
+   * - ``*/LEVEL.spef``
+     - parasitics of the flow's extraction
+     - final, the kit's rules
+     - ``final-views-bank``, ``final-views-top``
+   * - ``sdc/LEVEL.MODE.sdc``
+     - constraints of ``func`` and ``shift`` with every value resolved, each
+       exception with its reason; they need nothing else
+     - final, resolved at SS
+     - ``handoff-sdc``
+   * - ``timing/LEVEL.MODE.CORNER.rpt``, ``timing/summary.txt``
+     - timing per level (partition, top, flat), mode and corner: worst slack
+       and TNS per clock and port group, worst paths, unconstrained endpoints
+     - final, sign-off's parasitics, SS, TT and FF
+     - ``handoff-timing``
+   * - ``power/LEVEL.txt``, ``.csv``
+     - peak-workload power by group and rail
+     - final, sign-off's parasitics and activity, TT
+     - ``handoff-power``
+   * - ``ir/*.png``, ``ir/*.csv``
+     - static drop per rail, each level at 1.0 times and the whole die at
+       1.25 times
+     - sign-off's drop analysis, TT
+     - ``handoff-power``
+   * - ``clocks/clocks.txt``, ``.csv``
+     - insertion delay, skew at the port registers, the partition's
+       clock-pin latency
+     - final, sign-off's parasitics, SS and FF
+     - ``handoff-clocks``
+
+The kit has abstracts of the RAMs without a layout, so the RAMs stay empty
+cells in both GDS files.
 
 Known limitations
 -----------------
 
 * The RAMs (``fakeram7_64x256`` and ``fakeregfile_128x64``) have a typical
-  Liberty view only, and their delays are derated by 10% each way. Timing and
-  power figures that rest on them are estimates.
+  Liberty view only, and their delays are derated by 10% each way. Timing
+  figures on RAM paths and the RAMs' share of power are estimates.
+* The top's timing views put the latest ``clk`` arrival about 10 ps before
+  flat timing does (410.1 against 420.4 ps at SS), about 5 ps
+  of it from the flow's extraction, which the views use, against sign-off's.
+  A chip tree balanced to the views should keep that margin.
+* The hand-off timing reports and SDC come from the layout tool's timer,
+  which differs from sign-off's in two ways. It picks another register near
+  the mean clock arrival as the reference of the top's port budgets
+  (``u_gather.rb_read_valid[2]``, where sign-off picks
+  ``u_gather.g_entry[3].g_pixel[2].texel[75]``, 3 ps later at SS), so the
+  top's port paths read up to 3 ps better than in sign-off (worst setup
+  +58.0 against +55.0 ps). It also times output delays against the
+  reference register's early clock arrival for setup and its late one for
+  hold, so paths to output ports read 14 to 28 ps worse where they are the
+  worst (shift mode at SS). The partition's figures and every hold figure
+  agree with sign-off within 0.1 ps.
+* The hand-off SDC is resolved at SS. At FF the project's constraints take
+  their port budgets from another register, which moves group slacks by up
+  to 2.3 ps.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device, and the RAMs are checked at their pins
   only.
