@@ -185,3 +185,25 @@ cells. Rows whose runs could not be repeated say so.
      - 62,755
      - 8,980
      - RTL freeze and sign-off of both levels
+   * - release 1.0, df08d7b
+     - partition
+     - GDS, SIGNOFF PASS, release
+     - +80.0
+     - 0
+     - +7.1
+     - 16 / 25
+     - 0
+     - 17,129
+     - 3,061
+     - closure and release 1.0
+   * - release 1.0, df08d7b
+     - top
+     - GDS, SIGNOFF PASS, release
+     - +55.0
+     - 0
+     - +6.8
+     - 0 / 0
+     - 0
+     - 62,763
+     - 8,980
+     - closure and release 1.0

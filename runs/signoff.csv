@@ -5,19 +5,19 @@ erne_tl1,bench_hit_quads_per_cycle,1
 erne_tl1,bench_starvation_latency_cycles,316
 erne_tl1,bench_workload_window_end_ns,2652.5
 erne_tl1,bench_workload_window_start_ns,652.5
-erne_tl1,cell_area_um2,8686.01
+erne_tl1,cell_area_um2,8686.71
 erne_tl1,core_area_um2,117911
 erne_tl1,die_area_um2,118698
 erne_tl1,excepted_endpoints,16
 erne_tl1,exceptions,5
-erne_tl1,hold_slack_ns,0.006768
+erne_tl1,hold_slack_ns,0.006764
 erne_tl1,max_delays_ns,13
 erne_tl1,period_ns,1
-erne_tl1,power_mw,199.298
-erne_tl1,setup_slack_ns,0.05579
+erne_tl1,power_mw,199.296
+erne_tl1,setup_slack_ns,0.054992
 erne_tl1,synth_cells,31279
 erne_tl1,timed_endpoints,50066
-erne_tl1,wire_length_um,1.14513e+06
+erne_tl1,wire_length_um,1.14509e+06
 tl1_bank,bench_cycles,3120
 tl1_bank,bench_hit_latency_cycles,12
 tl1_bank,bench_hit_quads_per_cycle,1
