@@ -156,6 +156,17 @@ handoff-faults`` saw each check fail on its bad input. ``make handoff``
 built the whole hand-off set in about 5 minutes beside the release runs.
 
 
+In the same clone after the sign-off, ``make bench`` passed its twelve runs
+in the four-state simulator and ``make model`` passed all four model runs:
+
+::
+
+  model: message passed in 42 s: 1483625 states, 7658566 rules fired in 42s.
+  model: tag_pipe passed in 60 s: 470049 states, 2117199 rules fired in 60s.
+  model: hold passed in 122 s: 2596645 states, 23653926 rules fired in 122s.
+  model: hold_progress passed in 38 s: 139526 states, 1261839 rules fired in 38s.
+
 Not run or not checked: the release runs read the same build as the recorded
-ones and were not repeated from another clone; ``make model`` ran after the
-sign-off in the same clone.
+ones and were not repeated from another clone; ``make model-faults`` was not
+run in the release clone (it passed on the same models before the release
+commit); CI runs on the landed commit, not in this record.
