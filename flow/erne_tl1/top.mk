@@ -171,6 +171,46 @@ size-breakdown: $(BANK)/final.def $(BANK)/final.v $(TOP)/final.def $(TOP)/final.
 	scripts/size_breakdown.py --level erne_tl1 --synth $(SYNTH_DIR)/erne_tl1.v --def $(TOP)/final.def \
 	  --final $(TOP)/final.v --blocks tl1_bank --csv $(SIZE)/erne_tl1.csv
 
+# HOLD PATHS AND REPAIR CHAINS
+# Both read a finished build and change nothing in it. DIAG_BUILD names the
+# build to read (another checkout's or a release's), and the reports go to
+# this build. The hold margins are those of the levels' hold repair.
+DIAG_BUILD = $(BUILD)
+DIAG_REPORTS := $(BUILD)/reports
+HOLD_MODES := func shift
+HOLD_CORNERS := fast
+HOLD_SPEF_slow := SS
+HOLD_SPEF_fast := FF
+HOLD_MARGIN_bank := 8
+HOLD_MARGIN_flat := 5
+HOLD_SDC_bank := constraints/tl1_bank
+HOLD_SDC_flat := constraints/erne_tl1
+.PHONY: hold-paths repair-chains
+
+# $(call hold_session,LEVEL,MODE,CORNER)
+hold_session = log=$(DIAG_REPORTS)/hold_paths/$(1).$(2).$(3).log; \
+  HOLD_LEVEL=$(1) HOLD_MODE=$(2) HOLD_CORNER=$(3) HOLD_MARGIN=$(HOLD_MARGIN_$(1)) \
+  HOLD_SDC=$(HOLD_SDC_$(1)).$(2).sdc HOLD_OUT=$(DIAG_REPORTS)/hold_paths/$(1).$(2).$(3).txt \
+  HOLD_TOP_NETLIST=$(DIAG_BUILD)/erne_tl1/final.v HOLD_BANK_NETLIST=$(DIAG_BUILD)/tl1_bank/final.v \
+  HOLD_TOP_SPEF=$(DIAG_BUILD)/signoff/erne_tl1/parasitics/$(HOLD_SPEF_$(3)).spef \
+  HOLD_BANK_SPEF=$(DIAG_BUILD)/signoff/tl1_bank/parasitics/$(HOLD_SPEF_$(3)).spef \
+  $(CHECK_TIMEOUT) $(call flat_timing,scripts/hold_paths.tcl,$$log) && grep -q '^hold paths: ' $$log \
+  || { grep -E '^(FAULT|Error)' $$log; echo "hold paths: $(1) $(2) $(3) failed, see $$log"; exit 1; }; \
+  grep -E '^(CRPR|HOLD)' $$log;
+
+hold-paths:
+	@mkdir -p $(DIAG_REPORTS)/hold_paths
+	@$(foreach corner,$(HOLD_CORNERS),$(foreach mode,$(HOLD_MODES),$(foreach level,bank flat, \
+	  $(call hold_session,$(level),$(mode),$(corner)))))
+
+# Chains of the top's repair buffers, from the routed DEF, against the wire
+# values per layer that the layout tool reads for its estimates.
+repair-chains:
+	@mkdir -p $(DIAG_REPORTS)/repair_chains
+	scripts/repair_chains.py --def $(DIAG_BUILD)/erne_tl1/final.def \
+	  --lef $(KIT_LEFS) $(DIAG_BUILD)/tl1_bank/views/tl1_bank.lef \
+	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --out $(DIAG_REPORTS)/repair_chains
+
 # HAND-OFF
 # Both levels' GDS, LEF, Liberty for each corner, netlists with and without
 # supplies, SPEF and the SDC of each mode, then the reports that rest on the
