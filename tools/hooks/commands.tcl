@@ -28,7 +28,9 @@ proc wiring_faults {} {
 }
 
 # Timing and limits repaired on extracted wires, the changed nets routed and
-# extracted again, with the router's markers written to REPORT.
-proc repair_routed {hold_margin report} {
-  repair_routed_timing -hold_margin $hold_margin -route_args [list -output_drc $report]
+# extracted again, with the router's markers written to REPORT. Hold repair
+# spends no setup slack below SETUP_MARGIN.
+proc repair_routed {hold_margin setup_margin report} {
+  repair_routed_timing -hold_margin $hold_margin -hold_args [list -setup_margin $setup_margin] \
+    -route_args [list -output_drc $report]
 }
