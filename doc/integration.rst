@@ -64,9 +64,13 @@ release run).
      - 167.1 / 183.5 / 209.2
      - 92.4 / 106.2 / 121.7
 
-The top's Liberty view gives ``clk`` a clock-tree path of 295.1 / 410.1 ps
-at SS and 180.7 / 244.2 ps at FF (min / max), about 10 ps short of the flat
-figures above at its latest (see Known limitations). The top times each partition on the partition's own
+The top's Liberty views give ``clk`` a clock-tree path of 302.7 / 416.0 ps
+at SS and 187.8 / 251.0 ps at FF (min / max, at the pin slews of 15.4 and
+7.7 ps). The earliest register is a RAM. The flat figures above also hold
+the delay of the ``BUFx2_ASAP7_75t_R`` itself, 2.9 / 4.5 ps (early / late)
+at SS and 1.7 / 2.3 ps at FF, which the views leave to the chip's tree. Timed from the
+pin at the same slew, flat timing and the views agree within 0.2 ps (see
+Hand-off views). The top's flow times each partition on the partition's own
 view, whose clock-tree path from the ``clk`` pin (111.3 / 212.0 ps at SS) is
 added to the arrival of the top's tree at that pin. The flops of
 ``u_bank0`` and ``u_bank4`` are clocked about 10 ps after the mean of the
@@ -399,8 +403,10 @@ Hand-off views
 folder for each level and one for each kind of report, with a
 ``SHA256SUMS`` list. It needs both levels signed off first (``make
 signoff``), since the reports read the sign-off runs' parasitics, activity
-and drop. Each Liberty view is written in a session of its own corner, from
-the constraints without their input drivers.
+and drop. Each Liberty view is written in a session of its own corner, on
+sign-off's parasitics of that corner, from the constraints without their
+input drivers and derates. The top's views are written on the partition's
+hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +429,9 @@ the constraints without their input drivers.
      - final
      - ``final-views-bank``, ``final-views-top``
    * - ``*/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views at SS, TT and FF
-     - final, extracted, one corner a session
-     - ``final-views-bank``, ``final-views-top``
+     - timing views at SS, TT and FF, without derates
+     - final, sign-off's parasitics, one corner a session
+     - ``handoff-liberty``
    * - ``*/LEVEL.v``
      - routed netlist, without supplies (the top holds the partition as a
        cell)
@@ -464,9 +470,41 @@ the constraints without their input drivers.
        clock-pin latency
      - final, sign-off's parasitics, SS and FF
      - ``handoff-clocks``
+   * - ``clocks/views.SS.csv``, ``views.FF.csv``
+     - the top's views against flat timing, figure by figure
+     - final, sign-off's parasitics, SS and FF
+     - ``handoff-views-check``
 
 The kit has abstracts of the RAMs without a layout, so the RAMs stay empty
 cells in both GDS files.
+
+``make handoff`` checks the top's slow and fast views against the flat
+design, both netlists with sign-off's parasitics in every copy, and fails
+where a figure differs by more than 2 ps or can't be read. Every figure is
+taken from the pins. The clock pins get the slew of the constraints' driver
+without the driver's delay, each input a 10 ps slew and each output a 5 fF
+load. The figures are:
+
+* the clock-tree path of ``clk`` and ``lite_clk``, min and max;
+* setup and hold at inputs, and clock-to-output at outputs (min and max),
+  both edges, for 43 ports over the quad requests, quad results, AXI4 read,
+  AXI4-Lite and through-bus groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest difference (ps)
+     - SS
+     - FF
+   * - clock-tree path, min / max
+     - 0.16 / 0.12
+     - 0.12 / 0.08
+   * - setup / hold
+     - 0.16 / 0.01
+     - 0.17 / 0.01
+   * - clock-to-output, max / min
+     - 0.76 / 0.52
+     - 0.43 / 0.35
 
 Known limitations
 -----------------
@@ -474,10 +512,14 @@ Known limitations
 * The RAMs (``fakeram7_64x256`` and ``fakeregfile_128x64``) have a typical
   Liberty view only, and their delays are derated by 10% each way. Timing
   figures on RAM paths and the RAMs' share of power are estimates.
-* The top's timing views put the latest ``clk`` arrival about 10 ps before
-  flat timing does (410.1 against 420.4 ps at SS), about 5 ps
-  of it from the flow's extraction, which the views use, against sign-off's.
-  A chip tree balanced to the views should keep that margin.
+* The Liberty views hold each corner's own delays. The constraints' 5%
+  derates, and the 10% on the RAMs, are the chip's to set. The flow's own
+  views carry them in their setup and hold arcs alone, which is why the
+  hand-off views are written without them.
+* The hand-off SPEF is still the flow's own extraction, while the Liberty
+  views come from sign-off's. At SS sign-off's parasitics make the top's
+  clock-tree path 8.8 ps longer than the flow's do, and the partition's
+  2.8 ps shorter.
 * The hand-off timing reports and SDC come from the layout tool's timer,
   which differs from sign-off's in two ways. It picks another register near
   the mean clock arrival as the reference of the top's port budgets

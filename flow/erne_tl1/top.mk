@@ -212,11 +212,11 @@ repair-chains:
 	  --rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --out $(DIAG_REPORTS)/repair_chains
 
 # HAND-OFF
-# Both levels' GDS, LEF, Liberty for each corner, netlists with and without
-# supplies, SPEF and the SDC of each mode, then the reports that rest on the
-# sign-off runs: timing per mode and corner, the hand-off SDC with every value
-# resolved, power, supply-drop maps and clock figures. Both levels must have
-# passed sign-off first (make signoff).
+# Both levels' GDS, LEF, netlists with and without supplies, SPEF and the SDC
+# of each mode, then what rests on the sign-off runs: Liberty for each corner,
+# timing per mode and corner, the hand-off SDC with every value resolved,
+# power, supply-drop maps and clock figures, with the views checked against
+# flat timing. Both levels must have passed sign-off first (make signoff).
 HANDOFF := $(BUILD)/handoff
 .PHONY: final-views-top handoff handoff-files
 
@@ -224,7 +224,7 @@ handoff: final-bank final-views-bank final-top final-views-top $(TOP)/power_sour
 	@test -f $(CHECK_BANK_SIGNOFF)/report.json -a -f $(CHECK_TOP_SIGNOFF)/report.json || \
 	  { echo "handoff: both levels' sign-off runs must stand first (make signoff)"; exit 1; }
 	$(MAKE) --no-print-directory handoff-files
-	$(MAKE) --no-print-directory handoff-views handoff-clocks handoff-power handoff-timing handoff-sdc
+	$(MAKE) --no-print-directory handoff-views handoff-clocks handoff-views-check handoff-power handoff-timing handoff-sdc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@wc -l < $(HANDOFF)/SHA256SUMS | xargs echo "handoff: files in $(HANDOFF):"
 
@@ -232,12 +232,9 @@ handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tl1_bank $(HANDOFF)/erne_tl1
 	cp $(BANK)/final.gds $(BANK)/final.v $(HANDOFF)/tl1_bank/
-	cp $(BANK)/views_07_eco/tl1_bank.lef $(BANK)/views_07_eco/tl1_bank.spef \
-	  $(BANK)/views_07_eco/tl1_bank_slow.lib $(BANK)/views_07_eco/tl1_bank_typical.lib \
-	  $(BANK)/views_07_eco/tl1_bank_fast.lib $(HANDOFF)/tl1_bank/
+	cp $(BANK)/views_07_eco/tl1_bank.lef $(BANK)/views_07_eco/tl1_bank.spef $(HANDOFF)/tl1_bank/
 	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/erne_tl1/
-	cp $(TOP)/views/erne_tl1.lef $(TOP)/views/erne_tl1.spef $(TOP)/views/erne_tl1_slow.lib \
-	  $(TOP)/views/erne_tl1_typical.lib $(TOP)/views/erne_tl1_fast.lib $(HANDOFF)/erne_tl1/
+	cp $(TOP)/views/erne_tl1.lef $(TOP)/views/erne_tl1.spef $(HANDOFF)/erne_tl1/
 	cd $(HANDOFF) && for level in tl1_bank erne_tl1; do \
 	  mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; done
 
