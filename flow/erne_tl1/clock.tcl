@@ -17,8 +17,11 @@ estimate_parasitics -placement
 # eight partition pins, and one for lite_clk in the north strip. Each
 # partition pin is reached early by the partition's own insertion delay,
 # which its routed timing view gives as clock tree paths.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+puts "clock gates sized by load: [size_clock_gates]"
+detailed_placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # LITE_CLK LATENCY
 # The tree builder does not balance the two trees, and the lite_clk tree
@@ -47,6 +50,17 @@ while {$gap > $step / 2} {
 }
 puts [format "lite_clk tree: %d buffers in front, %.1f ps from clk at the slow corner" $stage $gap]
 detailed_placement
+
+# SCAN CHAINS BY CLOCK LEAF
+set lite_flops [clock_flops lite_clk]
+set lite_names [lmap flop $lite_flops { $flop getName }]
+set clk_flops [lmap flop [scan_flops] {
+  if {[$flop getName] in $lite_names} continue
+  set flop
+}]
+lassign [scan_restitch $clk_flops [chain_ports scan_in $clk_chains] [chain_ports scan_out $clk_chains]] clk_lengths clk_removed
+lassign [scan_restitch $lite_flops [chain_ports scan_in $lite_chains] [chain_ports scan_out $lite_chains]] lite_lengths lite_removed
+puts "scan chains by clock leaf: clk $clk_lengths, lite_clk $lite_lengths, [expr {$clk_removed + $lite_removed}] idle buffers removed"
 estimate_parasitics -placement
 report_clock_figures 05_cts.tree
 
@@ -58,7 +72,7 @@ estimate_parasitics -placement
 
 # TIMING
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+repair_hold 5 60
 detailed_placement
 global_connect
 check_placement -verbose

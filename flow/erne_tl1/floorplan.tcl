@@ -158,7 +158,9 @@ global_connect
 puts "scan flops: $swapped"
 
 # PLACEMENT REGIONS
-# The through-bus stages stand in the margins beside the spine. Other units
+# The through bus has 500 ps outside each port and a whole period between its
+# two stages, so the stages divide the die in the ratio 1:2:1. Each stands in
+# a 10 um slice of the spine, a quarter of the die from its edge. Other units
 # have no region, since the placer keeps a region's area for its members and
 # would push the unnamed logic of the flat netlist out into the strips.
 proc unit_cells {patterns} {
@@ -181,11 +183,12 @@ proc place_region {name box instances} {
 set west_registers [unit_cells u_ldst_west.*]
 set east_registers [unit_cells u_ldst_east.*]
 puts "through-bus registers: [llength $west_registers] west and [llength $east_registers] east"
-set bank_left $column_x0
-set bank_right [expr {$column_x0 + 3 * $column_step + $bank_width}]
 set north_bottom [expr {$north_y + $bank_height}]
-place_region through_west [list $core_left $spine_bottom $bank_left $spine_top] $west_registers
-place_region through_east [list $bank_right $spine_bottom $core_right $spine_top] $east_registers
+set span [expr {$core_right - $core_left}]
+set west_x [expr {$core_left + 0.25 * $span}]
+set east_x [expr {$core_left + 0.75 * $span}]
+place_region through_west [list [expr {$west_x - 5}] $spine_bottom [expr {$west_x + 5}] $spine_top] $west_registers
+place_region through_east [list [expr {$east_x - 5}] $spine_bottom [expr {$east_x + 5}] $spine_top] $east_registers
 
 # KEEP-OUT
 # The channels and the edge margins beside the partitions hold no cells: an

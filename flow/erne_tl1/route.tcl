@@ -29,8 +29,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 10
 read_constraints $flow_sdc
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+# Setup is repaired to 60 ps on global routes, above the last release's
+# margin at sign-off.
+repair_timing -setup -setup_margin 60
+repair_hold 5 60
 detailed_placement
 global_connect
 check_placement -verbose

@@ -60,6 +60,11 @@ set kit_dont_use {
   *_ASAP7_75t_R
 }
 
+# The kit's delay cells stay barred from setup repair and buffering, and are
+# freed for hold repair alone, where one gives the delay of two to four
+# buffers.
+set kit_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Once swapped in, scan flops may be resized like any other cell.
 set kit_layout_cells {SDFHx*_ASAP7_75t_L SDFHx*_ASAP7_75t_SL}
 

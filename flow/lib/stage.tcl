@@ -10,6 +10,26 @@ proc read_kit_timing {corner} {
   unset_dont_use $::kit_layout_cells
 }
 
+# Hold repair with the kit's delay cells, which spends no setup slack below
+# SETUP_MARGIN.
+proc repair_hold {margin setup_margin} {
+  unset_dont_use $::kit_hold_cells
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 40
+  set_dont_use $::kit_hold_cells
+}
+
+proc size_clock_gates {} {
+  set gates 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    set size [expr {$sinks <= 8 ? "ICGx2" : $sinks <= 16 ? "ICGx3" : $sinks <= 24 ? "ICGx4" : "ICGx5"}]
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+    incr gates
+  }
+  return $gates
+}
+
 proc read_kit_parasitics {} {
   source [file join $::kit_dir setRC.tcl]
 }

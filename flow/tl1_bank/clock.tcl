@@ -27,8 +27,16 @@ foreach iterm [$clock_net getITerms] {
 foreach iterm $ram_clock_pins { $iterm disconnect }
 puts "RAM clock pins off the tree: [llength $ram_clock_pins]"
 
+# CLOCK GATES
+# Synthesis keeps the RTL's small RVT clock gate, which the tree builder then
+# follows with two levels of buffers. Sized by their registers in LVT, the
+# gates drive more of them themselves, and gated branches come out no deeper
+# than free ones.
+puts "clock gates sized by load: [size_clock_gates]"
+detailed_placement
+
 # CLOCK TREE
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # Each RAM gets a buffer of its own beside its clock pin, fed from the trunk
 # net behind the root buffer. A RAM clock pin loads as much as 40 registers,
@@ -60,6 +68,10 @@ dict for {ram pins} $rams {
 puts "RAM clock pins on the trunk [$trunk getName]: [llength $ram_clock_pins]"
 detailed_placement
 
+# SCAN CHAINS BY CLOCK LEAF
+lassign [scan_restitch [scan_flops] [ports_matching scan_in*] [ports_matching scan_out*]] lengths removed
+puts "scan chains by clock leaf: $lengths, $removed idle buffers removed"
+
 # PORT BUDGETS
 # The port delays count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -71,7 +83,7 @@ report_clock_figures 05_cts.pre_repair
 # Hold gets 8 ps in hand: timed flat inside the top, with the top's clock edge
 # at the pin, the partition's own paths read a few ps worse than alone.
 repair_timing -setup
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+repair_hold 8 80
 detailed_placement
 global_connect
 check_placement -verbose

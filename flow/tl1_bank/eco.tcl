@@ -33,7 +33,7 @@ if {[llength $misses]} {
     if {[$master getType] eq "CORE_SPACER"} { dict set filler_masters [$master getName] 1 }
   }
   remove_fillers
-  repair_routed 2 [file join $reports 07_eco.drc.rpt]
+  repair_routed 2 80 [file join $reports 07_eco.drc.rpt]
   filler_placement [dict keys $filler_masters]
   global_connect
 } else {

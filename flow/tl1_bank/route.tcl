@@ -24,8 +24,11 @@ global_route -verbose
 estimate_parasitics -global_routing
 report_clock_figures 06_route.global
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 8 -max_buffer_percent 40
+# Setup is repaired to 60 ps on global routes: the partition's paths to its
+# clock gates read about 20 ps worse here than once routed, and sign-off
+# holds the partition to the setup margin of the last release.
+repair_timing -setup -setup_margin 60
+repair_hold 8 80
 detailed_placement
 global_connect
 check_placement -verbose
