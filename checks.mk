@@ -6,12 +6,14 @@ include tools/sim.mk
 include tools/timing.mk
 
 CHECK_OUT := build/checks
+comma := ,
 CHECK_TIMEOUT := timeout --kill-after=10 1800
 
 .PHONY: checks check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels \
-  check-flat-timing check-flat-timing-dry check-ir-combined check-faults
+  check-flat-timing check-flat-timing-dry check-ir-combined check-size check-faults
 
-checks: check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels check-flat-timing check-ir-combined
+checks: check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels check-flat-timing check-ir-combined \
+  check-size
 
 # INPUTS
 # The placed databases until the layouts are routed, then CHECK_STAGE=final.
@@ -91,10 +93,17 @@ FLAT_SDC_shift := constraints/erne_tl1.shift.sdc
 FLAT_SDC_shift_enable := constraints/erne_tl1.shift_enable.sdc
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
+# Goals of release 1.1, the margins of release 1.0 (ps): setup in func, hold
+# in every mode, and the hold of the scan_en tree in shift_enable.
+FLAT_SETUP_GOAL := 48.0
+FLAT_HOLD_GOAL := 6.8
+FLAT_SCAN_EN_HOLD_GOAL := 27.3
 
 # $(call flat_session,NAME,MODE,CORNER,PARASITICS,TOP NETLIST,BANK NETLIST)
 flat_session = log=$(CHECK_OUT)/$(1)/$(2).$(3).log; \
   FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_PARASITICS=$(4) \
+  FLAT_SETUP_GOAL=$(if $(filter spef,$(4)),$(FLAT_SETUP_GOAL)) FLAT_HOLD_GOAL=$(if $(filter spef,$(4)),$(FLAT_HOLD_GOAL)) \
+  FLAT_SCAN_EN_HOLD_GOAL=$(if $(filter spef,$(4)),$(FLAT_SCAN_EN_HOLD_GOAL)) \
   FLAT_TOP_NETLIST=$(5) FLAT_BANK_NETLIST=$(6) \
   FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
   FLAT_BANK_SPEF=$(CHECK_BANK_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
@@ -126,9 +135,26 @@ check-ir-combined:
 	scripts/check_ir_combined.py --top-report $(CHECK_TOP_REPORT) --bank-report $(CHECK_BANK_REPORT) \
 	  --scale 1.25 --limit-pct 3 --volts $(IR_VOLTS)
 
+# CELLS BY GROUP
+# Goals of release 1.1: the hold buffers at most 2,000 in the partition and
+# 7,000 at the top, 40% fewer than in release 1.0.
+HOLD_BUFFERS_MOST_tl1_bank := 2000
+HOLD_BUFFERS_MOST_erne_tl1 := 7000
+# $(call size_check,LEVEL,DEF,NETLIST,BLOCKS)
+size_check = scripts/size_breakdown.py --level $(1) --synth build/synth/$(1).v --def $(2) --final $(3) \
+  --blocks $(4) --csv $(CHECK_OUT)/size/$(1).csv --most "hold buffers=$(HOLD_BUFFERS_MOST_$(1))" \
+  > $(CHECK_OUT)/size/$(1).log 2>&1 || failed=1; grep -E '^(FAULT|$(1):)' $(CHECK_OUT)/size/$(1).log;
+
+check-size:
+	@mkdir -p $(CHECK_OUT)/size
+	@failed=0; \
+	  $(call size_check,tl1_bank,$(CHECK_BANK_DEF),$(CHECK_BANK_NETLIST),fakeram7_64x256$(comma)fakeregfile_128x64) \
+	  $(call size_check,erne_tl1,$(CHECK_TOP_DEF),$(CHECK_TOP_NETLIST),tl1_bank) \
+	  if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED"; exit 1; fi
+
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults
-CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable ir-combined
+CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable partition-inputs ir-combined size
 fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
 fault_says_xprop := ^FAULT m_axi_arvalid is unknown
 fault_says_vt := ^FAULT vt_slvt_heavy: SLVT is
@@ -136,7 +162,9 @@ fault_says_utilization := ^FAULT utilization is
 fault_says_channels := ^FAULT channel east of u_bank0 is
 fault_says_flat-timing := ^FAULT func slow: setup slack is
 fault_says_scan-enable := ^FAULT shift_enable slow: scan_en setup slack is
+fault_says_partition-inputs := ^FAULT func fast: u_bank[0-7]/[a-z_]+.* arrives
 fault_says_ir-combined := ^FAULT VDD at u_bank
+fault_says_size := ^FAULT tl1_bank: [0-9]+ hold buffers, more than 100
 
 .PHONY: $(addprefix fault-,$(CHECK_FAULT_NAMES))
 
@@ -191,7 +219,16 @@ fault-scan-enable:
 	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=shift_enable FLAT_CORNERS=slow \
 	  FLAT_SDC_shift_enable=tests/cases/flat_scan_enable_late.sdc CHECK_OUT=$(CHECK_FAULTS)/scan-enable
 
+# The routed design held to a partition input arrival of 400 ps after the mean clock arrival.
+fault-partition-inputs:
+	$(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast \
+	  FLAT_PARTITION_PORTS=tests/cases/partition_input_late.tcl CHECK_OUT=$(CHECK_FAULTS)/partition-inputs
+
 # Sign-off reports with 1.5% at the top and 1.2% in the partition on VDD.
 fault-ir-combined:
 	$(MAKE) --no-print-directory check-ir-combined CHECK_TOP_REPORT=tests/cases/ir_large/erne_tl1.report.json \
 	  CHECK_BANK_REPORT=tests/cases/ir_large/tl1_bank.report.json
+
+# The partition held to 100 hold buffers.
+fault-size:
+	$(MAKE) --no-print-directory check-size HOLD_BUFFERS_MOST_tl1_bank=100 CHECK_OUT=$(CHECK_FAULTS)/size

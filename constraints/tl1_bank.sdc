@@ -29,6 +29,20 @@ set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -max $budget $inputs
-set_input_delay {*}$core -min 0 $inputs
+
+# The functional inputs come from registers of the top, whose clock-to-output
+# and wires bring them at least 19.7 ps after the partition's mean clock
+# arrival at FF in flat timing of the last release. 15 ps of that is taken
+# as their earliest arrival, and the flat timing check holds every copy to it
+# in both modes. Scan inputs come from the top's ports and keep 0.
+source [file join [file dirname [info script]] tl1_bank.ports.tcl]
+set functional_inputs {}
+set scan_inputs {}
+foreach port $inputs {
+  set name [get_full_name $port]
+  if {[string match scan_* $name]} { lappend scan_inputs $name } else { lappend functional_inputs $name }
+}
+set_input_delay {*}$core -min $partition_input_min [get_ports $functional_inputs]
+set_input_delay {*}$core -min 0 [get_ports $scan_inputs]
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs

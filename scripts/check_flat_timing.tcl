@@ -105,19 +105,71 @@ if {$parasitics eq "spef"} {
 }
 
 # SLACK
+# The goals (ps) hold the layouts to the margins of an earlier release.
+proc goal {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { return 0.0 }
+  return $::env($name)
+}
+set setup_goal [expr {$mode eq "func" ? [goal FLAT_SETUP_GOAL] : 0.0}]
+set hold_goal [goal FLAT_HOLD_GOAL]
 set faults 0
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "FLAT %-6s %-5s setup %8.1f ps  hold %8.1f ps" $mode $corner $setup $hold]
-if {$setup < 0} {
-  puts [format "FAULT %s %s: setup slack is %.1f ps" $mode $corner $setup]
+if {$setup < $setup_goal} {
+  puts [format "FAULT %s %s: setup slack is %.1f ps, under %.1f ps" $mode $corner $setup $setup_goal]
   report_checks -path_delay max -digits 1
   incr faults
 }
-if {$hold < 0} {
-  puts [format "FAULT %s %s: hold slack is %.1f ps" $mode $corner $hold]
+if {$hold < $hold_goal} {
+  puts [format "FAULT %s %s: hold slack is %.1f ps, under %.1f ps" $mode $corner $hold $hold_goal]
   report_checks -path_delay min -digits 1
   incr faults
+}
+
+# PARTITION INPUTS
+# The partition's constraints take its functional inputs to arrive no earlier
+# than partition_input_min after its mean clock arrival, and its scan inputs
+# no earlier than that arrival, in both modes. Each copy is held to that here,
+# from its own registers' clock arrivals, midway between early and late as
+# the constraints count them, and the earliest arrival at each input pin.
+set ports_file [file join $root constraints tl1_bank.ports.tcl]
+if {[info exists ::env(FLAT_PARTITION_PORTS)]} { set ports_file $::env(FLAT_PARTITION_PORTS) }
+source $ports_file
+if {$parasitics eq "spef" && $mode in {func shift}} {
+  foreach instance $bank_instances {
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -quiet $instance/*/CLK] {
+      if {![get_property $pin is_register_clock] || [string match */u_icg/CLK [get_full_name $pin]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {$early eq "" || $late eq ""} continue
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+    if {$count < 4000} { give_up "$instance: clock arrivals found at $count registers" }
+    set mean [expr {$sum / $count}]
+    set worst ""
+    set timed 0
+    foreach pin [get_pins $instance/* -filter "direction == input"] {
+      set name [get_full_name $pin]
+      if {[regexp {/(clk|scan_en)$} $name]} continue
+      set limit [expr {[regexp {/scan_in} $name] ? 0 : $partition_input_min}]
+      set arrival [get_property $pin arrival_min]
+      if {$arrival eq ""} { give_up "$name has no arrival" }
+      incr timed
+      set margin [expr {$arrival - $mean - $limit}]
+      if {$worst eq "" || $margin < [lindex $worst 0]} { set worst [list $margin $name [expr {$arrival - $mean}] $limit] }
+    }
+    lassign $worst margin name offset limit
+    puts [format "FLAT %-6s %-5s %s inputs: earliest %s at %.1f ps after the mean clock arrival (%.1f ps), %.1f ps over the %g ps taken, %d pins" \
+      $mode $corner $instance $name $offset $mean $margin $limit $timed]
+    if {$margin < 0} {
+      puts [format "FAULT %s %s: %s arrives %.1f ps after the mean clock arrival, before the %g ps taken" $mode $corner $name $offset $limit]
+      incr faults
+    }
+  }
 }
 
 # SCAN ENABLE
@@ -137,8 +189,9 @@ if {$mode eq "shift_enable"} {
       puts [format "FAULT %s %s: scan_en reaches %d of %d test enables" $mode $corner $ends $test_pins]
       incr faults
     }
-    if {$worst < 0} {
-      puts [format "FAULT %s %s: scan_en %s slack is %.1f ps" $mode $corner $check $worst]
+    set least [expr {$check eq "hold" ? [goal FLAT_SCAN_EN_HOLD_GOAL] : 0.0}]
+    if {$worst < $least} {
+      puts [format "FAULT %s %s: scan_en %s slack is %.1f ps, under %.1f ps" $mode $corner $check $worst $least]
       report_checks -from $port -path_delay $side -digits 1
       incr faults
     }

@@ -119,7 +119,15 @@ def main():
     parser.add_argument("--blocks", default="", help="masters that are partitions or RAMs, comma-separated")
     parser.add_argument("--final", help="final netlist, to give the added cells the unit they serve")
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--most", action="append", default=[], metavar="GROUP=COUNT",
+                        help="fail if an added group holds more cells")
     arguments = parser.parse_args()
+    limits = {}
+    for item in arguments.most:
+        group, _, count = item.rpartition("=")
+        if group not in dict(ADDED) or not count.isdigit():
+            sys.exit(f"size_breakdown: --most {item} names no group with a count")
+        limits[group] = int(count)
     blocks = set(filter(None, arguments.blocks.split(",")))
 
     cells, drivers, loads = read_netlist(arguments.synth)
@@ -175,6 +183,17 @@ def main():
         print(f"  other     {pattern:24s} {count:7d}")
     if unknown:
         print("size_breakdown: cells of no known group, listed above as other")
+        sys.exit(1)
+    faults = 0
+    for group, most in limits.items():
+        if rows[group] > most:
+            print(f"FAULT {arguments.level}: {rows[group]} {group}, more than {most}")
+            faults += 1
+        else:
+            print(f"{arguments.level}: {rows[group]} {group}, at most {most}")
+    if limits:
+        print("CHECK FAILED" if faults else "CHECK PASSED")
+    if faults:
         sys.exit(1)
 
 

@@ -25,8 +25,18 @@ lib = { typical = "build/power/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
 # Partition ports are registered on both sides, so each side gets half the period.
+# Functional inputs arrive at least 15 ps after the mean clock arrival in
+# both modes, as flat timing shows at FF; scan ports keep 0 (release 1.1).
 [[timing.port]]
 name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
@@ -35,6 +45,14 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "*"
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]

@@ -1,0 +1,2 @@
+# Earliest arrival at the partition's functional inputs, set past what the top delivers
+set partition_input_min 400
