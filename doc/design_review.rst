@@ -12,7 +12,10 @@ the protocol models confirmed it and added its second case. R20 came from the
 protocol models, and its fix is in the RTL. R21 to R28 came from reading that
 fix, the hold of new requests at T0, for failing cases, and the hold model was
 written to check them. R21 and R22 are costs of the fix that we accept, and
-the others found no fault, for the reason given.
+the others found no fault, for the reason given. R29 to R38 came from working
+cases through the revised clock plan, scan order and partition port budgets
+of release 1.1, with only the requirements and the revised sections of the
+specification to go on.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -336,3 +339,99 @@ flow stage or check that covers them.
      - none for this case. ``resets`` resets in traffic with reads
        outstanding, but not with an entry parked with no way on purpose.
        Core reset is not in the hold model.
+   * - R29
+     - A clock gate's enable (the T1 register's, a replay entry's, on the
+       one-cycle fill path) is timed against the gate's clock pin, which
+       leads its registers by the gate and a leaf buffer, up to about 70 ps
+       at SS once the tree stands, while placement timed it on ideal clocks.
+     - high
+     - No change to the structure. The flow reads the constraints again with
+       the tree built and repairs setup on propagated clocks after the tree
+       and to 60 ps on global routes. The gating checks of the tag and
+       replay gates are the partition's worst setup paths, and they meet.
+     - sign-off ``slack`` at SS in both modes; the flow's 06_route setup
+       report
+   * - R30
+     - The top's port budgets (570, 420, 1,070 and 470 ps inside) leave out
+       the 380 ps of clock insertion if the external delays count from the
+       clock pin.
+     - high
+     - Stated in Timing budgets: every port delay counts from the mean clock
+       arrival at the level's registers in each corner, as sign-off's port
+       budgets do, and the chip delivers ``clk`` early by the insertion that
+       the integration notes give.
+     - sign-off ``sdc`` and ``clocks`` (port registers within 30 ps of the
+       mean) and ``slack`` at both levels
+   * - R31
+     - One number for the partition's 15 ps minimum would be right at one
+       corner only, since the insertion at FF is about 60% of that at SS.
+     - medium
+     - No change. The minimum counts from a reference register at the mean
+       clock arrival, which the constraints set at every corner; stated in
+       Timing budgets.
+     - flat timing check, partition inputs of every copy at SS and FF in
+       both modes
+   * - R32
+     - The 19.7 ps behind the 15 ps minimum was measured on the release 1.0
+       trees, which this release rebuilds; a top register early in its
+       spread feeding a late copy can arrive under 15 ps.
+     - medium
+     - The partition's timing view carries the hold its inputs need once
+       the minimum is 15 ps, so the top's hold repair pads the top's side of
+       every copy, and the flat check fails any copy below 15 ps.
+     - flat timing check, partition inputs (earliest arrival of each copy)
+   * - R33
+     - If the top took the partition's insertion from the RAM clock pins
+       (85 ps early), the partitions' registers would clock 85 ps after the
+       top's.
+     - medium
+     - No change. The top's tree builder balances the partition pin against
+       the registers behind it in the view; stated in Clock tree.
+     - clock figures, flat: mean of the partitions' registers against the
+       top's at SS and FF
+   * - R34
+     - RAM outputs launch 50 ps early at FF into registers right by the RAM
+       pins, and would need hold buffers unless the RAMs' clock-to-output
+       covers it.
+     - medium
+     - No change. The RAMs' clock-to-output is 218 ps in their only view
+       (196 ps derated), which leaves over 100 ps of hold; stated in Clock
+       tree.
+     - sign-off ``slack`` at FF; hold buffers by the path they end on
+       (``make hold-paths``)
+   * - R35
+     - The 20 ps skew bound is not met by the planned spreads (25 to 40 ps),
+       and no step measures the trees against it.
+     - medium
+     - The bound is the tree builder's (``-max_skew``), which reports the
+       skew it built; routing and repair add a little, so the planned
+       spreads are wider. The clock figures report measures every tree and
+       the flat design at SS and FF on the final layouts.
+     - the clock tree stage's log; ``make handoff`` clocks report
+   * - R36
+     - ``clk`` and ``lite_clk`` share no clock path, so derates act on their
+       whole insertion, and a divider outside the block adds its own delay
+       to ``lite_clk``.
+     - medium
+     - No change in this release. The pair is timed with both full
+       insertions and no credit in every check, and the integration notes
+       ask for the two edges to coincide at the pins; the divider's delay is
+       the chip's to balance.
+     - sign-off ``slack`` between the two clocks at SS and FF
+   * - R37
+     - A one-cycle pulse from the register block on ``lite_clk`` is seen by
+       two ``clk`` edges.
+     - low
+     - No change. The register block gives the core domain levels (ENABLE,
+       the configuration) and a four-phase handshake for INVALIDATE, whose
+       INVALIDATING bit falls only when the core acknowledges.
+     - ``invalidate`` and ``registers`` testbench runs
+   * - R38
+     - The partition pins are 156 to 321 um from the ``clk`` pin, not 60 to
+       250, and the planned pin arrival plus partition insertion missed the
+       top registers' arrival by 5 to 15 ps.
+     - low
+     - Distances and the table in Clock tree corrected; each partition pin
+       is reached at the top registers' mean less the partition's mean
+       register insertion.
+     - the top's clock report (pin arrival and insertion of each copy)

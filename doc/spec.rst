@@ -262,8 +262,8 @@ Release
    counters and status directly.
 
 ``tl1_ldst_pipe``
-   Two register stages for the through bus, the first at the west edge and the
-   second at the east edge. The bus runs between them in the spine.
+   Two register stages for the through bus, each a quarter of the die in from
+   its edge. The bus runs between them in the spine.
 
 Bank units
 ~~~~~~~~~~
@@ -1149,9 +1149,14 @@ South strip, margins and pins
 * The south strip, about 8 um, holds the quad port buffers. The quad wires run
   straight north from their pins, so the strip carries almost no east-west
   traffic.
-* Margins of about 6 um at the west and east edges hold the through-bus
-  registers. A stage is 288 scan flops of 0.36 um2, about 105 um2, in the
-  6 x 45 um beside the spine.
+* Margins of about 6 um at the west and east edges hold only the port
+  buffers of the through bus.
+* The through bus has 500 ps outside each port and a whole period between
+  its two stages, so the stages divide the die in the ratio 1:2:1. Each
+  stage (288 scan flops of 0.36 um2, about 105 um2) stands in a 10 um slice
+  of the spine, a quarter of the die from its edge. The segments are then
+  about 120, 240 and 120 um, against 10, 460 and 10 um with the stages in
+  the margins, which left the whole run between the stages in one cycle.
 * Quad ports are on the south edge and AXI4 and AXI4-Lite on the north.
   ``ldst_in`` is on the west edge and ``ldst_out`` on the east edge, at the
   height of the spine. Quad signals reach the spine over the south partitions
@@ -1245,8 +1250,9 @@ whole site pairs (0.108 um) in x and whole row pairs in y.
 
 The top's cells are placed by region, and other cells may share each region:
 
-* Through-bus stage one is fenced in the west margin beside the spine, and
-  stage two in the east margin.
+* Through-bus stage one is fenced in a 10 um slice of the spine centred
+  121 um from the west core edge, and stage two in one centred 121 um from
+  the east core edge.
 * The quad port registers stand along the south strip.
 * The AXI4 and AXI4-Lite port registers, the miss arbiter (but for its input
   registers, which stand near their partitions), the register block and the
@@ -1574,12 +1580,75 @@ Clock tree
 ----------
 
 Each partition builds its own tree from its clock pin. The top's ``clk`` tree
-runs along the spine and reaches each partition pin early by the partition's
-own insertion delay, taken from its timing view, so partition and spine
-registers are clocked together. It also reaches the through-bus registers in
-the west and east margins. The ``lite_clk`` tree is small and sits in the north
-strip. Its latency is matched to that of ``clk`` there, because the two clocks
-are timed as one pair. Flat timing of the whole design checks both.
+reaches each partition pin early by the partition's own insertion delay,
+taken from its timing view, so partition and top registers are clocked
+together. The ``lite_clk`` tree is small and sits in the north strip. Its
+latency is matched to that of ``clk`` there, because the two clocks are timed
+as one pair. Flat timing of the whole design checks both.
+
+Both trees come from the layout tool's tree builder, with the structure
+below set by the flow. The figures are planned from the floorplan and the
+stage delays of the kit at SS, measured on the release 1.0 trees: a BUFx12
+or BUFx16f driving 15 to 40 fF of M4 and M5 in 35 to 45 ps, a clock gate
+driving its registers in 30 to 37 ps once it is an LVT cell sized for its
+load, and a leaf buffer driving up to 24 registers in 25 to 35 ps.
+
+* Clock gates are swapped for the LVT ``ICG`` of the size that their
+  registers need (x2 up to 8, x3 up to 16, x4 up to 24, x5 above). Synthesis
+  keeps the RTL's RVT x2 gate, behind which the tree builder put two levels
+  of buffers, so that gated branches set the insertion of the whole tree.
+* The root is a ``BUFx16f`` at the clock pin, and the tree uses BUFx4 to
+  BUFx16f. Leaf clusters hold up to 24 registers within 40 um.
+* The builder balances the registers to within 20 ps at SS (``-max_skew``).
+  In release 1.0 it was left free and spread them over 42 ps in the
+  partition and 59 ps at the top, which the 5% derates turned into hold
+  buffers.
+* The RAM clock pins are taken off the tree while it is built and hung on the
+  partition's trunk with a ``BUFx12`` each, 80 to 90 ps ahead of the
+  registers at SS. Each RAM input asks for 50 ps of hold at every corner, and
+  the RAM input paths have over 200 ps of setup to spare, so the early RAM
+  clock spares a hold buffer on each of some 700 RAM inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, SS
+     - Planned from
+     - Insertion (ps)
+     - Spread (ps)
+   * - partition, from its pin with an ideal edge
+     - root at the pin, two levels over the 140 um to the far corner, then
+       the gate or a leaf buffer, and a leaf buffer behind the larger gates
+     - about 175 (registers), 85 earlier (RAMs)
+     - 25 (registers), 110 with the RAMs
+   * - top, from ``clk``
+     - partition pins 156 um (south copies of the middle columns) to 321 um
+       (north copies of the outer columns) from the pin, top registers in
+       the spine, the north strip and the through-bus slices; each partition
+       pin reached early by the partition's mean register insertion
+     - about 380 to every register, so about 190 to the partition pins
+     - 25 (top registers), 40 (all registers, flat)
+
+At FF the insertion is about 60% of that at SS. The skew bound is what the
+tree builder holds the tree to as it builds it, and it reports the skew it
+reached. Routing and repair add some, so the planned spreads above are a
+little wider, and the measured ones are those of the clock figures report on
+the final layouts with sign-off's parasitics (``make handoff``, ``clocks/``),
+given in the run record of release 1.1.
+
+The partition's timing view gives the top its clock-tree path, and the top's
+tree builder takes the partition pin's insertion from it. The RAMs' early
+clock pins do not move that figure, since the builder balances the pin
+against the registers behind it (in release 1.0 the partitions' registers
+came out 4.9 ps after the top's at SS on average).
+
+The RAMs' clock-to-output is 218 ps in their typical view (196 ps with the
+early derate), so the early RAM clock leaves the RAM output paths over 100
+ps of hold at FF.
+
+Scan chains are stitched again once the tree stands (see Test), with the
+flops of each leaf net together, so that most scan hops share their whole
+clock path.
 
 Clock gates (``tl1_clock_gate``) sit on groups of registers that load
 together:
@@ -1600,7 +1669,12 @@ Test
 
 We use full scan with muxed scan flops (SDFH). Chains are stitched by location
 after global placement and never mix ``clk`` and ``lite_clk``, so that no shift
-path runs between the two trees. The four asynchronous flops of the two reset
+path runs between the two trees. Once the clock tree is built, each clock's
+chains are stitched again in the same stripes and bands with the flops of one
+leaf net kept together. Each chain keeps its ports and length. In release
+1.0, stitched by place alone, neighbouring flops hung on different leaves,
+their clock paths parted near the root, and nearly every hop took hold
+buffers (about 2,500 in each partition and 7,700 at the top). The four asynchronous flops of the two reset
 synchronizers stay off the chains. The memories are not covered by scan.
 
 .. list-table::
@@ -1673,9 +1747,32 @@ slew, load and hold on the routed top. Its setup is not repaired there, since
 Timing budgets
 --------------
 
+Every port delay, at the top and at the partition, counts from the mean
+clock arrival at the level's registers in each corner (a reference register
+at that mean, as sign-off's port budgets do), not from the clock pin. The
+chip delivers ``clk`` to the block early by the block's insertion, as the top
+does for its partitions; the integration notes give the insertion at each
+corner.
+
 Partition ports are registered on both sides, so a boundary path is a
 register, a wire and buffers. Each partition port gets 50% of the period on
 each side (500 ps).
+
+The partition's functional inputs take 15 ps as their earliest arrival after
+the partition's mean clock arrival, in place of 0. Like the other budgets,
+the 15 ps counts from a reference register at the mean, so it follows the
+corner. They all come from
+registers of the top, whose clock-to-output, wires and buffers bring them at
+least 19.7 ps after that mean at FF (flat timing of release 1.0, the
+earliest being ``fill_valid`` of ``u_bank2``; the request inputs follow at 23
+ps, the fill data at 95 ps). A minimum of 0 made the partition pad every
+input path for an arrival that never occurs. The partition's timing view
+carries the hold that its inputs then need, so the top's hold repair pads
+the top's side of any path that arrives earlier, for every copy. The same paths launch in shift,
+so the minimum holds in both modes. The scan inputs come straight from the
+top's ports and keep 0. The flat
+timing check measures each copy's inputs against these minimums in both
+modes at both corners, and fails below them.
 
 At the top-level ports the external delays leave the following for the path
 inside, after 30 ps of uncertainty.
