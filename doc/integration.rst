@@ -442,10 +442,10 @@ hand-off views.
        out
      - final
      - ``handoff-views``
-   * - ``*/LEVEL.spef``
-     - parasitics of the flow's extraction
-     - final, the kit's rules
-     - ``final-views-bank``, ``final-views-top``
+   * - ``*/LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics that sign-off extracted at SS (max RC), TT and FF (min RC)
+     - final, sign-off's parasitics
+     - ``handoff-files``
    * - ``sdc/LEVEL.MODE.sdc``
      - constraints of ``func`` and ``shift`` with every value resolved, each
        exception with its reason; they need nothing else
@@ -516,9 +516,9 @@ Known limitations
   derates, and the 10% on the RAMs, are the chip's to set. The flow's own
   views carry them in their setup and hold arcs alone, which is why the
   hand-off views are written without them.
-* The hand-off SPEF is still the flow's own extraction, while the Liberty
-  views come from sign-off's. At SS sign-off's parasitics make the top's
-  clock-tree path 8.8 ps longer than the flow's do, and the partition's
+* The flow itself times on its own extraction. At SS sign-off's parasitics,
+  which the hand-off SPEF and Liberty views carry, made the top's clock-tree
+  path 8.8 ps longer than the flow's did in release 1.0, and the partition's
   2.8 ps shorter.
 * The hand-off timing reports and SDC come from the layout tool's timer,
   which differs from sign-off's in two ways. It picks another register near

@@ -231,12 +231,13 @@ handoff: final-bank final-views-bank final-top final-views-top $(TOP)/power_sour
 handoff-files:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/tl1_bank $(HANDOFF)/erne_tl1
-	cp $(BANK)/final.gds $(BANK)/final.v $(HANDOFF)/tl1_bank/
-	cp $(BANK)/views_07_eco/tl1_bank.lef $(BANK)/views_07_eco/tl1_bank.spef $(HANDOFF)/tl1_bank/
-	cp $(TOP)/final.gds $(TOP)/final.v $(HANDOFF)/erne_tl1/
-	cp $(TOP)/views/erne_tl1.lef $(TOP)/views/erne_tl1.spef $(HANDOFF)/erne_tl1/
+	cp $(BANK)/final.gds $(BANK)/final.v $(BANK)/views_07_eco/tl1_bank.lef $(HANDOFF)/tl1_bank/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/erne_tl1.lef $(HANDOFF)/erne_tl1/
 	cd $(HANDOFF) && for level in tl1_bank erne_tl1; do \
-	  mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; done
+	  mv $$level/final.gds $$level/$$level.gds; mv $$level/final.v $$level/$$level.v; \
+	  for corner in SS:slow TT:typical FF:fast; do \
+	    cp $(CURDIR)/$(BUILD)/signoff/$$level/parasitics/$${corner%%:*}.spef $$level/$${level}_$${corner##*:}.spef || exit 1; \
+	  done; done
 
 include handoff/views.mk
 include handoff/power.mk

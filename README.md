@@ -12,7 +12,7 @@ hardened partition `tl1_bank` placed eight times, with 32 SRAM macros.
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
 **Status: release 1.0.** Both levels pass the sign-off command on the frozen
-RTL, on commit `df08d7b` (tagged `v1.0`), from a fresh clone with an empty
+RTL, on commit `df08d7b`, from a fresh clone with an empty
 build folder: SIGNOFF PASS `tl1_bank` and SIGNOFF PASS `erne_tl1` in the
 recorded runs and again in `signoff run --release` at each level. The own
 checks beside sign-off pass, each own check fails on its bad input, and
