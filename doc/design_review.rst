@@ -405,8 +405,9 @@ flow stage or check that covers them.
      - medium
      - The bound is the tree builder's (``-max_skew``), which reports the
        skew it built; routing and repair add a little, so the planned
-       spreads are wider. The clock figures report measures every tree and
-       the flat design at SS and FF on the final layouts.
+       spreads are wider. It was kept in the partition only (see Clock
+       tree). The clock figures report measures every tree and the flat
+       design at SS and FF on the final layouts.
      - the clock tree stage's log; ``make handoff`` clocks report
    * - R36
      - ``clk`` and ``lite_clk`` share no clock path, so derates act on their

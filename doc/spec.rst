@@ -1589,22 +1589,25 @@ as one pair. Flat timing of the whole design checks both.
 Both trees come from the layout tool's tree builder, with the structure
 below set by the flow. The figures are planned from the floorplan and the
 stage delays of the kit at SS, measured on the release 1.0 trees: a BUFx12
-or BUFx16f driving 15 to 40 fF of M4 and M5 in 35 to 45 ps, a clock gate
-driving its registers in 30 to 37 ps once it is an LVT cell sized for its
-load, and a leaf buffer driving up to 24 registers in 25 to 35 ps.
+driving 15 to 40 fF of M4 and M5 in 35 to 45 ps, the RTL's clock gate (RVT
+x2) in 25 to 35 ps, and a leaf buffer driving up to 24 registers in 25 to 35
+ps.
 
-* Clock gates are swapped for the LVT ``ICG`` of the size that their
-  registers need (x2 up to 8, x3 up to 16, x4 up to 24, x5 above). Synthesis
-  keeps the RTL's RVT x2 gate, behind which the tree builder put two levels
-  of buffers, so that gated branches set the insertion of the whole tree.
-* The root is a ``BUFx16f`` at the clock pin, and the tree uses BUFx4 to
-  BUFx16f. Leaf clusters hold up to 24 registers within 40 um.
-* The builder balances the registers to within 20 ps at SS (``-max_skew``).
-  In release 1.0 it was left free and spread them over 42 ps in the
-  partition and 59 ps at the top, which the 5% derates turned into hold
-  buffers.
+* The root is a ``BUFx12`` at the clock pin, and the trees use BUFx4 to
+  BUFx12 (BUFx16f at the root and gates resized to LVT by load were tried,
+  and cost 0.1 mW of clock power in each partition for 12 ps less
+  insertion).
+* In the partition the builder balances the registers to within 20 ps at SS
+  (``-max_skew``). In release 1.0 it was left free and spread them over
+  42 ps, which the 5% derates turned into hold buffers. The bound is met by
+  delaying the early branches, so the insertion grows by about 40 ps to that
+  of the deepest branch (root, two distribution levels, the clock gate and
+  two levels behind it), while about 300 hold buffers go in each copy.
+* At the top the builder is left free. The bound added about 580 delay
+  buffers and 0.6 mW of clock power there, and took away no hold buffer,
+  since the top's hold buffers are on its input ports and few scan hops.
 * The RAM clock pins are taken off the tree while it is built and hung on the
-  partition's trunk with a ``BUFx12`` each, 80 to 90 ps ahead of the
+  partition's trunk with a ``BUFx12`` each, 80 to 110 ps ahead of the
   registers at SS. Each RAM input asks for 50 ps of hold at every corner, and
   the RAM input paths have over 200 ps of setup to spare, so the early RAM
   clock spares a hold buffer on each of some 700 RAM inputs.
@@ -1617,17 +1620,18 @@ load, and a leaf buffer driving up to 24 registers in 25 to 35 ps.
      - Insertion (ps)
      - Spread (ps)
    * - partition, from its pin with an ideal edge
-     - root at the pin, two levels over the 140 um to the far corner, then
-       the gate or a leaf buffer, and a leaf buffer behind the larger gates
-     - about 175 (registers), 85 earlier (RAMs)
-     - 25 (registers), 110 with the RAMs
+     - root at the pin, two levels over the 140 um to the far corner, the
+       gate or a leaf buffer, and up to two levels behind a gate, all
+       branches delayed to the deepest
+     - about 225 (registers), 100 earlier (RAMs)
+     - 20 (registers), 120 with the RAMs
    * - top, from ``clk``
      - partition pins 156 um (south copies of the middle columns) to 321 um
        (north copies of the outer columns) from the pin, top registers in
        the spine, the north strip and the through-bus slices; each partition
        pin reached early by the partition's mean register insertion
-     - about 380 to every register, so about 190 to the partition pins
-     - 25 (top registers), 40 (all registers, flat)
+     - about 385 to every register, so about 160 to the partition pins
+     - 50 (top registers), 60 (all registers, flat)
 
 At FF the insertion is about 60% of that at SS. The skew bound is what the
 tree builder holds the tree to as it builds it, and it reports the skew it

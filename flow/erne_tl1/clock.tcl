@@ -17,11 +17,8 @@ estimate_parasitics -placement
 # eight partition pins, and one for lite_clk in the north strip. Each
 # partition pin is reached early by the partition's own insertion delay,
 # which its routed timing view gives as clock tree paths.
-puts "clock gates sized by load: [size_clock_gates]"
-detailed_placement
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # LITE_CLK LATENCY
 # The tree builder does not balance the two trees, and the lite_clk tree
@@ -72,7 +69,10 @@ estimate_parasitics -placement
 
 # TIMING
 repair_timing -setup
-repair_hold 5 60
+# Hold gets 8 ps in hand: sign-off takes another register near the mean
+# clock arrival as the reference of the port budgets, and read the input
+# ports' hold up to 5 ps worse than the flow in release 1.1's first runs.
+repair_hold 8 60
 detailed_placement
 global_connect
 check_placement -verbose

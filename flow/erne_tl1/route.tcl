@@ -32,7 +32,10 @@ estimate_parasitics -global_routing
 # Setup is repaired to 60 ps on global routes, above the last release's
 # margin at sign-off.
 repair_timing -setup -setup_margin 60
-repair_hold 5 60
+# Hold gets 8 ps in hand: sign-off takes another register near the mean
+# clock arrival as the reference of the port budgets, and read the input
+# ports' hold up to 5 ps worse than the flow in release 1.1's first runs.
+repair_hold 8 60
 detailed_placement
 global_connect
 check_placement -verbose

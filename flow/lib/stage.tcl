@@ -18,18 +18,6 @@ proc repair_hold {margin setup_margin} {
   set_dont_use $::kit_hold_cells
 }
 
-proc size_clock_gates {} {
-  set gates 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-    set size [expr {$sinks <= 8 ? "ICGx2" : $sinks <= 16 ? "ICGx3" : $sinks <= 24 ? "ICGx4" : "ICGx5"}]
-    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-    incr gates
-  }
-  return $gates
-}
-
 proc read_kit_parasitics {} {
   source [file join $::kit_dir setRC.tcl]
 }

@@ -27,16 +27,8 @@ foreach iterm [$clock_net getITerms] {
 foreach iterm $ram_clock_pins { $iterm disconnect }
 puts "RAM clock pins off the tree: [llength $ram_clock_pins]"
 
-# CLOCK GATES
-# Synthesis keeps the RTL's small RVT clock gate, which the tree builder then
-# follows with two levels of buffers. Sized by their registers in LVT, the
-# gates drive more of them themselves, and gated branches come out no deeper
-# than free ones.
-puts "clock gates sized by load: [size_clock_gates]"
-detailed_placement
-
 # CLOCK TREE
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -max_skew 20 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 20
 
 # Each RAM gets a buffer of its own beside its clock pin, fed from the trunk
 # net behind the root buffer. A RAM clock pin loads as much as 40 registers,
