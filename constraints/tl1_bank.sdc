@@ -34,15 +34,17 @@ set_input_delay {*}$core -max $budget $inputs
 # and wires bring them at least 19.7 ps after the partition's mean clock
 # arrival at FF in flat timing of the last release. 15 ps of that is taken
 # as their earliest arrival, and the flat timing check holds every copy to it
-# in both modes. Scan inputs come from the top's ports and keep 0.
+# in both modes. Scan inputs come from the top's ports through buffers
+# alone, and one reached u_bank6 0.4 ps before its mean clock arrival in the
+# first flat timing of release 1.1, so they are taken 10 ps early.
 source [file join [file dirname [info script]] tl1_bank.ports.tcl]
 set functional_inputs {}
-set scan_inputs {}
 foreach port $inputs {
   set name [get_full_name $port]
-  if {[string match scan_* $name]} { lappend scan_inputs $name } else { lappend functional_inputs $name }
+  if {![string match scan_* $name]} { lappend functional_inputs $name }
 }
 set_input_delay {*}$core -min $partition_input_min [get_ports $functional_inputs]
-set_input_delay {*}$core -min 0 [get_ports $scan_inputs]
+set_input_delay {*}$core -min $partition_scan_input_min [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_output_delay {*}$core -max $budget $outputs
 set_output_delay {*}$core -min 0 $outputs

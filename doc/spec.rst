@@ -1773,8 +1773,10 @@ ps, the fill data at 95 ps). A minimum of 0 made the partition pad every
 input path for an arrival that never occurs. The partition's timing view
 carries the hold that its inputs then need, so the top's hold repair pads
 the top's side of any path that arrives earlier, for every copy. The same paths launch in shift,
-so the minimum holds in both modes. The scan inputs come straight from the
-top's ports and keep 0. The flat
+so the minimum holds in both modes. The scan inputs come from the top's ports
+through buffers alone, and are taken as early as 10 ps before the mean (one
+reached ``u_bank6`` 0.4 ps before it in the first flat timing of this
+release). The flat
 timing check measures each copy's inputs against these minimums in both
 modes at both corners, and fails below them.
 

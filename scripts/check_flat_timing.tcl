@@ -129,44 +129,56 @@ if {$hold < $hold_goal} {
 
 # PARTITION INPUTS
 # The partition's constraints take its functional inputs to arrive no earlier
-# than partition_input_min after its mean clock arrival, and its scan inputs
-# no earlier than that arrival, in both modes. Each copy is held to that here,
-# from its own registers' clock arrivals, midway between early and late as
-# the constraints count them, and the earliest arrival at each input pin.
+# than partition_input_min after the early clock arrival at a reference
+# register, the one nearest the mean clock arrival (midway between early and
+# late) of its registers, and its scan inputs no earlier than
+# partition_scan_input_min after it, in both modes. Each copy is held to that
+# here with its own reference and the earliest arrival at each input pin. The
+# reference's early arrival carries the early derate on the top's tree too;
+# counted from the late arrival at the copy's clock pin instead, the margin
+# is smaller by the spread of that pin's arrival, which is printed beside it.
+# The flat hold check above times every such path in full.
 set ports_file [file join $root constraints tl1_bank.ports.tcl]
 if {[info exists ::env(FLAT_PARTITION_PORTS)]} { set ports_file $::env(FLAT_PARTITION_PORTS) }
 source $ports_file
 if {$parasitics eq "spef" && $mode in {func shift}} {
   foreach instance $bank_instances {
-    set sum 0.0
-    set count 0
+    set registers {}
     foreach pin [get_pins -quiet $instance/*/CLK] {
-      if {![get_property $pin is_register_clock] || [string match */u_icg/CLK [get_full_name $pin]]} continue
+      set name [get_full_name $pin]
+      if {![get_property $pin is_register_clock] || [string match */u_icg/CLK $name]} continue
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
       if {$early eq "" || $late eq ""} continue
-      set sum [expr {$sum + ($early + $late) / 2.0}]
-      incr count
+      lappend registers [list $name $early [expr {($early + $late) / 2.0}]]
     }
-    if {$count < 4000} { give_up "$instance: clock arrivals found at $count registers" }
-    set mean [expr {$sum / $count}]
+    if {[llength $registers] < 4000} { give_up "$instance: clock arrivals found at [llength $registers] registers" }
+    set mean [expr {[tcl::mathop::+ {*}[lmap register $registers { lindex $register 2 }]] / [llength $registers]}]
+    set ranked [lsort -real -index 0 [lsort -index 1 [lmap register $registers {
+      list [expr {abs([lindex $register 2] - $mean)}] [lindex $register 0] [lindex $register 1]
+    }]]]
+    lassign [lindex $ranked 0] - reference reference_time
+    set clock_pin [get_pins $instance/clk]
+    set pin_early [get_property $clock_pin arrival_min_rise]
+    set pin_late [get_property $clock_pin arrival_max_rise]
+    if {$pin_early eq "" || $pin_late eq ""} { give_up "$instance/clk has no clock arrival" }
     set worst ""
     set timed 0
     foreach pin [get_pins $instance/* -filter "direction == input"] {
       set name [get_full_name $pin]
       if {[regexp {/(clk|scan_en)$} $name]} continue
-      set limit [expr {[regexp {/scan_in} $name] ? 0 : $partition_input_min}]
+      set limit [expr {[regexp {/scan_in} $name] ? $partition_scan_input_min : $partition_input_min}]
       set arrival [get_property $pin arrival_min]
       if {$arrival eq ""} { give_up "$name has no arrival" }
       incr timed
-      set margin [expr {$arrival - $mean - $limit}]
-      if {$worst eq "" || $margin < [lindex $worst 0]} { set worst [list $margin $name [expr {$arrival - $mean}] $limit] }
+      set margin [expr {$arrival - $reference_time - $limit}]
+      if {$worst eq "" || $margin < [lindex $worst 0]} { set worst [list $margin $name [expr {$arrival - $reference_time}] $limit] }
     }
     lassign $worst margin name offset limit
-    puts [format "FLAT %-6s %-5s %s inputs: earliest %s at %.1f ps after the mean clock arrival (%.1f ps), %.1f ps over the %g ps taken, %d pins" \
-      $mode $corner $instance $name $offset $mean $margin $limit $timed]
+    puts [format "FLAT %-6s %-5s %s inputs: earliest %s at %.1f ps after the reference clock (%.1f ps at %s), %.1f ps over the %g ps taken, %d pins; clock pin spread %.1f ps" \
+      $mode $corner $instance $name $offset $reference_time $reference $margin $limit $timed [expr {$pin_late - $pin_early}]]
     if {$margin < 0} {
-      puts [format "FAULT %s %s: %s arrives %.1f ps after the mean clock arrival, before the %g ps taken" $mode $corner $name $offset $limit]
+      puts [format "FAULT %s %s: %s arrives %.1f ps after the reference clock, before the %g ps taken" $mode $corner $name $offset $limit]
       incr faults
     }
   }

@@ -93,3 +93,18 @@ reason = "asynchronous assertion, release synchronized in tl1_reset_sync"
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Goals of release 1.1: the margins of release 1.0 kept, and the whole
+# block's power on the sustained workload at TT at least 5 mW under release
+# 1.0's 199.3 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.055
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0068
+
+[[goal]]
+figure = "power_mw"
+max = 194.0

@@ -26,7 +26,8 @@ model = ["models/fakeregfile_128x64.sv"]
 
 # Partition ports are registered on both sides, so each side gets half the period.
 # Functional inputs arrive at least 15 ps after the mean clock arrival in
-# both modes, as flat timing shows at FF; scan ports keep 0 (release 1.1).
+# both modes, as flat timing shows at FF; scan inputs are taken 10 ps before
+# it (release 1.1).
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -75,3 +76,13 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
+
+# Goals of release 1.1: the margins of release 1.0 kept while its hold and
+# repair buffers are cut.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.080
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0071

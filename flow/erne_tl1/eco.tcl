@@ -20,6 +20,12 @@ set reports [file join $build_dir reports]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
+# Its hold is repaired as if scan_en could change 30 ps before the mean
+# clock arrival, since its tree has microseconds of setup in hand; that keeps
+# the +27.3 ps that its ends had at FF in release 1.0, where repair left them
+# at +0.1 ps with the port's minimum of 0.
+set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports scan_en]
+
 # Sign-off's extraction put a few slews up to 9% above the flow's (335 ps
 # against 308 on one net), so the round holds slews to 90% of the cells'
 # 320 ps limit.
