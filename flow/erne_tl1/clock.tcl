@@ -16,9 +16,10 @@ estimate_parasitics -placement
 # One tree for clk along the spine, out to the strips, the margins and the
 # eight partition pins, and one for lite_clk in the north strip. Each
 # partition pin is reached early by the partition's own insertion delay,
-# which its routed timing view gives as clock tree paths.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# which its routed timing view gives as clock tree paths. The buffers are
+# SLVT, as in the partition, for the shorter stage delay.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
 # LITE_CLK LATENCY
 # The tree builder does not balance the two trees, and the lite_clk tree

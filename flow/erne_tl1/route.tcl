@@ -13,6 +13,10 @@ set reports [file join $build_dir reports]
 # Over the partitions the top has M7 alone, north-south, so every east-west
 # wire stays in the spine and the strips. Each global route prints its
 # congestion table (-verbose), from which the make step reads the overflow.
+# A tenth of M7 is held back: where crossings of a partition crowd together,
+# the global router filled M7 to its last track, and detailed routing then
+# left shorts of two nets along a track for the partition's whole height.
+set_global_routing_layer_adjustment M7 0.1
 global_route -verbose -congestion_report_file [file join $reports 06_route.congestion.rpt]
 
 # TIMING ON GLOBAL ROUTES

@@ -28,7 +28,10 @@ foreach iterm $ram_clock_pins { $iterm disconnect }
 puts "RAM clock pins off the tree: [llength $ram_clock_pins]"
 
 # CLOCK TREE
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 20
+# SLVT buffers: each stage is about 15% faster than in LVT at SS, and the
+# skew bound delays every branch to the deepest one, so the whole insertion
+# shrinks with them.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 20
 
 # Each RAM gets a buffer of its own beside its clock pin, fed from the trunk
 # net behind the root buffer. A RAM clock pin loads as much as 40 registers,
@@ -53,7 +56,7 @@ dict for {ram pins} $rams {
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
   set name [string map {. _} [$ram getName]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL \
     -load_pins [lmap iterm $pins { string cat [$ram getName] / [[$iterm getMTerm] getName] }] \
     -location [list $x $y] -buffer_name clkbuf_$name -net_name clknet_$name
 }
