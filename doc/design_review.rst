@@ -15,7 +15,10 @@ written to check them. R21 and R22 are costs of the fix that we accept, and
 the others found no fault, for the reason given. R29 to R38 came from working
 cases through the revised clock plan, scan order and partition port budgets
 of release 1.1, with only the requirements and the revised sections of the
-specification to go on.
+specification to go on. R39 to R43 came from a second pass over the clock
+plan once both trees had moved to SLVT buffers, with the trial layouts'
+clock reports beside it. The trial runs named in them are in the run record
+of release 1.1.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -436,3 +439,59 @@ flow stage or check that covers them.
        is reached at the top registers' mean less the partition's mean
        register insertion.
      - the top's clock report (pin arrival and insertion of each copy)
+   * - R39
+     - With SLVT buffers the top's register insertion shrinks more than the
+       arrival at the partition pins, which is mostly wire, so the
+       partitions' registers come 9 to 21 ps after the top's mean at SS (8 to
+       20 at FF), against about 5 ps in release 1.0. A top register early in its spread feeding
+       a late copy's input would then arrive under the 15 ps minimum at FF,
+       and scan inputs under their -10 ps.
+     - high
+     - No change. The flat check of the SLVT trial found the earliest
+       functional input of any copy 28.7 ps over the 15 ps at FF and the
+       earliest scan input 27.5 ps over the -10 ps, in both modes. The
+       partition's view carries the hold its inputs need, so the top's
+       hold repair pads them. Keeping the top's tree on LVT was tried and
+       did not route (1,113 markers, see the run record).
+     - flat timing check, partition inputs of every copy at FF in
+       ``func``, ``shift`` and ``shift_enable``
+   * - R40
+     - The partition's 20 ps bound is not held around the RTL's RVT clock
+       gates with SLVT buffers, which scale differently between corners.
+       The trial's registers spread 29.6 ps at SS in the flow's report, so
+       the planned 20 ps and a hold-buffer count near that of the LVT tree
+       have no basis.
+     - medium
+     - No change to the tree. The spread measured with sign-off's
+       parasitics (38.7 ps at SS) is still under release 1.0's 42 ps, and
+       the trial needed 266 hold buffers in each copy against 333 with the
+       LVT tree. Clock tree states the spread as planned and measured.
+     - clock figures report (partition alone, SS and FF); ``make
+       size-breakdown``
+   * - R41
+     - SLVT buffers leak about ten times as much as LVT and take 9 to 63%
+       more internal energy a cycle, about 0.6 to 1.0 mW over both levels'
+       trees, against 0.6 mW left under the 194.0 mW goal.
+     - medium
+     - Measured before adopting them: sign-off ``power`` of the SLVT trial
+       read 18.752 mW a partition (18.759 with LVT) and 43.49 mW for the
+       top's own cells (43.39), 193.5 mW in all. The partition's tree came
+       out smaller (413 cells against 466), which offsets its dearer cells.
+     - sign-off ``power`` and ``goals`` at both levels
+   * - R42
+     - The partition's sign-off settings give ``scan_*`` inputs a minimum of
+       0 ps while the constraints take -10 ps, so sign-off would time scan
+       hold 10 ps more leniently than the flow.
+     - low
+     - No change. The first value of ``input_ns`` is the largest minimum
+       that the constraints may set, and sign-off times the committed
+       constraints, which take -10 ps.
+     - sign-off ``sdc`` and ``slack`` of ``tl1_bank``
+   * - R43
+     - The block's insertion at SS falls by about 45 ps and its ratio of FF
+       to SS rises, so a chip tree balanced to release 1.0's figures would
+       clock the block's registers early.
+     - low
+     - The integration notes take their clock figures from the release run
+       of 1.1.
+     - ``make handoff`` clocks report

@@ -1588,26 +1588,34 @@ as one pair. Flat timing of the whole design checks both.
 
 Both trees come from the layout tool's tree builder, with the structure
 below set by the flow. The figures are planned from the floorplan and the
-stage delays of the kit at SS, measured on the release 1.0 trees: a BUFx12
-driving 15 to 40 fF of M4 and M5 in 35 to 45 ps, the RTL's clock gate (RVT
-x2) in 25 to 35 ps, and a leaf buffer driving up to 24 registers in 25 to 35
-ps.
+stage delays of the kit at SS. On the release 1.0 trees a BUFx12 (LVT) drove
+15 to 40 fF of M4 and M5 in 35 to 45 ps, the RTL's clock gate (RVT x2) took
+25 to 35 ps, and a leaf buffer driving up to 24 registers 25 to 35 ps. The
+SLVT buffers of the same sizes switch about 15% faster at SS (BUFx12 into
+20 fF: 31 against 37 ps), so each buffer stage of the tree is 4 to 6 ps
+shorter.
 
-* The root is a ``BUFx12`` at the clock pin, and the trees use BUFx4 to
-  BUFx12 (BUFx16f at the root and gates resized to LVT by load were tried,
-  and cost 0.1 mW of clock power in each partition for 12 ps less
-  insertion).
+* Both trees use the kit's SLVT buffers, BUFx4 to BUFx12, with a BUFx12 at
+  the root. They are a few hundred cells of each level, well inside the
+  SLVT share allowed, and their leakage is small beside the clock's
+  switching power. The clock gates stay the RTL's cells. Resizing them to
+  LVT by load, with a BUFx16f root, was tried in LVT trees and cost 0.1 mW
+  of clock power in each partition for 12 ps less insertion.
 * In the partition the builder balances the registers to within 20 ps at SS
   (``-max_skew``). In release 1.0 it was left free and spread them over
   42 ps, which the 5% derates turned into hold buffers. The bound is met by
-  delaying the early branches, so the insertion grows by about 40 ps to that
-  of the deepest branch (root, two distribution levels, the clock gate and
-  two levels behind it), while about 300 hold buffers go in each copy.
+  delaying the early branches to the deepest one (root, two distribution
+  levels, the clock gate and two levels behind it). With LVT buffers that
+  made the insertion about 40 ps longer than in release 1.0. The faster
+  stages take it back below release 1.0's. Around the RTL's RVT gates,
+  whose delay scales differently between corners, the builder reached
+  about 30 ps with SLVT buffers in the trial, still under release 1.0's
+  spread, and each copy needed about 270 hold buffers.
 * At the top the builder is left free. The bound added about 580 delay
   buffers and 0.6 mW of clock power there, and took away no hold buffer,
   since the top's hold buffers are on its input ports and few scan hops.
 * The RAM clock pins are taken off the tree while it is built and hung on the
-  partition's trunk with a ``BUFx12`` each, 80 to 110 ps ahead of the
+  partition's trunk with a ``BUFx12`` each, 60 to 70 ps ahead of the
   registers at SS. Each RAM input asks for 50 ps of hold at every corner, and
   the RAM input paths have over 200 ps of setup to spare, so the early RAM
   clock spares a hold buffer on each of some 700 RAM inputs.
@@ -1623,15 +1631,15 @@ ps.
      - root at the pin, two levels over the 140 um to the far corner, the
        gate or a leaf buffer, and up to two levels behind a gate, all
        branches delayed to the deepest
-     - about 225 (registers), 100 earlier (RAMs)
-     - 20 (registers), 120 with the RAMs
+     - about 180 (registers), 70 earlier (RAMs)
+     - 20 (registers), 90 with the RAMs
    * - top, from ``clk``
      - partition pins 156 um (south copies of the middle columns) to 321 um
        (north copies of the outer columns) from the pin, top registers in
        the spine, the north strip and the through-bus slices; each partition
        pin reached early by the partition's mean register insertion
-     - about 385 to every register, so about 160 to the partition pins
-     - 50 (top registers), 60 (all registers, flat)
+     - about 340 to every register, so about 160 to the partition pins
+     - 40 (top registers), 50 (all registers, flat)
 
 At FF the insertion is about 60% of that at SS. The skew bound is what the
 tree builder holds the tree to as it builds it, and it reports the skew it
@@ -1814,8 +1822,8 @@ that the block drives (``quad_out_ready``, ``m_axi_arready``,
 register directly, within the inside budget above. The valid and ready outputs
 pass through the AND with ``port_open``.
 
-We use LVT cells throughout, and SLVT only on paths that need it, at most 35%
-of cells.
+We use LVT cells throughout, and SLVT only on paths that need it and in the
+clock trees' buffers, at most 35% of cells.
 
 Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps
 uncertainty, must be within 5% of the period (50 ps) before routing starts.
