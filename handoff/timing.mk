@@ -49,33 +49,37 @@ $(HANDOFF_TIMING)/summary.txt: $(TIMING_REPORTS)
 handoff-timing: $(HANDOFF_TIMING)/summary.txt
 
 # HAND-OFF CONSTRAINTS
-# The constraints of each level and mode with every value resolved on the
-# final layout at SS, so that they read without the sign-off command's
-# procedures. Each is read back in a fresh session, and its worst setup at SS
-# and hold at FF must match those of the project's constraints.
+# The constraints of each level, mode and corner with every value resolved on
+# the final layout at that corner, so that they read without the sign-off
+# command's procedures. Port budgets count from the register nearest the
+# clock's mean arrival, which is another register at each corner, so each
+# corner gets its own file. Each is read back in a fresh session at its
+# corner, and its worst setup and hold, in every clock and port group, must
+# match those of the project's constraints.
 HANDOFF_SDC = $(HANDOFF)/sdc
 SDC_WORK = $(TIMING_WORK)/sdc
 SDC_LEVELS := tl1_bank erne_tl1
-SDC_CORNER := SS
+SDC_CORNERS := SS FF
 SDC_TOLERANCE_PS := 0.1
 
-# $(call sdc_session,LEVEL,MODE,OUT,LOG)
-sdc_session = mkdir -p $(dir $(3)) $(dir $(4)); \
-  $(call timing_inputs,$(1),$(SDC_CORNER)) TIMING_MODE=$(2) TIMING_SDC=constraints/$(1).$(2).sdc SDC_OUT=$(3) \
-  $(CHECK_TIMEOUT) $(call flat_timing,scripts/write_handoff_sdc.tcl,$(4)); status=$$?; \
-  grep -E '^(SDC|FAULT)' $(4); \
-  if [ $$status -ne 0 ] || ! grep -q '^SDC PASSED' $(4); then echo "$(1) $(2): see $(4)"; exit 1; fi
+# $(call sdc_session,LEVEL,MODE,CORNER,OUT,LOG)
+sdc_session = mkdir -p $(dir $(4)) $(dir $(5)); \
+  $(call timing_inputs,$(1),$(3)) TIMING_MODE=$(2) TIMING_SDC=constraints/$(1).$(2).sdc SDC_OUT=$(4) \
+  $(CHECK_TIMEOUT) $(call flat_timing,scripts/write_handoff_sdc.tcl,$(5)); status=$$?; \
+  grep -E '^(SDC|FAULT)' $(5); \
+  if [ $$status -ne 0 ] || ! grep -q '^SDC PASSED' $(5); then echo "$(1) $(2) $(3): see $(5)"; exit 1; fi
 
 define sdc_rule
-$(HANDOFF_SDC)/$(1).$(2).sdc: FORCE
-	@$$(call sdc_session,$(1),$(2),$$@,$(SDC_WORK)/$(1).$(2).log)
+$(HANDOFF_SDC)/$(1).$(2).$(3).sdc: FORCE
+	@$$(call sdc_session,$(1),$(2),$(3),$$@,$(SDC_WORK)/$(1).$(2).$(3).log)
 
-$(SDC_WORK)/$(1).$(2).SS.rpt $(SDC_WORK)/$(1).$(2).FF.rpt: $(SDC_WORK)/$(1).$(2).%.rpt: $(HANDOFF_SDC)/$(1).$(2).sdc
-	@$$(call timing_session,$(1),$(2),$$*,$$<,$$@,$$(basename $$@).log,TIMING_STANDALONE=1)
+$(SDC_WORK)/$(1).$(2).$(3).rpt: $(HANDOFF_SDC)/$(1).$(2).$(3).sdc
+	@$$(call timing_session,$(1),$(2),$(3),$$<,$$@,$$(basename $$@).log,TIMING_STANDALONE=1)
 endef
-$(foreach level,$(SDC_LEVELS),$(foreach mode,$(TIMING_MODES),$(eval $(call sdc_rule,$(level),$(mode)))))
+$(foreach level,$(SDC_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SDC_CORNERS),\
+  $(eval $(call sdc_rule,$(level),$(mode),$(corner))))))
 
-SDC_COMPARED := $(foreach level,$(SDC_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,SS FF,$(level).$(mode).$(corner))))
+SDC_COMPARED := $(foreach level,$(SDC_LEVELS),$(foreach mode,$(TIMING_MODES),$(foreach corner,$(SDC_CORNERS),$(level).$(mode).$(corner))))
 
 $(HANDOFF_SDC)/slacks.txt: $(addprefix $(SDC_WORK)/,$(SDC_COMPARED:=.rpt)) $(addprefix $(HANDOFF_TIMING)/,$(SDC_COMPARED:=.rpt))
 	scripts/compare_slacks.py --reference $(HANDOFF_TIMING) --candidate $(SDC_WORK) --levels $(SDC_LEVELS) \
@@ -89,8 +93,8 @@ handoff-sdc: $(HANDOFF_SDC)/slacks.txt
 # m_axi_arready 100 ps late.
 TIMING_FAULTS = $(TIMING_WORK)/faults
 
-handoff-timing-faults: $(HANDOFF_SDC)/erne_tl1.func.sdc $(HANDOFF_TIMING)/erne_tl1.func.SS.rpt \
-    $(HANDOFF_TIMING)/erne_tl1.func.FF.rpt
+handoff-timing-faults: $(HANDOFF_SDC)/erne_tl1.func.SS.sdc $(HANDOFF_SDC)/erne_tl1.func.FF.sdc \
+    $(HANDOFF_TIMING)/erne_tl1.func.SS.rpt $(HANDOFF_TIMING)/erne_tl1.func.FF.rpt
 	@rm -rf $(TIMING_FAULTS)
 	@mkdir -p $(TIMING_FAULTS)
 	@failed=0; \
@@ -99,10 +103,12 @@ handoff-timing-faults: $(HANDOFF_SDC)/erne_tl1.func.sdc $(HANDOFF_TIMING)/erne_t
 	  if [ $$status -ne 0 ] && grep -q '^FAULT [0-9]* unconstrained endpoints' $(TIMING_FAULTS)/clock_only.log; then \
 	    echo "timing report: fails as it should: $$(grep -m1 '^FAULT' $(TIMING_FAULTS)/clock_only.log)"; \
 	  else echo "timing report: NOT CAUGHT (exit $$status), see $(TIMING_FAULTS)/clock_only.log"; failed=1; fi; \
-	  tests/cases/sdc_port_delay.py $(HANDOFF_SDC)/erne_tl1.func.sdc $(TIMING_FAULTS)/sdc/erne_tl1.func.sdc; \
-	  ( $(call timing_session,erne_tl1,func,SS,$(TIMING_FAULTS)/sdc/erne_tl1.func.sdc,$(TIMING_FAULTS)/readback/erne_tl1.func.SS.rpt,$(TIMING_FAULTS)/readback/erne_tl1.func.SS.log,TIMING_STANDALONE=1) ) \
+	  for corner in $(SDC_CORNERS); do \
+	    tests/cases/sdc_port_delay.py $(HANDOFF_SDC)/erne_tl1.func.$$corner.sdc $(TIMING_FAULTS)/sdc/erne_tl1.func.$$corner.sdc; \
+	  done; \
+	  ( $(call timing_session,erne_tl1,func,SS,$(TIMING_FAULTS)/sdc/erne_tl1.func.SS.sdc,$(TIMING_FAULTS)/readback/erne_tl1.func.SS.rpt,$(TIMING_FAULTS)/readback/erne_tl1.func.SS.log,TIMING_STANDALONE=1) ) \
 	    > $(TIMING_FAULTS)/readback.log 2>&1; \
-	  ( $(call timing_session,erne_tl1,func,FF,$(TIMING_FAULTS)/sdc/erne_tl1.func.sdc,$(TIMING_FAULTS)/readback/erne_tl1.func.FF.rpt,$(TIMING_FAULTS)/readback/erne_tl1.func.FF.log,TIMING_STANDALONE=1) ) \
+	  ( $(call timing_session,erne_tl1,func,FF,$(TIMING_FAULTS)/sdc/erne_tl1.func.FF.sdc,$(TIMING_FAULTS)/readback/erne_tl1.func.FF.rpt,$(TIMING_FAULTS)/readback/erne_tl1.func.FF.log,TIMING_STANDALONE=1) ) \
 	    >> $(TIMING_FAULTS)/readback.log 2>&1; \
 	  scripts/compare_slacks.py --reference $(HANDOFF_TIMING) --candidate $(TIMING_FAULTS)/readback --levels erne_tl1 \
 	    --modes func --tolerance-ps $(SDC_TOLERANCE_PS) > $(TIMING_FAULTS)/compare.log 2>&1; status=$$?; \

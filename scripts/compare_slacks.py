@@ -4,12 +4,9 @@ import csv
 import sys
 from pathlib import Path
 
-# The figures that sign-off holds each mode to are setup at the slow corner
-# and hold at the fast one. The hand-off constraints are resolved at the slow
-# corner, where every clock and port group must match too. At the fast corner
-# the project's constraints may count port budgets from another register, so
-# there only the worst path must match and the groups are noted.
-CHECKS = [("setup", "SS", True), ("hold", "SS", True), ("hold", "FF", False)]
+# Setup and hold at the slow and the fast corner, each on the hand-off
+# constraints resolved at that corner, in every clock and port group.
+CHECKS = [("setup", "SS", True), ("hold", "SS", True), ("setup", "FF", True), ("hold", "FF", True)]
 
 
 # {(scope, name): worst slack or None} of one check in one session's table.

@@ -199,8 +199,8 @@ if {![regexp {time\s+1(\S+)} $units -> time_unit] || ![regexp {capacitance\s+1(\
 set channel [open $out w]
 puts $channel "# Constraints of $design in mode $mode. Every value was resolved by the timer on"
 puts $channel "# the final layout at $corner, with the parasitics of [file tail $top_spef]. Port budgets count"
-puts $channel "# from the register whose clock arrival lay nearest its clock's mean at $corner."
-puts $channel "# At another corner the register nearest the mean there may lie a few ps away."
+puts $channel "# from the register whose clock arrival lay nearest its clock's mean at $corner,"
+puts $channel "# which may be another register at another corner, so the file serves $corner alone."
 puts $channel ""
 puts $channel "set_units -time $time_unit -capacitance $load_unit"
 set previous ""
