@@ -449,7 +449,10 @@ flow stage or check that covers them.
      - high
      - No change. The flat check of the SLVT trial found the earliest
        functional input of any copy 28.7 ps over the 15 ps at FF and the
-       earliest scan input 27.5 ps over the -10 ps, in both modes. The
+       earliest scan input 27.5 ps over the -10 ps, in both modes. With
+       sign-off's parasitics the copies' registers came out -7.1 to +5.8 ps
+       from the top's mean at SS; the flow's report, on its own extraction,
+       read them later. The
        partition's view carries the hold its inputs need, so the top's
        hold repair pads them. Keeping the top's tree on LVT was tried and
        did not route (1,113 markers, see the run record).

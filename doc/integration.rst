@@ -49,32 +49,35 @@ release run).
      - SS
      - FF
    * - ``clk`` at all 49,590 flops, min / mean / max
-     - 357.0 / 386.1 / 420.4
-     - 207.4 / 229.9 / 253.3
+     - 316.5 / 344.2 / 377.0
+     - 196.0 / 218.8 / 247.1
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 305.4 / 319.9 / 334.7
-     - 189.3 / 197.3 / 207.6
+     - 264.3 / 278.8 / 291.1
+     - 173.3 / 183.7 / 191.9
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 385.6 / 393.0 / 399.0
-     - 232.8 / 238.1 / 241.7
+     - 322.5 / 329.5 / 337.0
+     - 207.3 / 213.2 / 219.7
    * - skew at the port registers of each group, largest
-     - 38.6
-     - 33.8
+     - 52.9
+     - 42.2
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
-     - 167.1 / 183.5 / 209.2
-     - 92.4 / 106.2 / 121.7
+     - 145.8 / 163.7 / 184.5
+     - 86.6 / 101.2 / 116.7
 
-The top's Liberty views give ``clk`` a clock-tree path of 302.7 / 416.0 ps
-at SS and 187.8 / 251.0 ps at FF (min / max, at the pin slews of 15.4 and
-7.7 ps). The earliest register is a RAM. The flat figures above also hold
-the delay of the ``BUFx2_ASAP7_75t_R`` itself, 2.9 / 4.5 ps (early / late)
-at SS and 1.7 / 2.3 ps at FF, which the views leave to the chip's tree. Timed from the
-pin at the same slew, flat timing and the views agree within 0.2 ps (see
-Hand-off views). The top's flow times each partition on the partition's own
-view, whose clock-tree path from the ``clk`` pin (111.3 / 212.0 ps at SS) is
-added to the arrival of the top's tree at that pin. The flops of
-``u_bank0`` and ``u_bank4`` are clocked about 10 ps after the mean of the
-top's own flops, those of the other copies between -2 and +8 ps from it.
+Release 1.0 clocked the flops 386.1 ps after the pin at SS on average (357.0
+to 420.4), so a chip tree balanced to that figure must be rebalanced to the
+one above. The top's Liberty views give ``clk`` a clock-tree path of 261.2 /
+372.3 ps at SS and 171.5 / 244.6 ps at FF (min / max, at the pin slews of
+15.7 and 7.9 ps). The earliest register is a RAM. The flat figures above also
+hold the delay of the ``BUFx2_ASAP7_75t_R`` itself, about 3 / 5 ps (early /
+late) at SS and 2 / 2.5 ps at FF, which the views leave to the chip's tree.
+Timed from the pin at the same slew, flat timing and the views agree within
+0.2 ps (see Hand-off views). The top's flow times each partition on the
+partition's own view, whose clock-tree path from the ``clk`` pin (101.3 /
+194.2 ps at SS, at the pin's slew) is added to the arrival of the top's tree
+at that pin. The flops of each copy are clocked between -7.1 and +5.8 ps
+from the mean of the top's own flops at SS, and between -6.1 and +6.4 ps at
+FF.
 
 Resets
 ------
@@ -246,9 +249,10 @@ every input driven by a ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every output.
 * ``ldst_in`` and ``ldst_out`` stand on the west and east edges within the
   height of the spine (y = 93.96 to 139.05 um). ``ldst_out`` equals ``ldst_in``
   exactly two ``clk`` cycles earlier, with no reset and no enable. Stage one
-  sits in the west margin behind ``ldst_in``, stage two in the east margin in
-  front of ``ldst_out``, and the 288 bits cross the die in the spine between
-  them. Both stages are on the scan chains, so ``ldst_out`` carries chain data
+  sits in the spine a quarter of the die in from the west edge, stage two a
+  quarter in from the east edge, so that the 288 bits run about 120 um from
+  ``ldst_in`` to stage one, 240 um between the stages and 120 um from stage
+  two to ``ldst_out``, all in the spine. Both stages are on the scan chains, so ``ldst_out`` carries chain data
   while ``scan_en`` is 1.
 
 Scan
@@ -284,8 +288,8 @@ at 1. Capture is timed in ``func`` with ``scan_en`` at 0.
 * ``scan_en`` goes unregistered to every scan flop and to the test enable of
   every clock gate, which opens every gate during shift. Its tree reaches
   all 50,619 test enables of both levels. Timed with ``scan_en`` free at the
-  10 ns shift period and 5 ns of external delay, it has 2,423.5 ps of
-  setup slack at SS and 27.3 ps of hold slack at FF (flat timing check,
+  10 ns shift period and 5 ns of external delay, it has 2,868.8 ps of
+  setup slack at SS and 36.4 ps of hold slack at FF (flat timing check,
   release run). It must be stable around each capture pulse; the block
   times capture in ``func`` with ``scan_en`` at 0.
 * The four asynchronous flops of the two reset synchronizers are off the
@@ -345,29 +349,29 @@ RAMs. The power at TT (0.7 V), from the release run's tables
    * - RAMs
      - 14.26
      - 0
-     - 114.10
+     - 114.11
    * - clock tree
-     - 0.98
-     - 4.79
-     - 12.63
+     - 1.05
+     - 4.92
+     - 13.29
    * - registers
-     - 2.00
-     - 11.65
-     - 27.63
+     - 2.03
+     - 12.46
+     - 28.66
    * - other logic
-     - 1.86
-     - 30.55
-     - 45.45
+     - 1.42
+     - 26.58
+     - 37.92
    * - total
-     - 19.10
-     - 46.99
-     - 199.82
+     - 18.75
+     - 43.96
+     - 193.98
 
-The block has one supply, so VDD and VSS each carry 285.5 mA at this power.
+The block has one supply, so VDD and VSS each carry 277.1 mA at this power.
 The RAMs' share rests on the figures per RAM above, not on a model of the
-RAMs, and is an estimate. The whole block's total includes 0.5 mW on the
-top's nets that the partitions drive, which sign-off's figure
-(199.3 mW) leaves out.
+RAMs, and is an estimate. The whole block's total includes 0.47 mW on the
+top's nets that the partitions drive (counted under other logic), which
+sign-off's figure (193.5 mW) leaves out.
 
 Static drop per rail, from the release run's sign-off (each level at its own
 workload power) and the hand-off maps (the whole die at 1.25 times that
@@ -382,15 +386,15 @@ power, each point the top's drop plus the partition's own at that copy):
      - Limit
    * - partition, 1.0 x
      - 0.47%
-     - 0.42%
+     - 0.44%
      - 0.8%
    * - top, 1.0 x
-     - 1.20%
-     - 1.27%
+     - 1.43%
+     - 1.39%
      - 1.6%
    * - whole die, 1.25 x
-     - 2.08% (14.58 mV, over ``u_bank2``)
-     - 2.08% (14.54 mV, over ``u_bank1``)
+     - 2.05% (14.35 mV, over ``u_bank2``)
+     - 2.06% (14.45 mV, over ``u_bank1``)
      - 3%
 
 The pictures are ``ir/ir_*.png`` in the hand-off set and ``runs/ir_*.png`` in
@@ -446,10 +450,10 @@ hand-off views.
      - parasitics that sign-off extracted at SS (max RC), TT and FF (min RC)
      - final, sign-off's parasitics
      - ``handoff-files``
-   * - ``sdc/LEVEL.MODE.sdc``
+   * - ``sdc/LEVEL.MODE.CORNER.sdc``
      - constraints of ``func`` and ``shift`` with every value resolved, each
        exception with its reason; they need nothing else
-     - final, resolved at SS
+     - final, resolved at SS and at FF, one file a corner
      - ``handoff-sdc``
    * - ``timing/LEVEL.MODE.CORNER.rpt``, ``timing/summary.txt``
      - timing per level (partition, top, flat), mode and corner: worst slack
@@ -497,14 +501,14 @@ load. The figures are:
      - SS
      - FF
    * - clock-tree path, min / max
-     - 0.16 / 0.12
-     - 0.12 / 0.08
-   * - setup / hold
+     - 0.11 / 0.01
      - 0.16 / 0.01
-     - 0.17 / 0.01
+   * - setup / hold
+     - 0.89 / 0.01
+     - 0.89 / 0.02
    * - clock-to-output, max / min
-     - 0.76 / 0.52
-     - 0.43 / 0.35
+     - 0.65 / 0.69
+     - 0.33 / 0.38
 
 Known limitations
 -----------------
@@ -521,19 +525,20 @@ Known limitations
   path 8.8 ps longer than the flow's did in release 1.0, and the partition's
   2.8 ps shorter.
 * The hand-off timing reports and SDC come from the layout tool's timer,
-  which differs from sign-off's in two ways. It picks another register near
-  the mean clock arrival as the reference of the top's port budgets
-  (``u_gather.rb_read_valid[2]``, where sign-off picks
-  ``u_gather.g_entry[3].g_pixel[2].texel[75]``, 3 ps later at SS), so the
-  top's port paths read up to 3 ps better than in sign-off (worst setup
-  +58.0 against +55.0 ps). It also times output delays against the
-  reference register's early clock arrival for setup and its late one for
-  hold, so paths to output ports read 14 to 28 ps worse where they are the
-  worst (shift mode at SS). The partition's figures and every hold figure
-  agree with sign-off within 0.1 ps.
-* The hand-off SDC is resolved at SS. At FF the project's constraints take
-  their port budgets from another register, which moves group slacks by up
-  to 2.3 ps.
+  which can pick another register near the mean clock arrival than
+  sign-off does as the reference of the top's port budgets, and which times
+  output delays against the reference register's early clock arrival for
+  setup and its late one for hold. In release 1.0 that made the top's port
+  paths read up to 3 ps better than in sign-off, and paths to output ports
+  14 to 28 ps worse in shift mode at SS. In release 1.1 the worst setup and
+  hold of both levels agree with sign-off within 0.1 ps (the top's setup
+  +91.6 against +91.7 ps).
+* Each hand-off SDC is resolved at its own corner. The port budgets count
+  from the register nearest the clock's mean arrival, which is another
+  register at SS and at FF (for ``lite_clk``, 1.8 ps apart), so a file
+  serves its corner alone. Read back at that corner, each gives the
+  project's worst setup and hold in every clock and port group within
+  0.1 ps.
 * The kit has no LVS deck. Sign-off traces the GDS's metal and vias to the
   cells' pins and extracts no device, and the RAMs are checked at their pins
   only.

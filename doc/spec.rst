@@ -10,8 +10,9 @@ the L2 over one AXI4 read port, and configuration and status sit behind
 AXI4-Lite. The block also carries the shader core's 288-bit load-store return
 bus from its west edge to its east edge in two cycles.
 
-The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with about
-202,000 placed cells and 32 SRAM macros. What is seen at the ports and
+The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
+SRAM macros. The first estimate was about 202,000 placed cells; release 1.1
+places 160,801 (see Cells from synthesis to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
 
@@ -57,12 +58,12 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own
+     - 18,000 of its own (49,329 placed in release 1.1)
      - ``signoff/erne_tl1.limits.toml``
    * - partition
      - ``tl1_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 23,000 each
+     - 23,000 each (13,934 placed in release 1.1)
      - ``signoff/tl1_bank.limits.toml``
 
 * The top is configured by ``design.json`` and the partition by
@@ -1334,74 +1335,73 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The signed-off layouts hold 17,129 cells in each partition and 62,763 in the
-top, against 12,057 and 31,279 synthesized (``make size-breakdown``, on the
-layouts of the closure run; the top's synthesis count leaves out the eight
-partition boxes). Scan adds no cell, since every flop is swapped for its scan
-twin under the same name. Synthesized gates without a name of their own are
-counted with the unit whose registers they feed.
+The layouts of release 1.1 hold 13,934 cells in each partition and 49,329 in
+the top, 160,801 in all, against 12,057 and 31,279 synthesized (``make
+size-breakdown`` on the release run; the top's synthesis count leaves out the
+eight partition boxes). Release 1.0 placed 17,129 and 62,763, 199,795 in all.
+Scan adds no cell, since every flop is swapped for its scan twin under the
+same name. Synthesized gates without a name of their own are counted with the
+unit whose registers they feed.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Partition
-     - Top
+     - Partition, 1.1 (1.0)
+     - Top, 1.1 (1.0)
    * - synthesized, kept
-     - 11,949 of 12,057
-     - 30,546 of 31,279
-   * - of them ``u_tag_pipe`` / ``u_replay_queue`` / ``u_data_stage``
-     - 4,592 / 3,525 / 1,746
-     -
-   * - of them ``u_gather`` / ``u_scoreboard`` / ``u_xbar``
-     -
-     - 11,154 / 9,568 / 3,080
+     - 11,914 (11,949)
+     - 30,600 (30,546)
    * - clock tree
-     - 405
-     - 1,055
+     - 413 (405)
+     - 1,112 (1,055)
    * - hold buffers
-     - 3,456
-     - 11,830
+     - 266 (3,456)
+     - 1,635 (11,830)
    * - port buffers
-     - 517
-     - 1,707
+     - 517 (517)
+     - 1,417 (1,707)
    * - repair buffers
-     - 607
-     - 16,634
+     - 604 (607)
+     - 13,764 (16,634)
    * - repair logic
-     - 68
-     - 955
+     - 93 (68)
+     - 763 (955)
    * - tie cells
-     - 127
-     - 36
+     - 127 (127)
+     - 38 (36)
    * - placed cells
-     - 17,129
-     - 62,763
+     - 13,934 (17,129)
+     - 49,329 (62,763)
    * - taps / end caps / fillers
-     - 384 / 632 / 63,139
-     - 2,952 / 7,120 / 973,878
+     - 384 / 632 / 71,576
+     - 2,952 / 7,120 / 1,012,297
 
-At the top the 31,484 added cells go as follows:
+At the top the 18,729 added cells go as follows:
 
-* Repair buffers (16,634) drive the long wires. 6,003 of them feed output
-  ports, chiefly the 512 texel bits that leave at the south edge, 4,130 the
-  gather's inputs from the eight partitions, and 2,586 the through bus
-  between its west and east stages, 480 um apart.
-* Hold buffers (11,830) pad short register-to-register paths. With the
-  early and late derates of 5% on clock paths of about 380 ps that share
-  only their trunk, and 8 ps of hold uncertainty, a path between flops on
-  different branches needs up to about 40 ps of data delay. The gather's texel pipeline takes 6,471 of them, the crossbar
-  1,549, the through bus 1,401 and the fill distribution 1,394.
-* Port buffers (1,707) separate the port pins from the logic inside, and
-  the clock trees of ``clk`` and ``lite_clk`` take 1,055 cells.
-* Repair logic (955 cells) replaces synthesized gates on the slowest paths
-  (733 synthesized cells are gone), mostly in the gather and the miss
-  arbiter.
+* Repair buffers (13,764) drive the long wires: 3,918 of them feed output
+  ports, chiefly the 512 texel bits that leave at the south edge, 3,836 the
+  gather's inputs from the eight partitions, and 1,196 the through bus into
+  its second stage, now 240 um from the first (2,586 over 460 um in 1.0).
+  The fill distribution's trees to the eight partitions take 2,356 in
+  chains of about five in series.
+* Hold buffers (1,635): about 990 start at input ports, whose budgets count
+  from the mean clock arrival and get no credit for the shared clock path,
+  chiefly the AXI4 read data into the fill distribution (540) and the quad
+  inputs into the crossbar (367). 382 sit on scan hops where the chain
+  passes from one clock leaf to the next (254 in the gather). In release 1.0,
+  7,650 sat on scan hops.
+* Port buffers (1,417) separate the port pins from the logic inside; some
+  became delay cells in hold repair. The clock trees take 1,112 cells.
+* Repair logic (763 cells) replaces synthesized gates on the slowest paths.
 
-In the partition the hold buffers (3,456) dominate, on the paths from its
-input ports, whose budget starts at the mean clock arrival, and between the
-tag and replay registers. The 127 tie cells hold the return RAMs' unused
-inputs.
+In the partition the hold buffers fell from 3,456 to 266: about 2,500 were
+on scan hops and about 850 on input paths, which the new scan order and the
+15 ps input minimum removed. Of the 266, 70 are on input ports, 80 on
+register paths into the data stage and request queue, and 116 on scan hops.
+The 127 tie cells hold the return RAMs' unused inputs. Every added cell is a
+buffer, delay cell, tie or tree cell that the layout needs; none was added to
+reach a size.
 
 Power grid
 ----------
@@ -1652,7 +1652,8 @@ The partition's timing view gives the top its clock-tree path, and the top's
 tree builder takes the partition pin's insertion from it. The RAMs' early
 clock pins do not move that figure, since the builder balances the pin
 against the registers behind it (in release 1.0 the partitions' registers
-came out 4.9 ps after the top's at SS on average).
+came out 4.9 ps after the top's at SS on average, and in release 1.1 each
+copy's mean lies between -7.1 and +5.8 ps from the top's).
 
 The RAMs' clock-to-output is 218 ps in their typical view (196 ps with the
 early derate), so the early RAM clock leaves the RAM output paths over 100
@@ -1786,7 +1787,10 @@ through buffers alone, and are taken as early as 10 ps before the mean (one
 reached ``u_bank6`` 0.4 ps before it in the first flat timing of this
 release). The flat
 timing check measures each copy's inputs against these minimums in both
-modes at both corners, and fails below them.
+modes at both corners, and fails below them. On the release 1.1 layouts the
+earliest functional input of any copy arrives 43.7 ps after the mean at FF
+(``u_bank5/req_offset[3]``) and the earliest scan input 17.5 ps after it
+(``u_bank3/scan_in[3]``).
 
 At the top-level ports the external delays leave the following for the path
 inside, after 30 ps of uncertainty.
