@@ -6,8 +6,9 @@ FF for hold once both corners are timed (placement rows: SS, ideal clocks,
 estimated wires). Overflow is in global-route edges for the trial placements,
 whose routes were run by hand. For routed runs it is the tracks over the
 router's adjusted capacity at the first and the last global route of the
-route stage (first / last), read from the stage's congestion tables; in no
-run that was read did an edge lack real tracks. DRC counts router markers or sign-off DRC
+route stage (first / last), read from the stage's congestion tables; an
+edge that lacked real tracks at the first global route is noted, and none
+lacked them at the last. DRC counts router markers or sign-off DRC
 violations. Area is standard-cell area.
 
 The route stage printed its congestion tables only from the closure runs on.
@@ -207,3 +208,202 @@ cells. Rows whose runs could not be repeated say so.
      - 62,763
      - 8,980
      - closure and release 1.0
+   * - 1.1 trial: chains by clock leaf, delay cells, gates resized, skew bound
+     - partition
+     - routed, sign-off slack and power
+     - +141.7
+     - 0
+     - -0.8 (shift, input minimum 0); +9.0 (func)
+     - 7 / 10
+     - 0
+     - 14,168
+     - 2,833
+     - release 1.1
+   * - 1.1 trial, same
+     - top
+     - routed, sign-off slack and power
+     - +73.4
+     - 0
+     - +3.9
+     - 1 / 1
+     - 0
+     - 50,273
+     - 7,976
+     - release 1.1
+   * - 1.1 trial: long runs on M6 and M7
+     - top
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0 / 0, 1 edge short at the first
+     - 229,631
+     - 
+     - 
+     - release 1.1
+   * - 1.1 trial: RTL gates, bound in the partition alone, top hold at 8 ps
+     - partition
+     - routed, sign-off slack and power
+     - +126.5
+     - 0
+     - +9.4
+     - 41 / 10
+     - 0
+     - 14,105
+     - 2,836
+     - release 1.1
+   * - 1.1 trial, same
+     - top
+     - routed, sign-off slack and power
+     - +81.5
+     - 0
+     - +7.4
+     - 0 / 0
+     - 0
+     - 50,283
+     - 7,943
+     - release 1.1
+   * - 1.1 trial: scan inputs -10 ps, scan_en hold 30 ps
+     - partition
+     - routed, sign-off slack and power
+     - +138.9
+     - 0
+     - +9.6
+     - 9 / 12
+     - 0
+     - 14,056
+     - 2,835
+     - release 1.1
+   * - 1.1 trial, same
+     - top
+     - routed, sign-off slack and power
+     - +77.6
+     - 0
+     - +8.3
+     - 0 / 0, 1 edge short at the first
+     - 0
+     - 50,070
+     - 7,942
+     - release 1.1
+   * - 1.1 trial: through bus on M6 and M7, setup repair to 40 ps
+     - top
+     - detailed route, stopped
+     - 
+     - 
+     - 
+     - 0 / 0, 1 edge short at the first
+     - 32
+     - 
+     - 
+     - release 1.1
+   * - 1.1 trial: setup repair to 40 ps
+     - top
+     - routed, sign-off slack and power
+     - +65.1
+     - 0
+     - +8.1
+     - 0 / 0, 1 edge short at the first
+     - 0
+     - 50,141
+     - 7,945
+     - release 1.1
+   * - 1.1 trial: SLVT tree buffers, 20 ps bound
+     - partition
+     - routed, sign-off slack and power
+     - +131.9
+     - 0
+     - +10.1
+     - 9 / 8
+     - 0
+     - 13,934
+     - 2,811
+     - release 1.1
+   * - 1.1 trial: SLVT tree buffers, no bound
+     - partition
+     - routed, sign-off slack and power
+     - +125.9
+     - 0
+     - +11.4
+     - 8 / 9
+     - 0
+     - 14,173
+     - 2,825
+     - release 1.1
+   * - 1.1 trial: SLVT trees at both levels
+     - top
+     - detailed route, stopped
+     -
+     -
+     -
+     - not kept / 0
+     - 190
+     -
+     -
+     - release 1.1
+   * - 1.1 trial: SLVT partition tree, LVT top tree
+     - top
+     - detailed route, stopped
+     -
+     -
+     -
+     - not kept
+     - 369
+     -
+     -
+     - release 1.1
+   * - 1.1 trial: SLVT partition tree, LVT top tree, a tenth of M7 held
+       back
+     - top
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0 / 0
+     - 1,113
+     -
+     -
+     - release 1.1
+   * - 1.1 trial: SLVT trees, a tenth of M7 held back
+     - top
+     - routed, sign-off slack and power
+     - +91.7
+     - 0
+     - +7.6
+     - 0 / 0
+     - 0
+     - 49,329
+     - 7,828
+     - release 1.1
+   * - 1.1 trial: same, signal wires estimated as M4
+     - top
+     - detailed placement, stopped
+     -
+     -
+     -
+     -
+     -
+     - 54,706
+     - 9,334
+     - release 1.1
+   * - release 1.1, commit d74a83a
+     - partition
+     - sign-off, --record and --release
+     - +131.9
+     - 0
+     - +10.1
+     - 9 / 8
+     - 0
+     - 13,934
+     - 2,811
+     - release 1.1
+   * - release 1.1, same
+     - top
+     - sign-off, --record and --release
+     - +91.7
+     - 0
+     - +7.6
+     - 0 / 0
+     - 0
+     - 49,329
+     - 7,828
+     - release 1.1
