@@ -346,5 +346,6 @@ Not done or not checked:
   ``709b3ad`` (9 of 9 steps passed) and not again on ``d74a83a``, whose
   changes lie outside what it runs.
 * In the release clone, ``make bench`` passed its twelve runs in the
-  simulator. ``make model`` passed its message and tag pipeline models; the
-  hold models were still running when this record was written.
+  simulator, and ``make model`` passed all four model runs (message, tag
+  pipeline, hold, and hold progress on a three-entry copy). ``make
+  model-faults`` was not run.
