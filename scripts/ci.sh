@@ -27,6 +27,9 @@ step() {
 # RUN-TIME RAM LIBERTY THAT THE SIGN-OFF CONFIGURATIONS NAME
 step ram-libs make ram-libs
 
+# THE SPEED GRADES' DESIGN DESCRIPTIONS, WRITTEN FROM THE 1.0 GHZ ONES
+step grade-designs sh -c 'scripts/grade_design.py --check --base designs/tl1_bank.json --period-ns 0.909 --out designs/tl1_bank_1100.json && scripts/grade_design.py --check --base design.json --period-ns 0.909 --out designs/erne_tl1_1100.json'
+
 # FUNCTION AND COVERAGE OF THE PARTITION
 step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/bank-function"
 
@@ -34,6 +37,7 @@ step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench,co
 step bank-flow make ci-flow
 step bank-equivalence make equiv-bank
 step bank-early signoff run signoff/tl1_bank.toml --early build/tl1_bank/03_gpl.def --out "$out/bank-early"
+step bank-early-1100 signoff run signoff/tl1_bank_1100.toml --early build/tl1_bank/03_gpl.def --out "$out/bank-early-1100"
 
 # ROUTED PARTITION: ITS NETLIST IS THE TOP'S MODEL OF IT, ITS VIEWS TIME THE TOP
 step bank-final make final-bank final-views-bank
@@ -44,6 +48,7 @@ step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,cov
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top-synthesis make synth-top
 step top-early signoff run signoff/erne_tl1.toml --early build/synth/erne_tl1.v --out "$out/top-early"
+step top-early-1100 signoff run signoff/erne_tl1_1100.toml --early build/synth/erne_tl1.v --out "$out/top-early-1100"
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"

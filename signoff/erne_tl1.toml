@@ -1,12 +1,9 @@
-include = ["signoff/erne_tl1.limits.toml", "signoff/erne_tl1.bumps.toml"]
+include = ["signoff/erne_tl1.limits.toml", "signoff/erne_tl1.common.toml", "signoff/erne_tl1.bumps.toml"]
 design = "design.json"
-related_clocks = [["clk", "lite_clk"]]
 
-[files]
-synth = "build/synth/erne_tl1.v"
-def = "build/erne_tl1/final.def"
-gds = "build/erne_tl1/final.gds"
-
+# The 1.0 GHz part.
+# The first mode is the main one. The functional SDC takes the periods (ps)
+# as variables: clk 1000 and lite_clk twice clk when none is given.
 [[mode]]
 name = "func"
 sdc = ["constraints/erne_tl1.func.sdc"]
@@ -14,16 +11,6 @@ sdc = ["constraints/erne_tl1.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/erne_tl1.shift.sdc"]
-
-[[macro]]
-name = "fakeram7_64x256"
-lib = { typical = "build/power/fakeram7_64x256.lib" }
-model = ["models/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-lib = { typical = "build/power/fakeregfile_128x64.lib" }
-model = ["models/fakeregfile_128x64.sv"]
 
 # The gate-level runs take the partition's routed netlist, as the chip will.
 # Its RTL would bring the bank's assertions, which fire from a random start
@@ -35,68 +22,10 @@ gds = "build/tl1_bank/final.gds"
 model = ["build/tl1_bank/final.v"]
 lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build/tl1_bank/views_07_eco/tl1_bank_typical.lib", fast = "build/tl1_bank/views_07_eco/tl1_bank_fast.lib" }
 
-# Ports the specification gives no budget: scan, clocks and resets in func,
-# and every port in shift, whose SDC keeps the functional budgets (the
-# tightest of them 0.4 ns) at the 10 ns shift period.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# The bump feed points are written by the top's grid step.
-[[rebuilt]]
-committed = "signoff/erne_tl1.bumps.toml"
-built = "build/erne_tl1/power_sources.toml"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
-
-# Fixed fields of every read: one 64-byte line as a two-beat INCR burst of
-# 32 bytes, line-aligned, normal non-cacheable bufferable, unprivileged secure
-# data access (Interface, AXI4 read port).
-[[allow]]
-what = "constant_output"
-names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
-reason = "AR fields fixed by the line size and the read attributes: araddr[5:0] = 0, arlen = 1, arsize = 5, arburst = INCR, arcache = 4'b0011, arprot = 0"
-
-# The register block decodes word addresses, ignores the protection bits and
-# the strobes of bytes 1 to 3, and its writable fields lie in bits 1 and 0 of
-# CONTROL (Interface, AXI4-Lite registers).
-[[allow]]
-what = "unread_input"
-names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
-reason = "byte-address bits, protection bits, the strobes of bytes 1 to 3 and write data above the writable fields are ignored by the register block"
-
-# Each raw reset reaches only its own two-stage synchronizer.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "lite_rst_n"]
-modes = ["func"]
-reason = "asynchronous assertion, release synchronized in tl1_reset_sync"
-
-# Activity for power: the steady-state window of the sustained run
-[power]
-workload = "test=workload"
-from_ns = "workload_window_start_ns"
-to_ns = "workload_window_end_ns"
-
-# Goals of release 1.1: the margins of release 1.0 kept, and the whole
-# block's power on the sustained workload at TT at least 5 mW under release
-# 1.0's 199.3 mW.
+# Goals of release 1.2 at 1.0 GHz, on the layout that also serves 1.1 GHz:
+# setup at least +55 ps and hold at least +6.8 ps at the top, and the whole
+# block's power on the sustained workload at TT at most release 1.1's
+# 193.5 mW plus 2%.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.055
@@ -107,4 +36,4 @@ min = 0.0068
 
 [[goal]]
 figure = "power_mw"
-max = 194.0
+max = 197.4

@@ -1,0 +1,39 @@
+include = ["signoff/erne_tl1.limits.toml", "signoff/erne_tl1.common.toml", "signoff/erne_tl1.bumps.toml"]
+design = "designs/erne_tl1_1100.json"
+
+# The 1.1 GHz speed grade: the same layout and constraints as the 1.0 GHz
+# part, with clk at 0.909 ns and lite_clk at twice that. Nothing locked at
+# the top changes with the grade. The bench and the power workload run at
+# 0.909 ns, which designs/erne_tl1_1100.json gives.
+# The first mode is the main one. The functional SDC takes the periods (ps)
+# as variables: clk 1000 and lite_clk twice clk when none is given.
+[[mode]]
+name = "func"
+sdc = ["constraints/erne_tl1.func.sdc"]
+vars = { period = "909", lite_period = "1818" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/erne_tl1.shift.sdc"]
+
+# The partition is judged by its 1.1 GHz run. The gate-level runs take the
+# partition's routed netlist, as the chip will.
+# Its RTL would bring the bank's assertions, which fire from a random start
+# before the reset has reached the partition.
+[[macro]]
+name = "tl1_bank"
+lef = "build/tl1_bank/views_07_eco/tl1_bank.lef"
+gds = "build/tl1_bank/final.gds"
+model = ["build/tl1_bank/final.v"]
+report = "build/signoff/tl1_bank_1100/report.json"
+lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build/tl1_bank/views_07_eco/tl1_bank_typical.lib", fast = "build/tl1_bank/views_07_eco/tl1_bank_fast.lib" }
+
+# Goals of release 1.2 at 1.1 GHz: the grade's period, and hold at FF kept
+# at release 1.1's goal for the top.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0068

@@ -1,0 +1,46 @@
+include = ["signoff/tl1_bank_1100.limits.toml", "signoff/tl1_bank.common.toml", "signoff/tl1_bank.feeds.toml"]
+design = "designs/tl1_bank_1100.json"
+
+# The 1.1 GHz speed grade: the same layout and constraints as the 1.0 GHz
+# part, with clk at 0.909 ns. The bench and the power workload run at that
+# period, which designs/tl1_bank_1100.json gives.
+# The first mode is the main one. The functional SDC takes the period (ps)
+# as a variable, 1000 when none is given.
+[[mode]]
+name = "func"
+sdc = ["constraints/tl1_bank.func.sdc"]
+vars = { period = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tl1_bank.shift.sdc"]
+
+# Partition ports are registered on both sides, so each side gets half the period.
+# Functional inputs arrive at least 15 ps after the mean clock arrival in
+# both modes, as flat timing shows at FF; scan inputs are taken 10 ps before
+# it (release 1.1).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Goals of release 1.2 at 1.1 GHz: the grade's period, and hold at FF kept
+# at release 1.1's partition goal.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0071
