@@ -113,6 +113,59 @@ There are two modes. In ``func`` the clocks run at speed and ``scan_en`` is 0.
 In ``shift`` both clock ports run at 10 ns (100 MHz) and ``scan_en`` is 1 by
 case analysis. Capture is timed in ``func``.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout per level is sold in two grades, each signed off on the same GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - ``lite_clk``
+     - Shift
+     - Sign-off runs
+   * - 1.0 GHz part (this specification)
+     - 1.000 ns
+     - 2.000 ns
+     - 10 ns
+     - ``tl1_bank``, ``erne_tl1``
+   * - 1.1 GHz grade
+     - 0.909 ns
+     - 1.818 ns
+     - 10 ns
+     - ``tl1_bank_1100``, ``erne_tl1_1100``
+
+Both grades are timed at SS (0.63 V, 100 C) for setup and FF for hold, with
+the same uncertainty (30 ps setup, 8 ps hold) and 5% derates. The
+constraints are the same files at both grades: the functional mode takes the
+period as a variable. ``lite_clk`` stays half of ``clk`` and rises with every
+second ``clk`` edge, so the pair is timed both ways at 0.909 ns in the faster
+grade. Scan shift stays at 100 MHz.
+
+What changes with the grade:
+
+* The top-level port budgets stay in absolute terms, since the neighbouring
+  units' delays do not shrink with this block's clock. The path inside a port
+  loses the whole 91 ps (table under Timing budgets).
+* The partition's ports keep half the period on each side, 454.5 ps at
+  1.1 GHz. The top's side of each boundary path loses 45.5 ps, and so does
+  the partition's.
+* Hold does not depend on the period. The partition's timing views carry no
+  period either: written from the same routed partition at 1.000 and
+  0.909 ns, they are identical, so one set serves both grades.
+* RAM power scales with the clock, 5.5 mW per 64x256 and 2.2 mW per 128x64
+  at 1.1 GHz (``power.macro_mw`` of the 1.1 GHz limits), and the logic's
+  switching power with it. Each level's static drop is held to its share
+  (0.8% and 1.6%) at each grade's own workload power, and the two levels
+  together to 3% at 1.25 times the 1.1 GHz power.
+
+The layout is closed at 0.909 ns: every stage's timing repair works to the
+faster grade's period, so the 1.0 GHz part has 91 ps more on every path.
+The bench and the power workload of each grade's sign-off run at its own
+period.
+
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
 
@@ -1403,6 +1456,20 @@ The 127 tie cells hold the return RAMs' unused inputs. Every added cell is a
 buffer, delay cell, tie or tree cell that the layout needs; none was added to
 reach a size.
 
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare gates for later metal-only changes, about 1% of its
+placed cells: small groups of inverters, buffers, NAND2, NOR2, a 2:1
+selector, an XOR and D flops, each group with its own tie cell. The groups
+stand on a regular grid through the partition's logic area, clear of the
+RAMs, and along the top's spine and strips, so that any net is within a
+group's reach. They are placed after global placement, legalised once and
+then held in place through the later stages. Their inputs are tied, their
+outputs are open, and they are RVT for the least leakage. The size
+breakdown counts them apart from the logic, and the integration notes list
+them by group and place and say how a metal-only change connects one.
+
 Power grid
 ----------
 
@@ -1769,7 +1836,7 @@ corner.
 
 Partition ports are registered on both sides, so a boundary path is a
 register, a wire and buffers. Each partition port gets 50% of the period on
-each side (500 ps).
+each side (500 ps; 454.5 ps in the 1.1 GHz grade).
 
 The partition's functional inputs take 15 ps as their earliest arrival after
 the partition's mean clock arrival, in place of 0. Like the other budgets,
@@ -1802,22 +1869,27 @@ inside, after 30 ps of uncertainty.
      - Clock period (ns)
      - External delay (ps)
      - Inside (ps)
+     - Inside at 1.1 GHz (ps)
    * - ``quad_in_*``, ``quad_out_*``
      - 1.0
      - 400
      - 1,000 - 400 - 30 = 570
+     - 909 - 400 - 30 = 479
    * - ``m_axi_*``
      - 1.0
      - 550
      - 1,000 - 550 - 30 = 420
+     - 909 - 550 - 30 = 329
    * - ``s_axil_*``
      - 2.0
      - 900
      - 2,000 - 900 - 30 = 1,070
+     - 1,818 - 900 - 30 = 888
    * - ``ldst_in``, ``ldst_out``
      - 1.0
      - 500
      - 1,000 - 500 - 30 = 470
+     - 909 - 500 - 30 = 379
 
 Every input is captured in a register before any logic and every output comes
 from a register, with two written exceptions. The ready inputs of the channels

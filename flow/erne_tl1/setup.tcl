@@ -8,6 +8,9 @@ file mkdir $build_dir
 # top scan_en reaches 11,000 flops over the whole die, which the shift mode
 # times at 100 MHz, not at the core clock.
 set flow_sdc [file join $root constraints $block.func.sdc]
+# The layout is closed at the 1.1 GHz grade's period (ps), the shorter of the
+# two it is signed off at, so that the 1.0 GHz part has the difference in hand.
+set ::period 909
 
 foreach file {kit stage pins scan checks} {
   source [file join $root flow lib $file.tcl]

@@ -3,6 +3,9 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 set build_dir [file join $root build $block]
 set netlist [file join $root build synth $block.v]
 set flow_sdc [file join $root constraints $block.sdc]
+# The layout is closed at the 1.1 GHz grade's period (ps), the shorter of the
+# two it is signed off at, so that the 1.0 GHz part has the difference in hand.
+set ::period 909
 file mkdir $build_dir
 
 foreach file {kit stage pins scan checks} {
