@@ -19,17 +19,9 @@ name = "fakeregfile_128x64"
 lib = { typical = "build/power/fakeregfile_128x64.lib" }
 model = ["models/fakeregfile_128x64.sv"]
 
-# Ports the specification gives no budget: scan, clocks and resets in func,
-# and every port in shift, whose SDC keeps the functional budgets (the
-# tightest of them 0.4 ns) at the 10 ns shift period.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
+# Ports the specification gives no budget in shift: every port, whose SDC
+# keeps the functional budgets (the tightest of them 0.4 ns) at the 10 ns
+# shift period. Each grade's configuration gives the functional entry.
 [[timing.port]]
 name = "*"
 modes = ["shift"]

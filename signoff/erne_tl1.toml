@@ -12,6 +12,16 @@ sdc = ["constraints/erne_tl1.func.sdc"]
 name = "shift"
 sdc = ["constraints/erne_tl1.shift.sdc"]
 
+# Ports the specification gives no budget in func: scan, clocks and resets,
+# whose SDC gives the scan ports half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # The gate-level runs take the partition's routed netlist, as the chip will.
 # Its RTL would bring the bank's assertions, which fire from a random start
 # before the reset has reached the partition.

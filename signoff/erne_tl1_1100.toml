@@ -16,6 +16,16 @@ vars = { period = "909", lite_period = "1818" }
 name = "shift"
 sdc = ["constraints/erne_tl1.shift.sdc"]
 
+# Ports the specification gives no budget in func: scan, clocks and resets,
+# whose SDC gives the scan ports half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 # The partition is judged by its 1.1 GHz run. The gate-level runs take the
 # partition's routed netlist, as the chip will.
 # Its RTL would bring the bank's assertions, which fire from a random start
@@ -33,6 +43,10 @@ lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build
 [[goal]]
 figure = "period_ns"
 max = 0.909
+
+[[goal]]
+figure = "period_lite_clk_ns"
+max = 1.818
 
 [[goal]]
 figure = "hold_slack_ns"
