@@ -147,8 +147,9 @@ grade. Scan shift stays at 100 MHz.
 What changes with the grade:
 
 * The top-level port budgets stay in absolute terms, since the neighbouring
-  units' delays do not shrink with this block's clock. The path inside a port
-  loses the whole 91 ps (table under Timing budgets).
+  units' delays do not shrink with this block's clock. The path inside a
+  ``clk`` port loses the whole 91 ps, and one inside an AXI4-Lite port the
+  182 ps of ``lite_clk`` (table under Timing budgets).
 * The partition's ports keep half the period on each side, 454.5 ps at
   1.1 GHz. The top's side of each boundary path loses 45.5 ps, and so does
   the partition's.
@@ -156,15 +157,25 @@ What changes with the grade:
   period either: written from the same routed partition at 1.000 and
   0.909 ns, they are identical, so one set serves both grades.
 * RAM power scales with the clock, 5.5 mW per 64x256 and 2.2 mW per 128x64
-  at 1.1 GHz (``power.macro_mw`` of the 1.1 GHz limits), and the logic's
-  switching power with it. Each level's static drop is held to its share
+  at 1.1 GHz (``power.macro_mw`` of the partition's 1.1 GHz limits), 15.4 mW
+  a partition and 123.2 mW for all 32, and the logic's switching power with
+  it. The RAMs sit in the partitions, so the top's run at each grade counts
+  each copy with the power of the partition's run at that grade. Each level's static drop is held to its share
   (0.8% and 1.6%) at each grade's own workload power, and the two levels
   together to 3% at 1.25 times the 1.1 GHz power.
 
 The layout is closed at 0.909 ns: every stage's timing repair works to the
-faster grade's period, so the 1.0 GHz part has 91 ps more on every path.
-The bench and the power workload of each grade's sign-off run at its own
-period.
+faster grade's period. A path closed there has more in hand at 1.0 GHz by
+its class: 45.5 ps on the partition's ports and the top's scan ports in
+``func``, which keep half the period, 91 ps on other ``clk`` paths, and
+182 ps on ``lite_clk`` paths. The setup goals of the 1.0 GHz part (+80 ps
+in the partition, +55 ps at the top, +48 ps flat) are therefore not given
+by the closure alone, since a half-period port closed at 0 would keep only
+45.5 ps; sign-off measures them on the final layout. In release 1.1 the
+partition's ports had +159 ps at 1.0 GHz and its own register paths +132 ps
+(a replay entry's stored line into a tag's clock-gate enable, +40.9 ps at
+0.909 ns), so its own paths bind, not its ports. The bench and the power
+workload of each grade's sign-off run at its own period.
 
 Reset synchronizer
 ~~~~~~~~~~~~~~~~~~
@@ -1453,8 +1464,10 @@ on scan hops and about 850 on input paths, which the new scan order and the
 15 ps input minimum removed. Of the 266, 70 are on input ports, 80 on
 register paths into the data stage and request queue, and 116 on scan hops.
 The 127 tie cells hold the return RAMs' unused inputs. Every added cell is a
-buffer, delay cell, tie or tree cell that the layout needs; none was added to
-reach a size.
+buffer, delay cell, tie or tree cell that the layout needs, or a spare
+cell (below); none was added to reach a size. The cell limit of sign-off's
+``size`` check counts the synthesized netlist, which holds no layout cell and
+no spare.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1608,22 +1621,22 @@ of the two levels add, so we share the 2.4%:
      - From
      - To
      - Share
-     - At 0.63 V
+     - At 0.7 V (TT)
    * - top
      - bump
      - partition M6
      - 1.6%
-     - 10.1 mV
+     - 11.2 mV
    * - partition
      - M6-M7 via points
      - cells
      - 0.8%
-     - 5.0 mV
+     - 5.6 mV
    * - total
      -
      -
      - 2.4%
-     - 15.1 mV
+     - 16.8 mV
 
 RAM power
 ~~~~~~~~~
@@ -1902,7 +1915,8 @@ We use LVT cells throughout, and SLVT only on paths that need it and in the
 clock trees' buffers, at most 35% of cells.
 
 Placed timing at SS, with scan flops, clock gates, 5% OCV and 30 ps
-uncertainty, must be within 5% of the period (50 ps) before routing starts.
+uncertainty, must be within 5% of the period before routing starts (45.5 ps
+at the 0.909 ns that the layout is closed at).
 Global placement is timing-driven. Nets on failing paths get weights that grow
 as their slack falls, as in the net-weighting method of Timing-Driven
 Placement (Net-Based Approach), so the long spine and port wires are pulled
