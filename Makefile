@@ -13,6 +13,18 @@ BANK_FLOW := flow/tl1_bank/setup.tcl $(wildcard flow/lib/*.tcl) $(BANK_SDC)
 KIT_LIBS := $(shell tclsh scripts/kit_files.tcl slow_libs)
 TOOLS := $(TOOL_FILES) $(STAMPS)/tools.versions
 
+# SPEED GRADES
+# One layout serves the 1.0 GHz part and the 1.1 GHz grade. Each grade has
+# its own sign-off run per level, named with its suffix, and the functional
+# constraints take its periods (ps) as the variables period and lite_period.
+GRADES := 1000 1100
+GRADE_PERIOD_1000 := 1000
+GRADE_LITE_PERIOD_1000 := 2000
+GRADE_SUFFIX_1000 :=
+GRADE_PERIOD_1100 := 909
+GRADE_LITE_PERIOD_1100 := 1818
+GRADE_SUFFIX_1100 := _1100
+
 .DEFAULT_GOAL := all
 .PHONY: all synth-bank floorplan-bank gpl-bank place-bank bank-views ci-flow equiv-bank early-bank clean FORCE
 
@@ -200,6 +212,35 @@ SIGNOFF_JOBS := 4
 SIGNOFF_FLAGS :=
 signoff-bank: final-bank ram-libs
 	signoff run signoff/tl1_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tl1_bank
+
+.PHONY: signoff-bank-1100 signoff-top-1100
+signoff-bank-1100: final-bank ram-libs check-grade-designs
+	signoff run signoff/tl1_bank_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tl1_bank_1100
+
+# The 1.1 GHz top takes its partition from the partition's 1.1 GHz run.
+signoff-top-1100: final-top $(TOP)/power_sources.toml check-grade-designs
+	@test -f $(BUILD)/signoff/tl1_bank_1100/report.json || \
+	  { echo "signoff-top-1100: run the partition's 1.1 GHz sign-off first (make signoff-bank-1100)"; exit 1; }
+	signoff run signoff/erne_tl1_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/erne_tl1_1100
+
+# GRADE DESIGN DESCRIPTIONS
+# Each grade's description is the 1.0 GHz one with its clocks scaled to the
+# grade's period.
+GRADE_DESIGNS := designs/tl1_bank_1100.json:designs/tl1_bank.json designs/erne_tl1_1100.json:design.json
+.PHONY: grade-designs check-grade-designs
+
+# $(call grade_design,MORE OPTIONS), for the FILE:BASE pair in the shell's $pair
+grade_design = scripts/grade_design.py --base $${pair\#\#*:} --out $${pair%%:*} $(1) \
+  --period-ns $$(awk 'BEGIN { print $(GRADE_PERIOD_1100) / 1000 }')
+
+grade-designs:
+	@for pair in $(GRADE_DESIGNS); do $(call grade_design,) || exit 1; done
+
+# Sign-off at 1.1 GHz runs the bench and the workload from these files, so a
+# stale one stops the grade's sign-off targets.
+check-grade-designs:
+	@failed=0; for pair in $(GRADE_DESIGNS); do $(call grade_design,--check) || failed=1; done; \
+	  if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED"; exit 1; fi
 
 # PICTURES FOR THE RUN RECORDS
 # Reduced copies of the layout pictures, committed under runs/.

@@ -28,7 +28,7 @@ step() {
 step ram-libs make ram-libs
 
 # THE SPEED GRADES' DESIGN DESCRIPTIONS, WRITTEN FROM THE 1.0 GHZ ONES
-step grade-designs sh -c 'scripts/grade_design.py --check --base designs/tl1_bank.json --period-ns 0.909 --out designs/tl1_bank_1100.json && scripts/grade_design.py --check --base design.json --period-ns 0.909 --out designs/erne_tl1_1100.json'
+step grade-designs make check-grade-designs
 
 # FUNCTION AND COVERAGE OF THE PARTITION
 step bank-function signoff run signoff/tl1_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/bank-function"
