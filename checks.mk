@@ -84,8 +84,14 @@ check-channels:
 # wires and clocks.
 CHECK_TOP_FINAL := build/erne_tl1/final.v
 CHECK_BANK_FINAL := build/tl1_bank/final.v
-CHECK_TOP_SIGNOFF := build/signoff/erne_tl1
-CHECK_BANK_SIGNOFF := build/signoff/tl1_bank
+CHECK_GRADES := $(GRADES)
+CHECK_TOP_SIGNOFF_1000 := build/signoff/erne_tl1
+CHECK_BANK_SIGNOFF_1000 := build/signoff/tl1_bank
+CHECK_TOP_SIGNOFF_1100 := build/signoff/erne_tl1_1100
+CHECK_BANK_SIGNOFF_1100 := build/signoff/tl1_bank_1100
+# What no period changes reads the 1.0 GHz part's runs.
+CHECK_TOP_SIGNOFF = $(CHECK_TOP_SIGNOFF_1000)
+CHECK_BANK_SIGNOFF = $(CHECK_BANK_SIGNOFF_1000)
 FLAT_MODES := func shift shift_enable
 FLAT_CORNERS := slow fast
 FLAT_SDC_func := constraints/erne_tl1.func.sdc
@@ -93,29 +99,43 @@ FLAT_SDC_shift := constraints/erne_tl1.shift.sdc
 FLAT_SDC_shift_enable := constraints/erne_tl1.shift_enable.sdc
 FLAT_SPEF_slow := SS
 FLAT_SPEF_fast := FF
-# Goals of release 1.1, the margins of release 1.0 (ps): setup in func, hold
-# in every mode, and the hold of the scan_en tree in shift_enable.
-FLAT_SETUP_GOAL := 48.0
+
+# Only the functional constraints take a grade's periods. Both shift modes
+# run at 10 ns in every grade, so they are timed once, on the parasitics of
+# the first grade's runs.
+FLAT_GRADED_MODES := func
+flat_grades = $(if $(filter $(1),$(FLAT_GRADED_MODES)),$(CHECK_GRADES),-)
+flat_run_grade = $(if $(filter -,$(1)),$(firstword $(CHECK_GRADES)),$(1))
+
+# Goals of release 1.2 (ps). At 1.0 GHz the setup margin in func stays
+# release 1.0's.
+FLAT_SETUP_GOAL_1000 := 48.0
+# Goal of release 1.2 at 1.1 GHz: setup met in func.
+FLAT_SETUP_GOAL_1100 := 0.0
+# Goal of release 1.2 at both grades: hold in every mode.
 FLAT_HOLD_GOAL := 6.8
+# Goal of release 1.2: the hold of the scan_en tree in shift_enable.
 FLAT_SCAN_EN_HOLD_GOAL := 27.3
 
-# $(call flat_session,NAME,MODE,CORNER,PARASITICS,TOP NETLIST,BANK NETLIST)
-flat_session = log=$(CHECK_OUT)/$(1)/$(2).$(3).log; \
+# $(call flat_session,NAME,MODE,CORNER,PARASITICS,TOP NETLIST,BANK NETLIST,GRADE or -)
+flat_session = log=$(CHECK_OUT)/$(1)/$(2).$(3)$(if $(filter-out -,$(7)),.$(7)).log; \
   FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(FLAT_SDC_$(2)) FLAT_PARASITICS=$(4) \
-  FLAT_SETUP_GOAL=$(if $(filter spef,$(4)),$(FLAT_SETUP_GOAL)) FLAT_HOLD_GOAL=$(if $(filter spef,$(4)),$(FLAT_HOLD_GOAL)) \
+  FLAT_PERIOD=$(GRADE_PERIOD_$(7)) FLAT_LITE_PERIOD=$(GRADE_LITE_PERIOD_$(7)) \
+  FLAT_SETUP_GOAL=$(if $(filter spef,$(4)),$(FLAT_SETUP_GOAL_$(7))) FLAT_HOLD_GOAL=$(if $(filter spef,$(4)),$(FLAT_HOLD_GOAL)) \
   FLAT_SCAN_EN_HOLD_GOAL=$(if $(filter spef,$(4)),$(FLAT_SCAN_EN_HOLD_GOAL)) \
   FLAT_TOP_NETLIST=$(5) FLAT_BANK_NETLIST=$(6) \
-  FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
-  FLAT_BANK_SPEF=$(CHECK_BANK_SIGNOFF)/parasitics/$(FLAT_SPEF_$(3)).spef \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SIGNOFF_$(call flat_run_grade,$(7)))/parasitics/$(FLAT_SPEF_$(3)).spef \
+  FLAT_BANK_SPEF=$(CHECK_BANK_SIGNOFF_$(call flat_run_grade,$(7)))/parasitics/$(FLAT_SPEF_$(3)).spef \
   $(CHECK_TIMEOUT) $(call flat_timing,scripts/check_flat_timing.tcl,$$log); status=$$?; \
   grep -E '^(FLAT|PARASITICS|FAULT|NOTE)' $$log; \
-  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASSED' $$log; then echo "$(2) $(3): see $$log"; failed=1; fi;
+  if [ $$status -ne 0 ] || ! grep -q '^CHECK PASSED' $$log; then echo "$(2) $(3)$(if $(filter-out -,$(7)), $(7)): see $$log"; failed=1; fi;
 
 # $(call flat_check,NAME,PARASITICS,TOP NETLIST,BANK NETLIST)
 define flat_check
 @mkdir -p $(CHECK_OUT)/$(1)
 @failed=0; \
-  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(1),$(mode),$(corner),$(2),$(3),$(4)))) \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach grade,$(call flat_grades,$(mode)),\
+    $(call flat_session,$(1),$(mode),$(corner),$(2),$(3),$(4),$(grade))))) \
   if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED"; exit 1; fi
 endef
 
@@ -126,14 +146,21 @@ check-flat-timing-dry:
 	$(call flat_check,flat-timing-dry,none,$(CHECK_TOP_NETLIST),$(CHECK_BANK_NETLIST))
 
 # COMBINED SUPPLY DROP
-# Each level's static drop from its own sign-off run, at 1.25 times the
-# workload's power, against the specification's 3% of the supply.
-CHECK_TOP_REPORT = $(CHECK_TOP_SIGNOFF)/report.json
-CHECK_BANK_REPORT = $(CHECK_BANK_SIGNOFF)/report.json
+# Each level's static drop from its own sign-off run of each grade, at 1.25
+# times that grade's workload power, against the specification's 3% of the
+# supply. Each report must be that of the grade's run.
+CHECK_TOP_REPORT_1000 = $(CHECK_TOP_SIGNOFF_1000)/report.json
+CHECK_BANK_REPORT_1000 = $(CHECK_BANK_SIGNOFF_1000)/report.json
+CHECK_TOP_REPORT_1100 = $(CHECK_TOP_SIGNOFF_1100)/report.json
+CHECK_BANK_REPORT_1100 = $(CHECK_BANK_SIGNOFF_1100)/report.json
 
 check-ir-combined:
-	scripts/check_ir_combined.py --top-report $(CHECK_TOP_REPORT) --bank-report $(CHECK_BANK_REPORT) \
-	  --scale 1.25 --limit-pct 3 --volts $(IR_VOLTS)
+	@failed=0; $(foreach grade,$(CHECK_GRADES), \
+	  echo "grade $(grade): $(CHECK_TOP_REPORT_$(grade)) and $(CHECK_BANK_REPORT_$(grade))"; \
+	  scripts/check_ir_combined.py --top-report $(CHECK_TOP_REPORT_$(grade)) --bank-report $(CHECK_BANK_REPORT_$(grade)) \
+	    --top-run $(notdir $(CHECK_TOP_SIGNOFF_$(grade))) --bank-run $(notdir $(CHECK_BANK_SIGNOFF_$(grade))) \
+	    --scale 1.25 --limit-pct 3 --volts $(IR_VOLTS) || failed=1;) \
+	if [ $$failed -eq 0 ]; then echo "CHECK PASSED"; else echo "CHECK FAILED"; exit 1; fi
 
 # CELLS BY GROUP
 # Goals of release 1.1: the hold buffers at most 2,000 in the partition and
@@ -154,17 +181,19 @@ check-size:
 
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults
-CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable partition-inputs ir-combined size
+CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable partition-inputs ir-combined size \
+  grade-designs
 fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
 fault_says_xprop := ^FAULT m_axi_arvalid is unknown
 fault_says_vt := ^FAULT vt_slvt_heavy: SLVT is
 fault_says_utilization := ^FAULT utilization is
 fault_says_channels := ^FAULT channel east of u_bank0 is
-fault_says_flat-timing := ^FAULT func slow: setup slack is
+fault_says_flat-timing := ^FAULT func slow at 300 ps: setup slack is
 fault_says_scan-enable := ^FAULT shift_enable slow: scan_en setup slack is
-fault_says_partition-inputs := ^FAULT func fast: u_bank[0-7]/[a-z_]+.* arrives
+fault_says_partition-inputs := ^FAULT func fast at 1000 ps: u_bank[0-7]/[a-z_]+.* arrives
 fault_says_ir-combined := ^FAULT VDD at u_bank
 fault_says_size := ^FAULT tl1_bank: [0-9]+ hold buffers, more than 100
+fault_says_grade-designs := ^FAULT .*/tl1_bank_1100.json differs from designs/tl1_bank.json
 
 .PHONY: $(addprefix fault-,$(CHECK_FAULT_NAMES))
 
@@ -209,10 +238,10 @@ fault-channels:
 	tests/cases/channel_widen.py $(CHECK_TOP_DEF) $(CHECK_FAULTS)/channels/erne_tl1.def
 	$(MAKE) --no-print-directory check-channels CHECK_TOP_DEF=$(CHECK_FAULTS)/channels/erne_tl1.def
 
-# The placed netlists with a 300 ps core clock.
+# The placed netlists at a 300 ps core clock, given as the grade's period, which no path meets.
 fault-flat-timing:
-	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=func FLAT_CORNERS=slow \
-	  FLAT_SDC_func=tests/cases/flat_short_period.sdc CHECK_OUT=$(CHECK_FAULTS)/flat-timing
+	$(MAKE) --no-print-directory check-flat-timing-dry FLAT_MODES=func FLAT_CORNERS=slow CHECK_GRADES=1000 \
+	  GRADE_PERIOD_1000=300 GRADE_LITE_PERIOD_1000=600 CHECK_OUT=$(CHECK_FAULTS)/flat-timing
 
 # scan_en arrives 9.95 ns after the clock, which leaves its tree nothing.
 fault-scan-enable:
@@ -221,14 +250,22 @@ fault-scan-enable:
 
 # The routed design held to a partition input arrival of 400 ps after the mean clock arrival.
 fault-partition-inputs:
-	$(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast \
+	$(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_CORNERS=fast CHECK_GRADES=1000 \
 	  FLAT_PARTITION_PORTS=tests/cases/partition_input_late.tcl CHECK_OUT=$(CHECK_FAULTS)/partition-inputs
 
 # Sign-off reports with 1.5% at the top and 1.2% in the partition on VDD.
 fault-ir-combined:
-	$(MAKE) --no-print-directory check-ir-combined CHECK_TOP_REPORT=tests/cases/ir_large/erne_tl1.report.json \
-	  CHECK_BANK_REPORT=tests/cases/ir_large/tl1_bank.report.json
+	$(MAKE) --no-print-directory check-ir-combined CHECK_GRADES=1000 \
+	  CHECK_TOP_REPORT_1000=tests/cases/ir_large/erne_tl1.report.json \
+	  CHECK_BANK_REPORT_1000=tests/cases/ir_large/tl1_bank.report.json
 
 # The partition held to 100 hold buffers.
 fault-size:
 	$(MAKE) --no-print-directory check-size HOLD_BUFFERS_MOST_tl1_bank=100 CHECK_OUT=$(CHECK_FAULTS)/size
+
+# The partition's 1.1 GHz description left with clk at 1 ns.
+fault-grade-designs:
+	mkdir -p $(CHECK_FAULTS)/grade-designs
+	sed 's/"period_ns": 0.909,/"period_ns": 1.0,/' designs/tl1_bank_1100.json > $(CHECK_FAULTS)/grade-designs/tl1_bank_1100.json
+	$(MAKE) --no-print-directory check-grade-designs \
+	  GRADE_DESIGNS=$(CHECK_FAULTS)/grade-designs/tl1_bank_1100.json:designs/tl1_bank.json

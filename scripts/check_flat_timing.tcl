@@ -95,13 +95,30 @@ if {$parasitics eq "spef"} {
 # CONSTRAINTS
 # On the routed netlists the port budgets follow the built trees, as in the
 # flow and in sign-off, so the constraints are read with the trees marked
-# built.
+# built. A speed grade's periods (ps) reach the functional constraints as
+# the variables period and lite_period, and clk must then run at the grade's
+# period, or the session would time another grade.
 if {$parasitics eq "spef"} {
   set ::clock_tree_built 1
+}
+set grade_period [expr {[info exists ::env(FLAT_PERIOD)] ? $::env(FLAT_PERIOD) : ""}]
+if {$grade_period ne ""} {
+  set period $grade_period
+  if {[info exists ::env(FLAT_LITE_PERIOD)] && $::env(FLAT_LITE_PERIOD) ne ""} {
+    set lite_period $::env(FLAT_LITE_PERIOD)
+  }
 }
 read_sdc $sdc
 if {$parasitics eq "spef"} {
   set_propagated_clock [all_clocks]
+}
+set session "$mode $corner"
+if {$grade_period ne ""} {
+  set clock_period [get_property [get_clocks clk] period]
+  if {abs($clock_period - $grade_period) > 0.01} {
+    give_up "$sdc sets clk to $clock_period ps, not to the grade's $grade_period ps"
+  }
+  append session " at $grade_period ps"
 }
 
 # SLACK
@@ -115,14 +132,14 @@ set hold_goal [goal FLAT_HOLD_GOAL]
 set faults 0
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-puts [format "FLAT %-6s %-5s setup %8.1f ps  hold %8.1f ps" $mode $corner $setup $hold]
+puts [format "FLAT %-18s setup %8.1f ps  hold %8.1f ps" $session $setup $hold]
 if {$setup < $setup_goal} {
-  puts [format "FAULT %s %s: setup slack is %.1f ps, under %.1f ps" $mode $corner $setup $setup_goal]
+  puts [format "FAULT %s: setup slack is %.1f ps, under %.1f ps" $session $setup $setup_goal]
   report_checks -path_delay max -digits 1
   incr faults
 }
 if {$hold < $hold_goal} {
-  puts [format "FAULT %s %s: hold slack is %.1f ps, under %.1f ps" $mode $corner $hold $hold_goal]
+  puts [format "FAULT %s: hold slack is %.1f ps, under %.1f ps" $session $hold $hold_goal]
   report_checks -path_delay min -digits 1
   incr faults
 }
@@ -175,10 +192,10 @@ if {$parasitics eq "spef" && $mode in {func shift}} {
       if {$worst eq "" || $margin < [lindex $worst 0]} { set worst [list $margin $name [expr {$arrival - $reference_time}] $limit] }
     }
     lassign $worst margin name offset limit
-    puts [format "FLAT %-6s %-5s %s inputs: earliest %s at %.1f ps after the reference clock (%.1f ps at %s), %.1f ps over the %g ps taken, %d pins; clock pin spread %.1f ps" \
-      $mode $corner $instance $name $offset $reference_time $reference $margin $limit $timed [expr {$pin_late - $pin_early}]]
+    puts [format "FLAT %-18s %s inputs: earliest %s at %.1f ps after the reference clock (%.1f ps at %s), %.1f ps over the %g ps taken, %d pins; clock pin spread %.1f ps" \
+      $session $instance $name $offset $reference_time $reference $margin $limit $timed [expr {$pin_late - $pin_early}]]
     if {$margin < 0} {
-      puts [format "FAULT %s %s: %s arrives %.1f ps after the reference clock, before the %g ps taken" $mode $corner $name $offset $limit]
+      puts [format "FAULT %s: %s arrives %.1f ps after the reference clock, before the %g ps taken" $session $name $offset $limit]
       incr faults
     }
   }
@@ -196,14 +213,14 @@ if {$mode eq "shift_enable"} {
     if {![llength $paths]} { give_up "no $check path from scan_en is timed" }
     set worst [get_property [lindex $paths 0] slack]
     set ends [llength $paths]
-    puts [format "FLAT %-6s %-5s scan_en %s %8.1f ps at %d of %d test enables" $mode $corner $check $worst $ends $test_pins]
+    puts [format "FLAT %-18s scan_en %s %8.1f ps at %d of %d test enables" $session $check $worst $ends $test_pins]
     if {$ends < $test_pins} {
-      puts [format "FAULT %s %s: scan_en reaches %d of %d test enables" $mode $corner $ends $test_pins]
+      puts [format "FAULT %s: scan_en reaches %d of %d test enables" $session $ends $test_pins]
       incr faults
     }
     set least [expr {$check eq "hold" ? [goal FLAT_SCAN_EN_HOLD_GOAL] : 0.0}]
     if {$worst < $least} {
-      puts [format "FAULT %s %s: scan_en %s slack is %.1f ps, under %.1f ps" $mode $corner $check $worst $least]
+      puts [format "FAULT %s: scan_en %s slack is %.1f ps, under %.1f ps" $session $check $worst $least]
       report_checks -from $port -path_delay $side -digits 1
       incr faults
     }

@@ -16,7 +16,8 @@ def fail(message):
     sys.exit(1)
 
 
-# Worst drop of each supply net in % and in volts, from the level's ir check.
+# Worst drop of each supply net in % and in volts, from the ir check of the
+# level's sign-off run of that name.
 def rail_drops(path, name):
     if not Path(path).is_file():
         fail(f"{path} is missing; run sign-off at this level first")
@@ -66,13 +67,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--bank-report", required=True)
+    parser.add_argument("--top-run", default="erne_tl1", help="name of the top's sign-off run")
+    parser.add_argument("--bank-run", default="tl1_bank", help="name of the partition's sign-off run")
     parser.add_argument("--scale", type=float, required=True, help="peak-workload power over the workload's own")
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--volts", type=float, required=True, help="the supply of the ir check")
     args = parser.parse_args()
 
-    top = rail_drops(args.top_report, "erne_tl1")
-    bank = rail_drops(args.bank_report, "tl1_bank")
+    top = rail_drops(args.top_report, args.top_run)
+    bank = rail_drops(args.bank_report, args.bank_run)
     if sorted(top) != sorted(bank):
         fail(f"the levels analyse different supply nets: {sorted(top)} and {sorted(bank)}")
 
