@@ -44,6 +44,31 @@ def rail_drops(path, name):
     return drops
 
 
+# The top's drop holds the partitions' current only where its power check
+# counted every copy with the power of the partition's own run. Without that
+# run sign-off counts what the partition's views state, and the top's drop
+# would leave most of the partitions' current out.
+def counted_partition_power(top_path, bank_path):
+    top = json.loads(Path(top_path).read_text())
+    notes = top.get("checks", {}).get("power", {}).get("notes", [])
+    counted = None
+    for note in notes:
+        match = re.search(r"each tl1_bank counts with the ([\d.]+) mW of its own run", note)
+        if match:
+            counted = float(match.group(1))
+    if counted is None:
+        fail(f"{top_path}: the power check does not count each tl1_bank with its own run's power, "
+             f"so the top's drop leaves the partitions' current out")
+    bank = json.loads(Path(bank_path).read_text())
+    power = bank.get("checks", {}).get("power", {}).get("figures", {}).get("power_mw", {}).get("value")
+    if power is None:
+        fail(f"{bank_path} gives no power_mw")
+    # The note rounds the figure to two decimals.
+    if abs(counted - power) > 0.006:
+        fail(f"{top_path} counts each tl1_bank with {counted} mW, and {bank_path} gives {power:.3f} mW")
+    return power
+
+
 # The top's worst drop at each partition's supply pins, where the run kept its voltage file.
 def partition_drops(folder, net, percent, supply):
     stem = re.sub(r"[^\w.!-]", "_", net)
@@ -78,6 +103,8 @@ def main():
     bank = rail_drops(args.bank_report, args.bank_run)
     if sorted(top) != sorted(bank):
         fail(f"the levels analyse different supply nets: {sorted(top)} and {sorted(bank)}")
+    partition_mw = counted_partition_power(args.top_report, args.bank_report)
+    print(f"each partition copy at {partition_mw:.2f} mW in the top's drop")
 
     # Static drop is linear in current, so each level's drop at the workload's
     # power is scaled to the peak and the two levels' drops are added.
