@@ -16,6 +16,10 @@ handoff-views: handoff-liberty handoff-abstract handoff-pg-netlists
 # sign-off's parasitics of that corner, one corner a session. The top is timed
 # on the partition's hand-off view of the same corner. The flow's own views,
 # on its own extraction, stay with the layout.
+# A view holds arcs and clock tree paths, which depend on no period, and not
+# the port budgets of the constraints that it is written from. One set
+# therefore serves both speed grades: it is written from the 1.0 GHz part's
+# runs and constraints, and checked against flat timing at 1.0 GHz alone.
 LIBERTY_WORK = $(VIEWS_WORK)/liberty
 LIBERTY_CORNERS := SS TT FF
 LIBERTY_SDC_tl1_bank := constraints/tl1_bank.sdc
@@ -23,7 +27,7 @@ LIBERTY_SDC_erne_tl1 := constraints/erne_tl1.func.sdc
 
 # $(call liberty_session,LEVEL,CORNER)
 liberty_session = log=$(LIBERTY_WORK)/$(1).$(2).log; \
-  $(call timing_inputs,$(1),$(2)) TIMING_BANK_LIB=$(HANDOFF)/tl1_bank/tl1_bank_$(TIMING_VIEW_$(2)).lib \
+  $(call timing_inputs,$(1),$(2),1000) TIMING_BANK_LIB=$(HANDOFF)/tl1_bank/tl1_bank_$(TIMING_VIEW_$(2)).lib \
   VIEW_SDC=$(LIBERTY_SDC_$(1)) VIEW_OUT=$(HANDOFF)/$(1)/$(1)_$(TIMING_VIEW_$(2)).lib \
   $(CHECK_TIMEOUT) $(call flat_timing,scripts/write_view.tcl,$$log); status=$$?; \
   grep -E '^(VIEW|FAULT)' $$log; \
@@ -106,7 +110,7 @@ VIEWS_CHECK_PORTS := \
 
 # $(call views_figures,CORNER,OUT)
 views_figures = log=$(basename $(2)).log; \
-  $(call timing_inputs,flat,$(1)) FIGURES_OUT=$(2) FIGURES_SDC=$(TOP_SDC) \
+  $(call timing_inputs,flat,$(1),1000) FIGURES_OUT=$(2) FIGURES_SDC=$(TOP_SDC) \
   FIGURES_CLOCKS=$(VIEWS_WORK)/clocks/flat.$(TIMING_VIEW_$(1)).csv FIGURES_DATA_SLEW=$(VIEWS_DATA_SLEW_PS) \
   FIGURES_LOAD=$(VIEWS_LOAD_FF) FIGURES_PORTS="$(VIEWS_CHECK_PORTS)" \
   $(CHECK_TIMEOUT) $(call flat_timing,scripts/view_figures.tcl,$$log); status=$$?; \

@@ -45,10 +45,24 @@ read_spef $spef
 
 # CONSTRAINTS
 # The mode's clocks define the clock network that the timer's clock group is
-# made of. The trees are built, so the clocks are propagated.
+# made of, and the clock pins switch at their clock's rate, so a speed
+# grade's periods (ps) reach the constraints as the variables period and
+# lite_period. The trees are built, so the clocks are propagated.
+set grade_period [expr {[info exists ::env(POWER_PERIOD)] ? $::env(POWER_PERIOD) : ""}]
+if {$grade_period ne ""} {
+  set period $grade_period
+  set lite_period $::env(POWER_LITE_PERIOD)
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {$grade_period ne ""} {
+  set clock_period [get_property [get_clocks clk] period]
+  if {abs($clock_period - $grade_period) > 0.01} {
+    give_up "$sdc sets clk to $clock_period ps, not to the grade's $grade_period ps"
+  }
+}
+puts "CLOCKS [join [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }] {, }]"
 
 # ACTIVITY
 # Sign-off's activity file names each pin and port with its transitions per

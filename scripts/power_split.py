@@ -46,7 +46,8 @@ def read_timer(path):
     return groups, counts, partition_outputs
 
 
-# Sign-off's power figure, its run, corner and activity window.
+# Sign-off's power figure, its run, corner and activity window, from the
+# level's sign-off run of that name.
 def read_signoff(path, name):
     if not Path(path).is_file():
         fail(f"{path} is missing; run sign-off at this level first")
@@ -94,6 +95,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--timer", required=True, help="group figures of the timer session")
     parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--run", help="name of the sign-off run, the design's unless given")
     parser.add_argument("--ram-limits", required=True, help="limits file with power.macro_mw")
     parser.add_argument("--partition-table", help="the partition's own table, for the top")
     parser.add_argument("--volts", type=float, required=True, help="supply at TT")
@@ -103,7 +105,7 @@ def main():
     args = parser.parse_args()
 
     groups, counts, partition_outputs = read_timer(args.timer)
-    signoff = read_signoff(args.signoff_report, args.design)
+    signoff = read_signoff(args.signoff_report, args.run or args.design)
     per_ram = ram_figures(args.ram_limits)
 
     # OWN CELLS

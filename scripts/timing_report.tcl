@@ -18,6 +18,16 @@ if {$standalone && [llength [info procs at_mean_arrival]]} {
   give_up "$sdc defines at_mean_arrival, so it does not stand alone"
 }
 
+# A grade's session must time clk at the grade's period, whether the
+# constraints take it as a variable or, resolved, as a number.
+if {$grade_period ne ""} {
+  set clock_period [get_property [get_clocks clk] period]
+  if {abs($clock_period - $grade_period) > 0.01} {
+    give_up "$sdc sets clk to $clock_period ps, not to the grade's $grade_period ps"
+  }
+}
+set clock_periods [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }]
+
 # Recovery and removal at the asynchronous resets, and clocks gated by plain
 # gates, are checked as in sign-off.
 set sta_recovery_removal_checks_enabled 1
@@ -222,6 +232,7 @@ set report [open $report_file w]
 puts $report "Timing of $level, mode $mode, corner $corner"
 puts $report ""
 puts $report "Constraints: $sdc"
+puts $report "Clocks: [join $clock_periods {, }]"
 puts $report "Netlists: [join $netlists {, }]"
 if {$level eq "flat"} {
   puts $report "Parasitics: $top_spef, and $bank_spef in each partition copy"

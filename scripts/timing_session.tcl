@@ -18,6 +18,16 @@ proc give_up {message} {
 }
 
 if {$corner ni {SS TT FF}} { give_up "TIMING_CORNER is $corner, not SS, TT or FF" }
+
+# A speed grade's periods (ps) reach the functional constraints as the
+# variables period and lite_period.
+set grade_period [expr {[info exists ::env(TIMING_PERIOD)] ? $::env(TIMING_PERIOD) : ""}]
+if {$grade_period ne ""} {
+  set period $grade_period
+  if {[info exists ::env(TIMING_LITE_PERIOD)] && $::env(TIMING_LITE_PERIOD) ne ""} {
+    set lite_period $::env(TIMING_LITE_PERIOD)
+  }
+}
 set partition_libs {}
 switch -- $level {
   tl1_bank {

@@ -30,6 +30,7 @@ def ps(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--title", help="first line, such as the speed grade and its periods")
     parser.add_argument("tables", nargs="+")
     args = parser.parse_args()
 
@@ -53,6 +54,8 @@ def main():
     widths = [max(len(str(line[column])) for line in lines + [header]) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
     with open(args.out, "w") as out:
+        if args.title:
+            out.write(args.title + "\n\n")
         out.write("Worst slack over all endpoints of each timer session, on the final netlists with\n")
         out.write("sign-off's parasitics. TNS sums the worst slack of each failing endpoint.\n\n")
         out.write(rule + "\n")
