@@ -262,13 +262,20 @@ signoff: ram-libs
 
 # IR MAPS
 # The static drop of each rail from each level's sign-off run, drawn from its
-# voltage tables at the supply of that analysis (0.7 V, TT).
+# voltage tables at the supply of that analysis (0.7 V, TT). A map is named
+# ir_LEVEL_RAIL for the 1.0 GHz part and ir_LEVEL_GRADE_RAIL for another
+# grade, after that grade's runs.
 IR_VOLTS := 0.7
+ir_words = $(subst _, ,$*)
+ir_grade = $(if $(word 3,$(ir_words)),$(word 2,$(ir_words)),1000)
 runs/ir_%.png: FORCE
-	@level=$(word 1,$(subst _, ,$*)); rail=$(lastword $(subst _, ,$*)); \
+	@level=$(word 1,$(ir_words)); grade=$(ir_grade); rail=$(lastword $(ir_words)); \
+	case " $(GRADES) " in *" $$grade "*) ;; *) echo "ir map: no grade $$grade"; exit 1 ;; esac; \
 	case $$level in bank) name=tl1_bank ;; top) name=erne_tl1 ;; *) echo "ir map: no level $$level"; exit 1 ;; esac; \
-	scripts/ir_map.py --voltage $(BUILD)/signoff/$$name/ir/$$rail.voltage.csv --rail $$rail --volts $(IR_VOLTS) \
-	  --bin 0.5 --def $(BUILD)/$$name/final.def --title $$name --out $@
+	run=$${name}$(GRADE_SUFFIX_$(ir_grade)); \
+	scripts/ir_map.py --voltage $(BUILD)/signoff/$$run/ir/$$rail.voltage.csv --rail $$rail --volts $(IR_VOLTS) \
+	  --bin 0.5 --def $(BUILD)/$$name/final.def --title $$run --out $@
 
 .PHONY: ir-maps
-ir-maps: runs/ir_bank_VDD.png runs/ir_bank_VSS.png runs/ir_top_VDD.png runs/ir_top_VSS.png
+ir-maps: $(foreach grade,$(GRADES),$(foreach level,bank top,$(foreach rail,VDD VSS,\
+  runs/ir_$(level)$(GRADE_SUFFIX_$(grade))_$(rail).png)))
