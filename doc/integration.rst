@@ -15,27 +15,37 @@ Clocks
    :header-rows: 1
 
    * - Port
-     - ``func``
+     - ``func``, 1.0 GHz part
+     - ``func``, 1.1 GHz grade
      - ``shift``
      - Pin
    * - ``clk``
-     - 1.0 GHz
+     - 1.0 GHz (1.000 ns)
+     - 1.1 GHz (0.909 ns)
      - 100 MHz
      - middle of the south edge, M5
    * - ``lite_clk``
-     - 500 MHz
+     - 500 MHz (2.000 ns)
+     - 550 MHz (1.818 ns)
      - 100 MHz
      - middle of the north edge, M5
+
+The two grades are one layout, signed off at each period. A chip that runs
+the block at 1.1 GHz must deliver ``clk`` at 0.909 ns at SS (0.63 V,
+100 C) and ``lite_clk`` at 1.818 ns from the same source, with the same
+uncertainty as the 1.0 GHz part.
 
 ``lite_clk`` must be divided from the source of the core clock, and its rising
 edges must coincide at the block's pins with every second rising edge of
 ``clk``. The block times the two as one synchronous pair and has no
-synchronizer between them, so paths in both directions are timed at 1 ns. Both
+synchronizer between them, so paths in both directions are timed at one
+``clk`` period (1 ns, or 0.909 ns in the 1.1 GHz grade). Both
 clocks are timed with 30 ps of setup and 8 ps of hold uncertainty, which must
 cover each clock's jitter and the skew between the two pins. No clock is
 asynchronous to another.
 
 Each partition and the top build their own trees from these pins. The
+trees do not depend on the grade, so the figures below serve both. The
 chip's tree must balance to the insertion delay below, measured from the
 block's clock pins to the register clock pins on the final layouts with
 sign-off's parasitics, without derates, each pin driven by a
@@ -189,7 +199,10 @@ Ports
 -----
 
 The budget is the external delay at the block's pin, and the rest of the
-period, less 30 ps of uncertainty, is used inside. The block is timed with
+period, less 30 ps of uncertainty, is used inside. The budgets are the same
+in both grades, since the neighbours' delays do not shrink with this block's
+clock, so the 1.1 GHz grade leaves 91 ps less inside (182 ps on
+``lite_clk``). The block is timed with
 every input driven by a ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every output.
 
 .. list-table::
@@ -201,41 +214,48 @@ every input driven by a ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every output.
      - Clock
      - Budget (ps)
      - Inside (ps)
+     - Inside at 1.1 GHz (ps)
    * - quad requests
      - ``quad_in_*``
      - south
      - ``clk``
      - 400
      - 570
+     - 479
    * - quad results
      - ``quad_out_*``
      - south
      - ``clk``
      - 400
      - 570
+     - 479
    * - AXI4 read
      - ``m_axi_*``
      - north, middle 240 um
      - ``clk``
      - 550
      - 420
+     - 329
    * - AXI4-Lite
      - ``s_axil_*``
      - north, middle 240 um
      - ``lite_clk``
      - 900
      - 1,070
+     - 888
    * - through bus
      - ``ldst_in``, ``ldst_out``
      - west, east, within the spine
      - ``clk``
      - 500
      - 470
+     - 379
    * - scan (``shift``, 10 ns)
      - ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - ``clk``, chain 36 on ``lite_clk``
      - 5,000
+     - 4,970
      - 4,970
 
 * Every input is captured in a register before any logic and every output

@@ -221,8 +221,9 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: final-views-top handoff handoff-files
 
 handoff: final-bank final-views-bank final-top final-views-top $(TOP)/power_sources.toml
-	@test -f $(CHECK_BANK_SIGNOFF)/report.json -a -f $(CHECK_TOP_SIGNOFF)/report.json || \
-	  { echo "handoff: both levels' sign-off runs must stand first (make signoff)"; exit 1; }
+	@for run in tl1_bank tl1_bank_1100 erne_tl1 erne_tl1_1100; do \
+	  test -f $(BUILD)/signoff/$$run/report.json || \
+	    { echo "handoff: the sign-off run $$run must stand first (make signoff)"; exit 1; }; done
 	$(MAKE) --no-print-directory handoff-files
 	$(MAKE) --no-print-directory handoff-views handoff-clocks handoff-views-check handoff-power handoff-timing handoff-sdc
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
