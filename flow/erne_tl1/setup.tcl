@@ -12,7 +12,7 @@ set flow_sdc [file join $root constraints $block.func.sdc]
 # two it is signed off at, so that the 1.0 GHz part has the difference in hand.
 set ::period 909
 
-foreach file {kit stage pins scan checks} {
+foreach file {kit stage pins scan checks spares} {
   source [file join $root flow lib $file.tcl]
 }
 
@@ -131,7 +131,8 @@ proc open_top_corners {stage} {
 # Every endpoint must be timed. Inputs that the logic leaves unread (the low
 # AXI4-Lite address bits, the protection bits, unused write data) have no path
 # at all, but once the port delays follow the tree the timer lists them as
-# unconstrained endpoints; those alone are let through, by name.
+# unconstrained endpoints; those alone are let through, by name, with the
+# pins of the spare flops, whose clock and data are tied low.
 proc check_top_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
   set channel [open $report]
@@ -143,7 +144,7 @@ proc check_top_constraints {report} {
   foreach line $lines {
     if {[regexp {^Warning: (.*)$} $line -> category]} continue
     set name [string trim $line]
-    if {$name eq ""} continue
+    if {$name eq "" || [spare_pin $name]} continue
     if {[string match "*unconstrained endpoints*" $category]} {
       set port [get_ports -quiet $name]
       set net [get_nets -quiet $name]

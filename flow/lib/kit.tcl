@@ -6,7 +6,8 @@ set kit_row_height 0.270
 set kit_site_width 0.054
 
 # LVT carries the design, SLVT its late paths. RVT is read only for the
-# instantiated clock gate and the port driver of the constraints.
+# instantiated clock gate, the port driver of the constraints and the spare
+# cells.
 set kit_flavours {L LVT SL SLVT R RVT}
 set kit_cell_groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 set kit_macros {fakeram7_64x256 fakeregfile_128x64}
@@ -31,7 +32,7 @@ proc kit_cell_libs {corner} {
   set files {}
   foreach {tag vt} $kit_flavours {
     foreach {group date} $kit_cell_groups {
-      if {$vt eq "RVT" && $group ni {SEQ INVBUF}} continue
+      if {$vt eq "RVT" && $group ni {SEQ INVBUF SIMPLE AO}} continue
       set name asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib
       set path [file join $kit_dir lib NLDM $name]
       if {![file exists $path]} { set path $path.gz }

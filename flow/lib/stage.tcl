@@ -74,11 +74,32 @@ proc read_constraints {files} {
   }
 }
 
-# Every endpoint must be timed.
+# Every endpoint must be timed. The spare flops alone are let through: their
+# clock and data are tied low, so the timer lists them as unclocked and
+# unconstrained.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
-  if {![check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops]} {
-    error "timing setup is not clean, see $report"
+  set channel [open $report]
+  set lines [split [read $channel] \n]
+  close $channel
+  set faults {}
+  set category ""
+  set listed 0
+  foreach line [concat $lines [list "Warning: end"]] {
+    if {[regexp {^Warning: (.*)$} $line -> next]} {
+      if {$category ne "" && !$listed} { lappend faults $category }
+      set category $next
+      set listed 0
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    incr listed
+    if {[spare_pin $name]} continue
+    lappend faults "$category: $name"
+  }
+  if {[llength $faults]} {
+    error "timing setup is not clean, see $report: [lrange $faults 0 4]"
   }
 }
 
@@ -108,6 +129,7 @@ proc design_figures {} {
   set units [expr {double([$block getDbUnitsPerMicron]) ** 2}]
   dict create \
     cells $cells \
+    spare_cells [check_spares] \
     placed [expr {$placed == $cells}] \
     slvt_pct [expr {$cells ? 100.0 * $slvt / $cells : 0}] \
     cell_area_um2 [expr {$cell_area / $units}] \

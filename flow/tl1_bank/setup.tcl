@@ -8,7 +8,7 @@ set flow_sdc [file join $root constraints $block.sdc]
 set ::period 909
 file mkdir $build_dir
 
-foreach file {kit stage pins scan checks} {
+foreach file {kit stage pins scan checks spares} {
   source [file join $root flow lib $file.tcl]
 }
 
