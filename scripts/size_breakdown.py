@@ -22,6 +22,10 @@ ADDED = [
     ("fillers", re.compile(r"^FILLER_")),
 ]
 
+# Spare cells for metal-only changes, counted apart from the logic by kind
+# (spare_g03_nand2_1 is a NAND2 of group 3).
+SPARE = re.compile(r"^spare_g\d+_([a-z0-9]+)_\d+$")
+
 
 def clean(name):
     return name[1:] if name.startswith("\\") else name
@@ -30,7 +34,7 @@ def clean(name):
 def unit_of(name):
     """The first level of hierarchy of a named cell, or None for a gate of no unit."""
     name = clean(name)
-    if name.startswith("_") or any(pattern and pattern.match(name) for _, pattern in ADDED):
+    if name.startswith("_") or SPARE.match(name) or any(pattern and pattern.match(name) for _, pattern in ADDED):
         return None
     match = re.match(r"(u_[A-Za-z0-9_]+?)(\.|/|$)", name)
     return match.group(1) if match else "level's own"
@@ -141,6 +145,7 @@ def main():
     by_unit = collections.defaultdict(collections.Counter)
 
     rows = collections.Counter()
+    spares = collections.Counter()
     unknown = collections.Counter()
     kept_by_unit = collections.Counter()
     for name, master in read_def(arguments.layout):
@@ -149,6 +154,10 @@ def main():
         plain = name.replace("\\", "")
         if plain in synthesized:
             kept_by_unit[units[plain]] += 1
+            continue
+        spare = SPARE.match(plain)
+        if spare:
+            spares[spare.group(1)] += 1
             continue
         for group, pattern in ADDED:
             if pattern.match(plain) if pattern else master.startswith(("TIEHI", "TIELO")):
@@ -170,8 +179,11 @@ def main():
             out.write(f"{arguments.level},{group},0,{rows[group]}\n")
         for pattern, count in unknown.most_common():
             out.write(f"{arguments.level},other: {pattern},0,{count}\n")
+        out.write(f"{arguments.level},spare cells,0,{sum(spares.values())}\n")
+        for kind, count in sorted(spares.items()):
+            out.write(f"{arguments.level},spare cells: {kind},0,{count}\n")
     print(f"{arguments.level}: {len(synthesized)} synthesized cells, {kept} of them in the layout; "
-          f"{placed} placed cells without taps, end caps and fillers")
+          f"{placed} placed cells without taps, end caps, fillers and spare cells")
     for unit in sorted(synth_by_unit, key=lambda unit: -synth_by_unit[unit]):
         print(f"  synthesis {unit:24s} {synth_by_unit[unit]:7d} -> {kept_by_unit[unit]:7d}")
     for group, _ in ADDED:
@@ -181,6 +193,9 @@ def main():
         print(f"  {group} by the unit they feed: {shares}")
     for pattern, count in unknown.most_common():
         print(f"  other     {pattern:24s} {count:7d}")
+    print(f"  spare     {'spare cells':24s} {sum(spares.values()):7d}")
+    if spares:
+        print("  spare cells by kind: " + ", ".join(f"{kind} {count}" for kind, count in sorted(spares.items())))
     if unknown:
         print("size_breakdown: cells of no known group, listed above as other")
         sys.exit(1)
