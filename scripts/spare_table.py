@@ -36,7 +36,8 @@ def read_spares(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="the level's final DEF")
-    parser.add_argument("--cells", action="store_true", help="one row for each cell, not each group")
+    parser.add_argument("--cells", action="store_true",
+                        help="one row for each cell, not each group at the lower left of its cells")
     parser.add_argument("--out", help="RST file (default: standard output)")
     arguments = parser.parse_args()
     units, spares = read_spares(arguments.layout)
@@ -60,11 +61,11 @@ def main():
         for _, _, name, master, _, x, y in sorted(spares):
             lines += [f"   * - ``{name}``", f"     - ``{master}``", f"     - {x / units:.3f}", f"     - {y / units:.3f}"]
     else:
-        lines += ["   * - Group", "     - x (um)", "     - y (um)", "     - Cells"]
+        lines += ["   * - Group", "     - x (um)", "     - y (um)"]
         for group in sorted(groups):
             x = min(cell[5] for cell in groups[group]) / units
             y = min(cell[6] for cell in groups[group]) / units
-            lines += [f"   * - g{group:02d}", f"     - {x:.3f}", f"     - {y:.3f}", f"     - {len(groups[group])}"]
+            lines += [f"   * - g{group:02d}", f"     - {x:.3f}", f"     - {y:.3f}"]
     text = "\n".join(lines) + "\n"
     if arguments.out:
         with open(arguments.out, "w") as out:
