@@ -565,3 +565,282 @@ Known limitations
 * The kit has no antenna rules, so no antenna check applies.
 * The block's power and IR figures come from the testbench's sustained run,
   without cell delays, so glitch power is left out.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for later metal-only changes. Each
+group holds 14 RVT cells, the lowest-leakage flavour, and every input in the
+group is tied to the group's own tie-low cell. The outputs are left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Instances
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_inv_0``, ``_1``
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_buf_0``, ``_1``
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_nand2_0``, ``_1``
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_nor2_0``, ``_1``
+   * - 2:1 mux
+     - ``AO22x1_ASAP7_75t_R`` and ``INVx1_ASAP7_75t_R``
+     - 1 each
+     - ``spare_gNN_mux_0``, ``spare_gNN_muxinv_0``
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_xor2_0``
+   * - D flop, without scan
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - ``spare_gNN_dff_0``, ``_1``
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - ``spare_gNN_tie_0``, driving ``spare_gNN_low``
+
+The kit's library has no 2:1 mux. The AO22 serves as one with the inverter
+of its group on the select: the select drives ``A1`` and the inverter, the
+inverter drives ``B1``, and the two data inputs go to ``A2`` and ``B2``. The
+flop has only an inverted output (``QN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Other placed cells
+     - Share
+   * - ``tl1_bank``, each copy
+     - 12
+     - 168
+     - 14,011
+     - 1.2%
+   * - ``erne_tl1``, own cells
+     - 36
+     - 504
+     - 49,607
+     - 1.0%
+   * - whole block (eight copies and the top)
+     - 132
+     - 1,848
+     -
+     -
+
+The placed-cell counts leave out taps, end caps and fillers
+(``make size-breakdown``, which counts the spares apart).
+
+The flow places the groups after global placement and scan stitching, on a
+regular grid clear of the macros, placement regions and blockages. It then
+legalises them with the logic and locks them, so no later step moves them.
+The gates and the tie nets are dont_touch. The flops are not, since a
+dont_touch flop stops the clock tree builder, but no step can take them off
+their dont_touch tie net. Each saved stage checks that every spare is still
+there and locked, and ``reports/03_gpl.spares.rpt`` of each level lists
+every spare by group, kind, cell and place.
+
+In the partition the groups stand on an 18 x 21 um grid: four in each of two
+rows across the south half, between the return-buffer RAMs, and two in each
+of two rows in the middle column between the data RAMs. The places below are
+in the partition's own frame. Banks 0 to 3 stand upright, so a place
+(x, y) lies at (x0 + x, y0 + y) in the block's frame, where (x0, y0) is the
+copy's lower-left corner. Banks 4 to 7 are mirrored about x, so there it lies
+at (x0 + x, y0 + 87.48 - y), 87.48 um being the partition's height, and the
+corner given becomes the group's upper one. A change inside the partition
+changes all eight copies, because they are one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+   * - g00
+     - 26.514
+     - 11.340
+   * - g01
+     - 44.820
+     - 11.070
+   * - g02
+     - 62.316
+     - 11.340
+   * - g03
+     - 80.730
+     - 11.340
+   * - g04
+     - 26.406
+     - 32.940
+   * - g05
+     - 44.118
+     - 32.670
+   * - g06
+     - 62.478
+     - 32.400
+   * - g07
+     - 80.730
+     - 32.670
+   * - g08
+     - 44.388
+     - 54.270
+   * - g09
+     - 62.586
+     - 53.730
+   * - g10
+     - 44.658
+     - 75.600
+   * - g11
+     - 62.262
+     - 75.330
+
+At the top, twelve groups stand along each of the south strip, the spine and
+the north strip, about 40 um apart. None stands in a channel or in the
+through-bus slices of the spine. The places are in the block's frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - y (um)
+   * - g00
+     - 18.792
+     - 4.050
+   * - g01
+     - 59.292
+     - 3.780
+   * - g02
+     - 99.468
+     - 4.050
+   * - g03
+     - 139.698
+     - 3.780
+   * - g04
+     - 179.982
+     - 4.050
+   * - g05
+     - 220.266
+     - 3.510
+   * - g06
+     - 260.442
+     - 3.780
+   * - g07
+     - 300.510
+     - 3.780
+   * - g08
+     - 341.064
+     - 3.780
+   * - g09
+     - 381.240
+     - 3.780
+   * - g10
+     - 421.632
+     - 4.050
+   * - g11
+     - 461.862
+     - 4.050
+   * - g12
+     - 18.792
+     - 117.990
+   * - g13
+     - 58.590
+     - 117.720
+   * - g14
+     - 99.414
+     - 117.720
+   * - g15
+     - 139.752
+     - 117.720
+   * - g16
+     - 179.712
+     - 117.720
+   * - g17
+     - 220.104
+     - 117.720
+   * - g18
+     - 260.604
+     - 117.720
+   * - g19
+     - 300.780
+     - 117.720
+   * - g20
+     - 340.956
+     - 117.720
+   * - g21
+     - 381.078
+     - 117.720
+   * - g22
+     - 421.524
+     - 117.720
+   * - g23
+     - 461.862
+     - 117.990
+   * - g24
+     - 19.062
+     - 235.710
+   * - g25
+     - 59.238
+     - 235.710
+   * - g26
+     - 99.576
+     - 235.710
+   * - g27
+     - 139.752
+     - 235.710
+   * - g28
+     - 179.982
+     - 235.710
+   * - g29
+     - 220.212
+     - 235.710
+   * - g30
+     - 260.550
+     - 235.710
+   * - g31
+     - 300.780
+     - 235.710
+   * - g32
+     - 341.064
+     - 235.980
+   * - g33
+     - 381.348
+     - 235.980
+   * - g34
+     - 421.578
+     - 235.980
+   * - g35
+     - 461.862
+     - 235.980
+
+Both tables are written from the final DEF by ``scripts/spare_table.py``
+(``--cells`` lists every cell).
+
+A metal-only change uses a spare as follows:
+
+* Take the group nearest the logic to be changed, and clear dont_touch on
+  the spare and on its tie net.
+* On each input that the change uses, cut the connection to the tie net and
+  route the pin to its new net. Unused inputs stay tied. Route the output to
+  its loads.
+* A spare flop's clock pin must be fed from the nearest leaf buffer of the
+  clock tree (``clkbuf_leaf_*``), so that its clock path is the tree's own.
+* Only the metal and via masks change: M1 to M5 and V1 to V4 in the
+  partition, M1 to M7 and V1 to V6 at the top. The cell pins are on M1. The
+  base layers, up to and including V0, stay as they are.
+* Timing must be rerun in every mode at both corners on extracted wires,
+  equivalence must be proved against the changed RTL, and routing, LVS and
+  the frozen base layers must be checked again.
