@@ -336,8 +336,13 @@ def prepare(args):
     draw = random.Random(args.seed)
     patterns = [[draw.randint(0, 1) for _ in range(cycles)] for _ in range(chains)]
 
+    # LVT and SLVT cells, and RVT cells that the kit's models leave out (the
+    # spare gates), are modelled from Liberty.
     cells = leaf_cells(modules, args.top)
-    generated = sorted(cell for cell in cells if cell.endswith(MODEL_FLAVOURS))
+    modelled = set()
+    for path in args.library:
+        modelled.update(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
+    generated = sorted(cell for cell in cells if cell.endswith(MODEL_FLAVOURS) or cell not in modelled)
     count = write_models(args.liberty, generated, out / "cells.v")
     write_harness(out / "scan_tb.sv", args.top, ports, args.clocks, chains, cycles, patterns)
     files = [f"-v {out / 'cells.v'}"] + [f"-v {path}" for path in args.library] + \
