@@ -407,3 +407,36 @@ cells. Rows whose runs could not be repeated say so.
      - 49,329
      - 7,828
      - release 1.1
+   * - 1.2 spares: ten groups, grid thinned
+     - partition
+     - detailed route, stopped
+     -
+     -
+     -
+     -
+     - 3
+     - 13,991
+     -
+     - spare cells
+   * - 1.2 spares: twelve groups on an even grid
+     - partition
+     - routed, sign-off logic, layout, timing, gatesim, LVS
+     - +124.6
+     - 0
+     - +7.7
+     - 4 / 6
+     - 0
+     - 14,179
+     - 2,842
+     - spare cells
+   * - 1.2 spares: 36 groups along the strips and the spine
+     - top
+     - routed, sign-off logic, placement, routing, LVS, timing
+     - +78.0
+     - 0
+     - +7.9
+     - 0 / 0
+     - 0
+     - 50,111
+     - 7,912
+     - spare cells
