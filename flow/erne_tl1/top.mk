@@ -160,7 +160,7 @@ final-views-top: $(TOP)/views/erne_tl1.lef
 # SIZE
 # Each level's placed cells split into what synthesis made, by unit, and what
 # the layout added: clock tree, hold, port and repair buffers, repair logic,
-# tie cells, taps, end caps and fillers.
+# tie cells, taps, end caps and fillers. The spare cells are counted apart.
 SIZE := $(BUILD)/size
 .PHONY: size-breakdown
 
