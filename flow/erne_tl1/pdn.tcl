@@ -58,7 +58,35 @@ set m6_offset [expr {fmod(($spine_bottom + $spine_top) / 2 - $m6_pitch / 4 - $co
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+set m5_pitch 5.4
+set m5_offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+
+# M5 IN THE CHANNELS
+# Each channel takes a second M5 pair halfway between the regular ones, the
+# rows' margin clear of the partitions. The fill broadcast's branch buffers
+# gather where the middle channel opens into the spine, and with pairs 5.4 um
+# apart their rails and via stacks gave the top's worst drop (1.43%).
+set lefts {}
+set rights {}
+foreach instance $bank_instances {
+  set box [[$block_db findInst $instance] getBBox]
+  lappend lefts [expr {double([$box xMin]) / $units}]
+  lappend rights [expr {double([$box xMax]) / $units}]
+}
+set lefts [lsort -real -unique $lefts]
+set rights [lsort -real -unique $rights]
+foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] {
+  set steps [expr {ceil(($right + 1.08 - $core_left - $m5_offset) / $m5_pitch - 0.5)}]
+  set first [expr {$m5_offset + ($steps + 0.5) * $m5_pitch}]
+  set last [expr {$left - 1.08 - 0.252 - $core_left}]
+  set count [expr {int(floor(($last - $first) / $m5_pitch)) + 1}]
+  if {$count < 1} { error "the channel from $right to $left um has no room for an M5 pair" }
+  add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $first \
+    -number_of_straps $count
+  puts [format "channel %.3f to %.3f um: %d more M5 pairs from %.3f um" $right $left $count [expr {$core_left + $first}]]
+}
+
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] -pitch $m6_pitch \
   -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_step / 2 - $m7_width}] \
