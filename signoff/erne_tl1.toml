@@ -22,7 +22,8 @@ output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# The gate-level runs take the partition's routed netlist, as the chip will.
+# The partition is judged by its 1.0 GHz run. The gate-level runs take the
+# partition's routed netlist, as the chip will.
 # Its RTL would bring the bank's assertions, which fire from a random start
 # before the reset has reached the partition.
 [[macro]]
@@ -30,6 +31,7 @@ name = "tl1_bank"
 lef = "build/tl1_bank/views_07_eco/tl1_bank.lef"
 gds = "build/tl1_bank/final.gds"
 model = ["build/tl1_bank/final.v"]
+report = "build/signoff/tl1_bank/report.json"
 lib = { slow = "build/tl1_bank/views_07_eco/tl1_bank_slow.lib", typical = "build/tl1_bank/views_07_eco/tl1_bank_typical.lib", fast = "build/tl1_bank/views_07_eco/tl1_bank_fast.lib" }
 
 # Goals of release 1.2 at 1.0 GHz, on the layout that also serves 1.1 GHz:
