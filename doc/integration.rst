@@ -662,7 +662,9 @@ in the partition's own frame. Banks 0 to 3 stand upright, so a place
 copy's lower-left corner. Banks 4 to 7 are mirrored about x, so there it lies
 at (x0 + x, y0 + 87.48 - y), 87.48 um being the partition's height, and the
 corner given becomes the group's upper one. A change inside the partition
-changes all eight copies, because they are one layout.
+changes all eight copies, because they are one layout. The two tables of places
+are written by ``scripts/spare_table.py`` from each level's final DEF of the
+release 1.2 layout.
 
 .. list-table::
    :header-rows: 1
@@ -674,37 +676,37 @@ changes all eight copies, because they are one layout.
      - 26.514
      - 11.340
    * - g01
-     - 44.820
+     - 44.334
      - 11.070
    * - g02
-     - 62.316
-     - 11.340
+     - 62.046
+     - 11.070
    * - g03
-     - 80.730
+     - 80.352
      - 11.340
    * - g04
-     - 26.406
-     - 32.940
+     - 26.298
+     - 32.670
    * - g05
-     - 44.118
+     - 44.280
      - 32.670
    * - g06
-     - 62.478
+     - 62.640
      - 32.400
    * - g07
-     - 80.730
+     - 80.676
      - 32.670
    * - g08
-     - 44.388
-     - 54.270
+     - 44.442
+     - 54.000
    * - g09
-     - 62.586
+     - 62.640
      - 53.730
    * - g10
      - 44.658
      - 75.600
    * - g11
-     - 62.262
+     - 62.586
      - 75.330
 
 At the top, twelve groups stand along each of the south strip, the spine and
@@ -725,27 +727,27 @@ through-bus slices of the spine. The places are in the block's frame.
      - 3.780
    * - g02
      - 99.468
-     - 4.050
+     - 3.780
    * - g03
-     - 139.698
-     - 3.780
-   * - g04
-     - 179.982
-     - 4.050
-   * - g05
-     - 220.266
+     - 139.644
      - 3.510
+   * - g04
+     - 179.928
+     - 3.780
+   * - g05
+     - 219.672
+     - 3.780
    * - g06
-     - 260.442
-     - 3.780
+     - 260.604
+     - 4.050
    * - g07
-     - 300.510
-     - 3.780
+     - 300.726
+     - 4.050
    * - g08
-     - 341.064
+     - 340.956
      - 3.780
    * - g09
-     - 381.240
+     - 380.916
      - 3.780
    * - g10
      - 421.632
@@ -757,31 +759,31 @@ through-bus slices of the spine. The places are in the block's frame.
      - 18.792
      - 117.990
    * - g13
-     - 58.590
-     - 117.720
+     - 59.184
+     - 117.450
    * - g14
-     - 99.414
+     - 99.576
      - 117.720
    * - g15
-     - 139.752
+     - 139.590
      - 117.720
    * - g16
-     - 179.712
+     - 179.982
      - 117.720
    * - g17
-     - 220.104
+     - 220.428
      - 117.720
    * - g18
-     - 260.604
+     - 260.496
      - 117.720
    * - g19
-     - 300.780
+     - 300.834
      - 117.720
    * - g20
-     - 340.956
+     - 341.118
      - 117.720
    * - g21
-     - 381.078
+     - 381.240
      - 117.720
    * - g22
      - 421.524
@@ -802,23 +804,23 @@ through-bus slices of the spine. The places are in the block's frame.
      - 139.752
      - 235.710
    * - g28
-     - 179.982
+     - 179.820
      - 235.710
    * - g29
-     - 220.212
+     - 220.158
      - 235.710
    * - g30
-     - 260.550
+     - 260.496
      - 235.710
    * - g31
-     - 300.780
-     - 235.710
+     - 300.834
+     - 235.980
    * - g32
      - 341.064
      - 235.980
    * - g33
-     - 381.348
-     - 235.980
+     - 381.294
+     - 235.710
    * - g34
      - 421.578
      - 235.980
@@ -841,6 +843,13 @@ A metal-only change uses a spare as follows:
 * Only the metal and via masks change: M1 to M5 and V1 to V4 in the
   partition, M1 to M7 and V1 to V6 at the top. The cell pins are on M1. The
   base layers, up to and including V0, stay as they are.
-* Timing must be rerun in every mode at both corners on extracted wires,
-  equivalence must be proved against the changed RTL, and routing, LVS and
-  the frozen base layers must be checked again.
+* Timing must be rerun in every mode at both corners on extracted wires, at
+  both speed grades, equivalence must be proved against the changed RTL, and
+  routing, LVS and the frozen base layers must be checked again.
+* Spare flops are plain D flops with no scan input, so a change that uses
+  one adds a flop that no chain reaches: its faults go untested in
+  production unless the change also moves a chain, which a metal-only change
+  can do only through another spare.
+* The spares are RVT, slower than the LVT logic around them at both levels,
+  so a change on a path with little slack at 0.909 ns should be timed before
+  it is taken.
