@@ -18,7 +18,12 @@ of release 1.1, with only the requirements and the revised sections of the
 specification to go on. R39 to R43 came from a second pass over the clock
 plan once both trees had moved to SLVT buffers, with the trial layouts'
 clock reports beside it. The trial runs named in them are in the run record
-of release 1.1.
+of release 1.1. R44 to R57 came from working cases through the 1.1 GHz
+grade of release 1.2 (both grades at SS and FF, scan shift, the ``clk`` and
+``lite_clk`` pair, the partition placements, the drop at 1.1 GHz and the
+spare cells), with the requirements, the revised sections of the
+specification, the limits, configurations and constraints to go on; their
+runs are in the run record of release 1.2.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -498,3 +503,116 @@ flow stage or check that covers them.
      - The integration notes take their clock figures from the release run
        of 1.1.
      - ``make handoff`` clocks report
+   * - R44
+     - The top's drop of 1.43% at 1.0 GHz scales to about 1.57% at 1.1 GHz,
+       0.03 points inside its 1.6% share, and any power that the closure at
+       0.909 ns adds (the 1.0 GHz goal allows +2%) would take it over.
+     - high
+     - Fixed at its cause: the worst point sat where the middle channel opens
+       into the spine, between M5 pairs 5.4 um apart; each channel now takes
+       a second M5 pair halfway between the regular ones (Power grid in the
+       specification, run record Top static drop).
+     - sign-off ``ir`` of ``erne_tl1_1100``
+   * - R45
+     - The top's catch-all functional port entry (scan, clocks, resets) stood
+       at 0.5 ns in both grades, while at 0.909 ns the constraints give the
+       scan ports half the period, 454.5 ps.
+     - high
+     - Each grade's configuration gives its own entry, 0.4545 ns at 1.1 GHz.
+       The partial run of the grade on release 1.1 had failed sdc on these
+       ports. The early sign-off of ``erne_tl1_1100`` now passes ``sdc`` (21 of 21).
+     - sign-off ``sdc`` of ``erne_tl1_1100``
+   * - R46
+     - The limits state ``clk`` at 1.0 ns and ``lite_clk`` at 2.0 ns for the
+       1.1 GHz runs, and 1.818 ns stands nowhere.
+     - medium
+     - No change to the limits: their period is the longest allowed, which
+       0.909 and 1.818 ns meet. The 1.1 GHz configurations hold
+       ``period_ns`` to 0.909 and ``period_lite_clk_ns`` to 1.818 as goals.
+
+     - sign-off ``goals`` of ``erne_tl1_1100`` and ``tl1_bank_1100``
+   * - R47
+     - Nothing says where the top's 1.1 GHz run takes the RAMs' power from;
+       at the 1.0 GHz figures the top would read 1.49% in place of 1.57%.
+     - medium
+     - Speed grades states it: the top counts each copy with the power of the
+       partition's run at the same grade (``report`` of the macro), whose
+       limits give 5.5 and 2.2 mW. The combined-drop check stops on a top
+       run that did not count the partitions so.
+     - sign-off ``power`` and ``levels`` of ``erne_tl1_1100``; ``make
+       check-ir-combined``
+   * - R48
+     - "91 ps more on every path" is wrong: half-period ports gain 45.5 ps and
+       ``lite_clk`` paths 182 ps, so the 1.0 GHz setup goals do not follow
+       from closing at 0.909 ns.
+     - medium
+     - Speed grades gives the three classes, and says that sign-off measures
+       the 1.0 GHz goals on the layout.
+     - sign-off ``goals`` of ``tl1_bank`` and ``erne_tl1``
+   * - R49
+     - Every functional SDC falls back to 1000 ps, and nothing says how the
+       flow, CI's early runs, flat timing and the hand-off get 909.
+     - medium
+     - The flow sets the period to 909 in each level's settings; CI runs the
+       early sign-off of both grades; flat timing, the hand-off SDC, timing
+       and power run at each grade with the period set before the SDC is
+       read, and a flat session stops if ``clk`` does not run at its grade's
+       period. The 1.0 GHz part keeps the default.
+     - CI ``bank-early-1100``, ``top-early-1100``; ``make checks``; ``make
+       handoff``
+   * - R50
+     - The integration notes give one grade and no spare cells.
+     - medium
+     - Clocks and Ports give both grades; Spare cells lists the groups, their
+       places and how a metal-only change connects one.
+     - integration notes
+   * - R51
+     - Spare flops are on no chain, so a change that uses one adds an
+       unscanned flop; scan flops as spares would be taken into a chain with
+       a tied clock.
+     - medium
+     - The spares are plain D flops (``DFFHQNx1``), which stitching never
+       takes, and the integration notes say that a used spare flop is not
+       scanned and that the change must be signed off at both grades.
+     - ``make check-scan-bank``, ``check-scan-top`` on the final layouts
+   * - R52
+     - Spare cells serve no function until a change connects them, against
+       the statement that every added cell is one the layout needs, and they
+       carry no sign-off declaration.
+     - medium
+     - Cells from synthesis to layout names them beside the added cells. They
+       need no declaration: their inputs are tied and their outputs open, so
+       sign-off's structure, equivalence and scan see no function in them.
+
+     - sign-off ``structure``, ``equiv``, ``gatesim`` at both levels
+   * - R53
+     - Spare reach and speed rest on no figure.
+     - low
+     - The integration notes give each level's groups and places; the pitch
+       is about 18 x 21 um in the partition. A change on a path closed at
+       0.909 ns must be timed at both grades; no ECO configuration is
+       planned.
+     - integration notes, Spare cells
+   * - R54
+     - The placed-timing gate still reads 50 ps, 5% of 1.0 ns.
+     - low
+     - Timing budgets gives 5% of 0.909 ns, 45.5 ps.
+     - specification
+   * - R55
+     - The drop shares are given in mV at 0.63 V, but the analysis runs at TT
+       and 0.7 V.
+     - low
+     - The IR budget table gives them at 0.7 V: 11.2, 5.6 and 16.8 mV.
+     - specification
+   * - R56
+     - No figure shows that the partition's hardest paths fit 0.909 ns.
+     - low
+     - Speed grades gives release 1.1's partition at 0.909 ns (+40.9 ps, a
+       replay entry into a tag's clock-gate enable).
+     - sign-off ``slack`` of ``tl1_bank_1100``
+   * - R57
+     - It is not said which netlist the cell limit counts.
+     - low
+     - The synthesized netlist, which holds no spare; Cells from synthesis to
+       layout says so, and the size breakdown counts spares apart.
+     - sign-off ``size``; ``make size-breakdown``
