@@ -164,9 +164,16 @@ if {$parasitics eq "spef" && $mode in {func shift}} {
     foreach pin [get_pins -quiet $instance/*/CLK] {
       set name [get_full_name $pin]
       if {![get_property $pin is_register_clock] || [string match */u_icg/CLK $name]} continue
+      # Spare flops have their clock tied low and no arrival; any other
+      # register without a finite arrival stops the check.
+      if {[string match */spare_g*_dff_*/CLK $name]} continue
       set early [get_property $pin arrival_min_rise]
       set late [get_property $pin arrival_max_rise]
       if {$early eq "" || $late eq ""} continue
+      if {![string is double -strict $early] || ![string is double -strict $late] ||
+          [string match -nocase *inf* $early$late]} {
+        give_up "$name has no finite clock arrival ($early, $late)"
+      }
       lappend registers [list $name $early [expr {($early + $late) / 2.0}]]
     }
     if {[llength $registers] < 4000} { give_up "$instance: clock arrivals found at [llength $registers] registers" }
