@@ -511,7 +511,9 @@ flow stage or check that covers them.
      - Fixed at its cause: the worst point sat where the middle channel opens
        into the spine, between M5 pairs 5.4 um apart; each channel now takes
        a second M5 pair halfway between the regular ones (Power grid in the
-       specification, run record Top static drop).
+       specification, run record Top static drop). The release run of 1.2
+       reads 1.38% / 1.35% at 1.1 GHz and 1.26% / 1.23% at 1.0 GHz, with
+       power at 1.0 GHz 194.2 mW.
      - sign-off ``ir`` of ``erne_tl1_1100``
    * - R45
      - The top's catch-all functional port entry (scan, clocks, resets) stood
@@ -528,7 +530,8 @@ flow stage or check that covers them.
      - medium
      - No change to the limits: their period is the longest allowed, which
        0.909 and 1.818 ns meet. The 1.1 GHz configurations hold
-       ``period_ns`` to 0.909 and ``period_lite_clk_ns`` to 1.818 as goals.
+       ``period_ns`` to 0.909 and ``period_lite_clk_ns`` to 1.818 as goals,
+       both met in the release run.
 
      - sign-off ``goals`` of ``erne_tl1_1100`` and ``tl1_bank_1100``
    * - R47
@@ -538,7 +541,8 @@ flow stage or check that covers them.
      - Speed grades states it: the top counts each copy with the power of the
        partition's run at the same grade (``report`` of the macro), whose
        limits give 5.5 and 2.2 mW. The combined-drop check stops on a top
-       run that did not count the partitions so.
+       run that did not count the partitions so. In the release run each
+       copy counts 20.77 mW at 1.1 GHz, 213.5 mW in all.
      - sign-off ``power`` and ``levels`` of ``erne_tl1_1100``; ``make
        check-ir-combined``
    * - R48
@@ -547,7 +551,8 @@ flow stage or check that covers them.
        from closing at 0.909 ns.
      - medium
      - Speed grades gives the three classes, and says that sign-off measures
-       the 1.0 GHz goals on the layout.
+       the 1.0 GHz goals on the layout. The release run reads +175.9 ps
+       (partition), +97.9 ps (top) and +101.8 ps (flat) at 1.0 GHz.
      - sign-off ``goals`` of ``tl1_bank`` and ``erne_tl1``
    * - R49
      - Every functional SDC falls back to 1000 ps, and nothing says how the
@@ -557,7 +562,8 @@ flow stage or check that covers them.
        early sign-off of both grades; flat timing, the hand-off SDC, timing
        and power run at each grade with the period set before the SDC is
        read, and a flat session stops if ``clk`` does not run at its grade's
-       period. The 1.0 GHz part keeps the default.
+       period. The 1.0 GHz part keeps the default. The flow's reports of
+       the release layouts time ``clk`` at 909 ps.
      - CI ``bank-early-1100``, ``top-early-1100``; ``make checks``; ``make
        handoff``
    * - R50
@@ -573,7 +579,8 @@ flow stage or check that covers them.
      - medium
      - The spares are plain D flops (``DFFHQNx1``), which stitching never
        takes, and the integration notes say that a used spare flop is not
-       scanned and that the change must be signed off at both grades.
+       scanned and that the change must be signed off at both grades. The
+       release layouts' chains hold all 49,714 scan flops and no spare.
      - ``make check-scan-bank``, ``check-scan-top`` on the final layouts
    * - R52
      - Spare cells serve no function until a change connects them, against
@@ -583,6 +590,8 @@ flow stage or check that covers them.
      - Cells from synthesis to layout names them beside the added cells. They
        need no declaration: their inputs are tied and their outputs open, so
        sign-off's structure, equivalence and scan see no function in them.
+       ``structure``, ``equiv`` and ``gatesim`` pass at both levels and
+       grades in the release run.
 
      - sign-off ``structure``, ``equiv``, ``gatesim`` at both levels
    * - R53
@@ -608,7 +617,8 @@ flow stage or check that covers them.
      - No figure shows that the partition's hardest paths fit 0.909 ns.
      - low
      - Speed grades gives release 1.1's partition at 0.909 ns (+40.9 ps, a
-       replay entry into a tag's clock-gate enable).
+       replay entry into a tag's clock-gate enable); the release layout
+       reads +85.3 ps at 0.909 ns.
      - sign-off ``slack`` of ``tl1_bank_1100``
    * - R57
      - It is not said which netlist the cell limit counts.

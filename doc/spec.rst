@@ -11,8 +11,10 @@ AXI4-Lite. The block also carries the shader core's 288-bit load-store return
 bus from its west edge to its east edge in two cycles.
 
 The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
-SRAM macros. The first estimate was about 202,000 placed cells; release 1.1
-places 160,801 (see Cells from synthesis to layout). What is seen at the ports and
+SRAM macros, and a 1.1 GHz grade of the same layout is signed off beside it
+(see Speed grades). The first estimate was about 202,000 placed cells;
+release 1.2 places 166,488 and 1,848 spare cells (see Cells from synthesis
+to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
 
@@ -58,13 +60,13 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own (49,329 placed in release 1.1)
-     - ``signoff/erne_tl1.limits.toml``
+     - 18,000 of its own (48,688 placed and 504 spares in release 1.2)
+     - ``signoff/erne_tl1.limits.toml`` (both grades)
    * - partition
      - ``tl1_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 23,000 each (13,934 placed in release 1.1)
-     - ``signoff/tl1_bank.limits.toml``
+     - 23,000 each (14,725 placed and 168 spares in release 1.2)
+     - ``signoff/tl1_bank.limits.toml``, ``signoff/tl1_bank_1100.limits.toml``
 
 * The top is configured by ``design.json`` and the partition by
   ``designs/tl1_bank.json``. The partition is tested where it stands, in the

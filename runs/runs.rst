@@ -440,3 +440,80 @@ cells. Rows whose runs could not be repeated say so.
      - 50,111
      - 7,912
      - spare cells
+   * - 1.2 diagnosis: release 1.1's layouts timed at 0.909 ns
+     - partition
+     - sign-off timing, power, IR at 0.909 ns
+     - +40.9
+     - 0
+     - +10.1
+     - 
+     - 
+     - 13,934
+     - 2,811
+     - release 1.1 at 1.1 GHz
+   * - 1.2 diagnosis, same
+     - top
+     - sign-off timing, power, IR at 0.909 ns; flat -2.0
+     - +0.7
+     - 0
+     - +7.6
+     - 
+     - 
+     - 49,329
+     - 7,828
+     - release 1.1 at 1.1 GHz
+   * - 1.2 trial: every stage repairs to 0.909 ns
+     - partition
+     - routed, sign-off timing at 0.909 ns
+     - +97.3
+     - 0
+     - +9.9
+     - 4 / 7
+     - 0
+     - 14,161
+     - 2,843
+     - release 1.2
+   * - 1.2 trial, same
+     - top
+     - routed, sign-off timing at 0.909 ns
+     - +65.6
+     - 0
+     - +8.5
+     - 0 / 0
+     - 0
+     - 47,654
+     - 7,720
+     - release 1.2
+   * - 1.2 trial: channel M5 pairs on release 1.1's flow
+     - top
+     - routed, sign-off power and IR (1.18% / 1.21%)
+     - +99.5 (flow, 1.0 ns)
+     - 0
+     - +9.0 (flow)
+     - 0 / 0
+     - 0
+     - 48,858
+     - 7,813
+     - Static drop of the top at the middle channel
+   * - 1.2 trial: spares and repair to 0.909 ns
+     - top
+     - routed, flow only
+     - +33.0 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0 / 0, 2 edges short at the first
+     - 0
+     - 49,655
+     - 7,973
+     - release 1.2
+   * - 1.2 trial: logic placed again around the locked spares
+     - both
+     - placement, stopped
+     - +82.8 / -40.4 (flow)
+     - 0 / -610.7
+     - 
+     - 
+     - 
+     - 13,662 / 49,144
+     - 
+     - release 1.2
