@@ -68,10 +68,28 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 set counts [regexp -all -inline {(\d+) (?:partially )?unannotated drivers} $annotation]
 if {[llength $counts] != 4} { give_up "unparsed parasitic annotation report: [string range $annotation 0 200]" }
 set unannotated [expr {[lindex $counts 1] + [lindex $counts 3]}]
+# Only drivers with loads count: the spare cells' outputs are open and have
+# no wire by design. Every listed driver must be found.
+set listed 0
+set loaded 0
+foreach line [split $annotation \n] {
+  if {[llength $line] != 1} continue
+  set name [lindex $line 0]
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    incr listed
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr loaded }
+  } elseif {[llength [get_ports -quiet $name]]} {
+    incr listed
+    incr loaded
+  }
+}
+if {$listed != $unannotated} { give_up "the annotation report counts $unannotated drivers without wires and names $listed" }
 set drivers [llength [get_pins -hierarchical -quiet * -filter "direction == output"]]
-set share [expr {100.0 * $unannotated / max($drivers, 1)}]
-puts [format "PARASITICS %d of %d drivers without wires (%.2f%%)" $unannotated $drivers $share]
-if {$share > $unannotated_limit_pct} { give_up "more than $unannotated_limit_pct% of the drivers have no wires" }
+set share [expr {100.0 * $loaded / max($drivers, 1)}]
+puts [format "PARASITICS %d of %d drivers with loads have no wires (%.2f%%), %d without loads" $loaded $drivers $share [expr {$unannotated - $loaded}]]
+if {$share > $unannotated_limit_pct} { give_up "more than $unannotated_limit_pct% of the drivers with loads have no wires" }
 
 # CLOCKS
 # The block's clock ports are driven as in the constraints, and the partition
