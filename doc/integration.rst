@@ -59,35 +59,37 @@ release run).
      - SS
      - FF
    * - ``clk`` at all 49,590 flops, min / mean / max
-     - 316.5 / 344.2 / 377.0
-     - 196.0 / 218.8 / 247.1
+     - 297.8 / 326.6 / 358.3
+     - 185.7 / 210.8 / 238.5
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 264.3 / 278.8 / 291.1
-     - 173.3 / 183.7 / 191.9
+     - 253.2 / 273.8 / 291.8
+     - 163.4 / 185.9 / 201.9
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 322.5 / 329.5 / 337.0
-     - 207.3 / 213.2 / 219.7
+     - 284.3 / 291.2 / 295.6
+     - 179.6 / 185.8 / 189.6
    * - skew at the port registers of each group, largest
-     - 52.9
-     - 42.2
+     - 36.2
+     - 25.1
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
-     - 145.8 / 163.7 / 184.5
-     - 86.6 / 101.2 / 116.7
+     - 142.8 / 158.4 / 176.3
+     - 85.4 / 99.4 / 114.6
 
-Release 1.0 clocked the flops 386.1 ps after the pin at SS on average (357.0
-to 420.4), so a chip tree balanced to that figure must be rebalanced to the
-one above. The top's Liberty views give ``clk`` a clock-tree path of 261.2 /
-372.3 ps at SS and 171.5 / 244.6 ps at FF (min / max, at the pin slews of
-15.7 and 7.9 ps). The earliest register is a RAM. The flat figures above also
+These are the figures of release 1.2. Release 1.1 clocked the flops
+344.2 ps after the pin at SS on average (316.5 to 377.0) and release 1.0
+386.1 ps, so a chip tree balanced to either must be rebalanced to the one
+above. ``lite_clk`` reaches its flops 35.4 ps before the mean ``clk``
+arrival at SS, within the pair's timing at both grades. The top's Liberty
+views give ``clk`` a clock-tree path of 250.1 / 353.7 ps at SS and 161.6 /
+236.1 ps at FF (min / max, at the pin slews of 15.7 and 7.9 ps). The earliest register is a RAM. The flat figures above also
 hold the delay of the ``BUFx2_ASAP7_75t_R`` itself, about 3 / 5 ps (early /
 late) at SS and 2 / 2.5 ps at FF, which the views leave to the chip's tree.
 Timed from the pin at the same slew, flat timing and the views agree within
 0.2 ps (see Hand-off views). The top's flow times each partition on the
-partition's own view, whose clock-tree path from the ``clk`` pin (101.3 /
-194.2 ps at SS, at the pin's slew) is added to the arrival of the top's tree
-at that pin. The flops of each copy are clocked between -7.1 and +5.8 ps
-from the mean of the top's own flops at SS, and between -6.1 and +6.4 ps at
-FF.
+partition's own view, whose clock-tree path from the ``clk`` pin (about
+103 / 185 ps at SS, at the pin's slew of 28 to 31 ps) is added to the
+arrival of the top's tree at that pin. The flops of each copy are clocked
+between -2.0 and +18.6 ps from the mean of the top's own flops at SS, and
+between -4.5 and +17.0 ps at FF (-7.1 to +5.8 ps at SS in release 1.1).
 
 Resets
 ------
@@ -629,18 +631,18 @@ flop has only an inverted output (``QN``).
    * - ``tl1_bank``, each copy
      - 12
      - 168
-     - 14,011
-     - 1.2%
+     - 14,725
+     - 1.1%
    * - ``erne_tl1``, own cells
      - 36
      - 504
-     - 49,607
+     - 48,688
      - 1.0%
    * - whole block (eight copies and the top)
      - 132
      - 1,848
-     -
-     -
+     - 166,488
+     - 1.1%
 
 The placed-cell counts leave out taps, end caps and fillers
 (``make size-breakdown``, which counts the spares apart).

@@ -1401,49 +1401,58 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts of release 1.1 hold 13,934 cells in each partition and 49,329 in
-the top, 160,801 in all, against 12,057 and 31,279 synthesized (``make
+The layouts of release 1.2 hold 14,725 cells and 168 spares in each
+partition and 48,688 cells and 504 spares in the top, 166,488 cells and
+1,848 spares in all, against 12,057 and 31,170 synthesized (``make
 size-breakdown`` on the release run; the top's synthesis count leaves out the
-eight partition boxes). Release 1.0 placed 17,129 and 62,763, 199,795 in all.
-Scan adds no cell, since every flop is swapped for its scan twin under the
-same name. Synthesized gates without a name of their own are counted with the
-unit whose registers they feed.
+eight partition boxes). Release 1.1 placed 13,934 and 49,329, 160,801 in all,
+and release 1.0 199,795. Scan adds no cell, since every flop is swapped for
+its scan twin under the same name. Synthesized gates without a name of their
+own are counted with the unit whose registers they feed.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Partition, 1.1 (1.0)
-     - Top, 1.1 (1.0)
+     - Partition, 1.2 (1.1)
+     - Top, 1.2 (1.1)
    * - synthesized, kept
-     - 11,914 (11,949)
-     - 30,600 (30,546)
+     - 11,896 (11,914)
+     - 29,949 (30,600)
    * - clock tree
-     - 413 (405)
-     - 1,112 (1,055)
+     - 426 (413)
+     - 1,164 (1,112)
    * - hold buffers
-     - 266 (3,456)
-     - 1,635 (11,830)
+     - 995 (266)
+     - 1,826 (1,635)
    * - port buffers
      - 517 (517)
-     - 1,417 (1,707)
+     - 1,420 (1,417)
    * - repair buffers
-     - 604 (607)
-     - 13,764 (16,634)
+     - 638 (604)
+     - 13,129 (13,764)
    * - repair logic
-     - 93 (68)
-     - 763 (955)
+     - 126 (93)
+     - 1,164 (763)
    * - tie cells
      - 127 (127)
-     - 38 (36)
+     - 36 (38)
    * - placed cells
-     - 13,934 (17,129)
-     - 49,329 (62,763)
+     - 14,725 (13,934)
+     - 48,688 (49,329)
+   * - spare cells
+     - 168
+     - 504
    * - taps / end caps / fillers
-     - 384 / 632 / 71,576
-     - 2,952 / 7,120 / 1,012,297
+     - 384 / 632 / 68,799
+     - 2,952 / 7,120 / 1,008,002
 
-At the top the 18,729 added cells go as follows:
+In release 1.2 the partition's hold buffers rose to 995, 467 of them on the
+data stage's paths (65 in release 1.1); closing at 0.909 ns and the spares
+each left them near release 1.1's count, and the two together did not (see
+the run record of release 1.2). The analysis below is release 1.1's.
+
+In release 1.1, at the top the 18,729 added cells went as follows:
 
 * Repair buffers (13,764) drive the long wires: 3,918 of them feed output
   ports, chiefly the 512 texel bits that leave at the south edge, 3,836 the
@@ -1728,7 +1737,7 @@ tree builder holds the tree to as it builds it, and it reports the skew it
 reached. Routing and repair add some, so the planned spreads above are a
 little wider, and the measured ones are those of the clock figures report on
 the final layouts with sign-off's parasitics (``make handoff``, ``clocks/``),
-given in the run record of release 1.1.
+given in the run records of release 1.1 and 1.2.
 
 The partition's timing view gives the top its clock-tree path, and the top's
 tree builder takes the partition pin's insertion from it. The RAMs' early
@@ -1869,10 +1878,10 @@ through buffers alone, and are taken as early as 10 ps before the mean (one
 reached ``u_bank6`` 0.4 ps before it in the first flat timing of this
 release). The flat
 timing check measures each copy's inputs against these minimums in both
-modes at both corners, and fails below them. On the release 1.1 layouts the
-earliest functional input of any copy arrives 43.7 ps after the mean at FF
-(``u_bank5/req_offset[3]``) and the earliest scan input 17.5 ps after it
-(``u_bank3/scan_in[3]``).
+modes at both corners, and fails below them. On the release 1.2 layouts the
+earliest functional input of any copy arrives 33.8 ps after the mean at FF
+(``u_bank2/req_line[26]``) and the earliest scan input 2.3 ps after it
+(``u_bank3/scan_in[1]``), the same at both grades.
 
 At the top-level ports the external delays leave the following for the path
 inside, after 30 ps of uncertainty.

@@ -517,3 +517,47 @@ cells. Rows whose runs could not be repeated say so.
      - 13,662 / 49,144
      - 
      - release 1.2
+   * - release 1.2, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--record`` and ``--release``
+     - +175.9
+     - 0
+     - +10.2
+     - 3 / 8
+     - 0
+     - 14,893 (168 spares)
+     - 2,891
+     - release 1.2
+   * - release 1.2, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--record`` and ``--release``
+     - +85.3
+     - 0
+     - +10.2
+     - 3 / 8
+     - 0
+     - 14,893 (168 spares)
+     - 2,891
+     - release 1.2
+   * - release 1.2, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record`` and ``--release``
+     - +97.9
+     - 0
+     - +8.0
+     - 0 / 0, 2 edges short at the first
+     - 0
+     - 49,192 (504 spares)
+     - 7,942
+     - release 1.2
+   * - release 1.2, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--record`` and ``--release``
+     - +52.4
+     - 0
+     - +8.0
+     - 0 / 0, 2 edges short at the first
+     - 0
+     - 49,192 (504 spares)
+     - 7,942
+     - release 1.2

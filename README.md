@@ -6,126 +6,111 @@ address-interleaved bank partitions, returns 16 texels (512 bits) per quad with
 hits proceeding under misses, and fetches missing lines over one AXI4 read
 port. Configuration and status sit behind AXI4-Lite, and the block carries the
 shader core's 288-bit load-store return bus across in two cycles. It is built
-in ASAP7 for 1.0 GHz at SS, 0.63 V and 100 C: a top level `erne_tl1` and one
-hardened partition `tl1_bank` placed eight times, with 32 SRAM macros.
+in ASAP7 for 1.0 GHz at SS, 0.63 V and 100 C, and the same layout is signed
+off as a 1.1 GHz grade: a top level `erne_tl1` and one hardened partition
+`tl1_bank` placed eight times, with 32 SRAM macros and spare cells for
+metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.1.** Both levels pass the sign-off command on the frozen
-RTL, on commit `d74a83a`, from a fresh clone with an empty build folder:
-SIGNOFF PASS `tl1_bank` and SIGNOFF PASS `erne_tl1` in the recorded runs and
-again in `signoff run --release` at each level, with the goals of release
-1.1 met. The own checks beside sign-off pass, each own check fails on its
-bad input, and `signoff/pending` is empty. `make handoff` builds and checks
-the hand-off set described in the integration notes. Release 1.0 is commit
-`df08d7b` and builds from it as before; the repository carries no tag.
+**Status: release 1.2.** Both levels pass the sign-off command at both
+grades on the frozen RTL, from a fresh clone with an empty build folder:
+SIGNOFF PASS `tl1_bank`, `tl1_bank_1100`, `erne_tl1` and `erne_tl1_1100`
+in the recorded runs and again in `signoff run --release`, on commit
+`fcb4740`, with the goals of release 1.2 met. In the same clone the own
+checks and their bad inputs then ran on commit `8abf423`, and `make handoff`
+with its bad inputs on `d2b4be1`; the commits after `fcb4740` change only
+the flat-timing, clock-figure and hold-path scripts and documents, no layout
+or sign-off input (record in `runs/2026-12-21-release-1.2.rst`).
+`signoff/pending` is empty. Release 1.1 is commit `d74a83a` and release 1.0
+is commit `df08d7b`; each builds from its commit as before, and the
+repository carries no tag.
 
 The RTL is frozen (see RTL freeze in the specification). The die is
 484.164 x 245.160 um (118,698 um2), set from the measured areas at 53%
-utilization; the signed-off layouts fill 50.3% of it. IR maps of each rail,
-of each level and of the whole die, are in `runs/` (`ir_*.png`).
+utilization; the signed-off layouts fill 50.9% of it. IR maps of each rail,
+of each level and of the whole die, are in `runs/` (`ir_*.png` at 1.0 GHz,
+`ir_*_1100_*.png` at 1.1 GHz).
 
 ## Targets and results
 
-Every figure comes from the release run on commit `d74a83a` (record in
-`runs/2026-12-21-release-1.1.rst`, excerpts in `runs/excerpts/`); each row
-names the run or check that gave it. Release 1.0's figures are in the same
-record.
+Every figure comes from the release run of 1.2 (record in
+`runs/2026-12-21-release-1.2.rst`, excerpts in `runs/excerpts/`); each row
+names the run or check that gave it. Release 1.1's figures are in the same
+record. The 1.1 GHz grade runs `clk` at 0.909 ns and `lite_clk` at
+1.818 ns with the same port budgets in absolute terms (see Speed grades in
+the specification).
 
-| Target | Limit (goal of 1.1) | Partition | Top | Run |
+| Target | Limit (goal of 1.2) | 1.0 GHz part | 1.1 GHz grade | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS | ≥ 0 (+80.0 / +55.0 ps) | +131.9 ps | +91.7 ps | sign-off `slack` and `goals` at each level |
-| Hold, both modes, FF | ≥ 0 (+7.1 / +6.8 ps) | +10.1 ps | +7.6 ps | sign-off `slack` and `goals` at each level |
-| Flat timing across the hierarchy, SS setup / FF hold | ≥ 0 (+48.0 / +6.8 ps) | | +89.0 ps / +7.6 ps | `make check-flat-timing CHECK_STAGE=final` |
-| `scan_en` tree at the 10 ns shift period, SS setup / FF hold | ≥ 0 (hold +27.3 ps) | | +2,868.8 ps / +36.4 ps | same, mode `shift_enable` |
-| Partition inputs, earliest arrival after the reference clock, FF | 15 ps functional, -10 ps scan | | +43.7 ps (`u_bank5/req_offset[3]`), +17.5 ps (`u_bank3/scan_in[3]`) | same, modes `func` and `shift` |
-| Static IR drop per rail at workload power | 0.8% / 1.6% | 0.47% / 0.44% | 1.43% / 1.39% | sign-off `ir` (VDD / VSS) |
-| Combined IR drop at 1.25 times workload power | 3% | | 2.05% (VDD, over `u_bank2`) / 2.07% (VSS, over `u_bank1`) | `make check-ir-combined` |
-| Power, sustained workload, TT | (≤ 194.0 mW in all) | 18.75 mW each | 193.5 mW in all | sign-off `power` and `goals` |
-| Hold buffers | (≤ 2,000 / ≤ 7,000) | 266 each | 1,635 | `make check-size CHECK_STAGE=final` |
-| SLVT share of cells | ≤ 35% | 3.6% | 17.8% (8.0% flat) | `make check-vt CHECK_STAGE=final` |
-| Hit latency, uncontended | ≤ 16 cycles | | 12 cycles | testbench run `latency` |
-| Hit throughput, sustained | 1 quad per cycle | | 1.000 | testbench run `workload` |
-| Placed cells | about 202,000 | 13,934 each | 49,329 own | 160,801 in all (`make size-breakdown`) |
-| Utilization over all levels | 53% ± 3 | | 50.3% | `make check-utilization CHECK_STAGE=final` |
-| Coverage, lines and branches | ≥ 90% | 100% / 100% | 100% / 100% | sign-off `coverage` at each level |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` at each level |
+| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz) | +175.9 / +97.9 ps | +85.3 / +52.4 ps | sign-off `slack` and `goals` |
+| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +10.2 / +8.0 ps | +10.2 / +8.0 ps | sign-off `slack` and `goals` |
+| Period | 1.000 / 0.909 ns (`lite_clk` 1.818) | 1.000 ns | 0.909 / 1.818 ns | sign-off `goals` (`period_ns`) |
+| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 ps at 1.0 GHz; hold +6.8 ps) | +101.8 / +8.0 ps | +56.0 / +8.0 ps | `make check-flat-timing CHECK_STAGE=final` |
+| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +36.2 ps | (same mode) | same, mode `shift_enable` |
+| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan | +33.8 ps (`u_bank2/req_line[26]`), +2.3 ps (`u_bank3/scan_in[1]`) | (hold: no change) | same, modes `func` and `shift` |
+| Static IR drop per rail (VDD / VSS), partition | 0.8% | 0.47% / 0.40% | 0.51% / 0.44% | sign-off `ir` |
+| Static IR drop per rail (VDD / VSS), top | 1.6% | 1.26% / 1.23% | 1.38% / 1.35% | sign-off `ir` |
+| Combined IR drop at 1.25 times the workload's power | 3% | 2.06% / 2.03% | 2.26% / 2.23% | `make check-ir-combined` |
+| Power, sustained workload, TT | (≤ 197.4 mW at 1.0 GHz) | 194.2 mW (18.89 a partition) | 213.5 mW (20.77 a partition) | sign-off `power` and `goals` |
+| Hold buffers | (≤ 2,000 / ≤ 7,000) | 995 a partition, 1,826 top | same layout | `make check-size CHECK_STAGE=final` |
+| SLVT share of cells | ≤ 35% | 5.3% partition, 26.2% top, 11.4% flat | same layout | `make check-vt CHECK_STAGE=final` |
+| Hit latency, uncontended | ≤ 16 cycles | 12 cycles | 12 cycles | testbench run `latency` |
+| Hit throughput, sustained | 1 quad per cycle | 1.000 | 1.000 | testbench run `workload` |
+| Placed cells | about 202,000 | 166,488 and 1,848 spares | same layout | `make size-breakdown` |
+| Utilization over all levels | 53% ± 3 | 50.9% | same layout | `make check-utilization CHECK_STAGE=final` |
+| Coverage, lines and branches | ≥ 90% | 100% / 100% at both levels | same RTL | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition); 30 of 30, 19 of 20 (top), both grades | | sign-off `mutants` |
 
 The placed-cell estimate of 202,000 is not reached: the design as specified
-synthesizes to fewer cells, and release 1.1 places 38,994 fewer than release
-1.0 (see Cells from synthesis to layout in the specification).
+synthesizes to fewer cells (see Cells from synthesis to layout in the
+specification). No cell was added to reach a size.
 
-## Closed in release 1.1
+## Closed in release 1.2
 
-- Hold buffers fall from 3,456 to 266 in each partition and from 11,830 to
-  1,635 at the top: scan chains are stitched again by clock leaf after the
-  tree, the partition's inputs take an earliest arrival from the top's
-  fastest launch (15 ps functional, -10 ps scan) in place of 0, hold repair
-  uses the kit's delay cells, and its margin stays.
-- Both clock trees are built from SLVT buffers, and the partition's is
-  balanced to a 20 ps bound. The partition's insertion and spread are below
-  release 1.0's, and the plan, its figures and its review (R29 to R43) are
-  in the specification and the design review.
-- The through-bus stages stand a quarter of the die from each edge, and the
-  top's global route holds back a tenth of M7 over the partitions.
-- The top's hand-off Liberty views are built from sign-off's parasitics
-  without derates, and `make handoff` checks their clock-tree paths and
-  port arcs against flat timing within 2 ps at SS and FF. The hand-off SDC
-  is written for SS and for FF, each resolved at its corner and read back
-  against the project's constraints in every clock and port group.
-- The release goals stand in the sign-off settings (setup, hold, power) and
-  in the own checks (flat timing, hold buffers by level).
+- A 1.1 GHz grade on the same layout: each level has a sign-off
+  configuration per grade, the constraints take the period as a mode
+  variable, and `make signoff`, the own checks and `make handoff` cover
+  both grades. Every layout stage repairs to 0.909 ns, which took the AXI4
+  read port's ready input into the miss arbiter from +0.7 ps to the
+  grade's worst of +52.4 ps at the top.
+- Spare cells: 12 groups of 14 in each partition copy and 36 at the top,
+  placed after global placement and locked, counted apart, and listed with
+  their places in the integration notes.
+- The top's worst static drop, at the mouth of the middle channel, is
+  fixed in the grid with a second M5 pair in each channel: 1.43% to 1.26%
+  at 1.0 GHz, and 1.38% at 1.1 GHz against the top's 1.6% share.
+- The review of the grade and the spares (R44 to R57) is in the design
+  review, each with its fix.
 
-## Closed in release 1.0
-
-- Both levels to GDS and through the whole sign-off from a clean checkout,
-  with the release bars, on the frozen RTL.
-- The `scan_en` tree is timed (shift with the enable free in the flat
-  check), and the one hold miss it found is repaired in the top's ECO.
-- Every global route's overflow is read from the router's tables, and a
-  route stage whose overflow can't be read stops.
-- The C2 hold as built is model-checked with invalidates and error
-  responses, and the design review covers its failing cases (R21 to R28).
-- The testbench checks the replacement order in every set and the RAM
-  read rule, and runs in the team's simulator (`make bench`).
-- The hand-off set: timing per level, mode and corner, stand-alone SDC,
-  power by group, IR maps of the whole die, clock figures, netlists with
-  supplies and the top's abstract, each with its own check.
+Releases 1.1 and 1.0 closed the hold and clock costs (release 1.1: chains
+stitched by clock leaf, delay cells, SLVT trees, the through bus at a
+quarter of the die, hand-off views and SDC per corner) and the first whole
+sign-off; their records are in `runs/`.
 
 ## Open items
 
-- Mutants that sign-off's benches leave alive (the bars are met at both
-  levels). Three change only RAM activity: a hit that needs only RAM A also
-  reads RAM B (top 97, partition 102), and the return RAM written in every
-  cycle (partition 10). No port shows them, and sign-off refuses a bench that
-  reaches inside the design; `make bench` catches all three with monitors on
-  the RAM enables. Three are clock-gate enables that only save power (91,
-  107, 110), and one (103, the partition's idle flag) is argued equivalent,
-  not proved.
-- The test that catches the skipped LRU update (top 100) depends on when its
-  invalidate reaches the bank: posted 4 to 32 cycles into the planned
-  release it works, and a later one would silently stop catching it.
-- The hold model checks the C2 hold as built in one set only, proves
-  progress on a three-entry copy, and bounds no parks; the T1 term of the
-  hold has no testbench case of its own (see Model checking in the
-  specification).
-- The RAMs have a typical Liberty view only, derated by 10% each way, and
-  the kit has neither an LVS deck nor antenna rules.
-- The top's long runs keep the router's layers. Two attempts to put them on
-  M6 and M7 left 229,631 and 32 routing markers, and estimating the wires as
-  M4 for repair spacing added about 6,100 buffers at placement, so the top
-  still carries 13,764 repair buffers (16,634 in release 1.0).
-- The top's tree is the tree builder's, on M4 and M5, not a trunk designed on
-  the upper layers, and no useful skew is applied. The top's 1,635 remaining
-  hold buffers sit mostly on the fill distribution (582), the crossbar (564)
-  and the gather (305).
-- The partition's tree is balanced to 20 ps as it is built, but the
-  registers spread 38.7 ps at SS with sign-off's parasitics, since the RTL's
-  RVT clock gates scale differently from the SLVT buffers. The RAM clock
-  pins are 60 to 70 ps ahead of the registers by design (see Clock tree in
-  the specification), so the spread with them is 91 ps.
-- The top's static drop rose from 1.20% to 1.43% (VDD, at the middle of the
-  spine), inside its 1.6%; its cause was not analysed.
+- The partition's hold buffers rose from 266 to 995 a copy, and the top's
+  from 1,635 to 1,826; each change alone (repair to 0.909 ns, spares) left
+  them near release 1.1, and the cause of the rise together is not traced.
+- The top's tree is the tree builder's, on M4 and M5, and no useful skew is
+  applied: closing at 0.909 ns left every group with margin, so the trunk
+  designed on the upper layers was not taken up. The top's long runs keep
+  the router's layers (two attempts on M6 and M7 in release 1.1 left
+  229,631 and 32 routing markers).
+- The partition's registers spread wider than its 20 ps bound, and the RAM
+  clock pins are 60 to 70 ps ahead of the registers by design (see Clock
+  tree in the specification).
+- With the spares the top's placement lost about 60 ps at 0.909 ns before
+  routing recovered it; placing the logic again around the locked groups
+  made it worse and was not kept.
+- `lite_clk` reaches its flops 35.4 ps before the mean `clk` arrival at SS
+  (14.7 ps in release 1.1); sign-off passes the pair at both grades, and the
+  gap is not traced. The earliest scan input of a copy now has 12.3 ps over
+  its -10 ps minimum (27.5 ps in release 1.1).
+- Mutants that sign-off's benches leave alive, the C2 hold model's limits,
+  and the RAMs' typical-only view, as in release 1.1 (see its record).
+- The kit has neither an LVS deck nor antenna rules.
 
 ## Building
 
@@ -137,23 +122,24 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels, the routed partition's views |
+| `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels and both grades, the grade descriptions, the routed partition's views |
 | `make bench` | the twelve testbench runs in the simulator, in four states (see [tools/README.rst](tools/README.rst)) |
 | `make model` | the protocol models and the hold model (outside CI); `make model-faults` plants faults in them |
-| `make final-bank`, `make signoff-bank` | the partition to GDS, then its sign-off |
-| `make final-top`, `make signoff-top` | the top to GDS, then its sign-off (after the partition's) |
-| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, hand-off SDC per mode and corner, timing reports per mode and corner, power, IR maps and clock figures in `build/handoff/`; `make handoff-faults` runs its checks on bad inputs |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off at each, and the own checks (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make final-bank`, `make signoff-bank`, `make signoff-bank-1100` | the partition to GDS, then its sign-off at 1.0 GHz and at 1.1 GHz |
+| `make final-top`, `make signoff-top`, `make signoff-top-1100` | the top to GDS, then its sign-off at each grade (after the partition's at that grade) |
+| `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, hand-off SDC per mode and corner, timing reports per mode and corner, power, IR maps and clock figures in `build/handoff/`, timing, SDC, power and IR per grade under `build/handoff/1000` and `build/handoff/1100`; `make handoff-faults` runs its checks on bad inputs |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off at each level and grade, and the own checks at both grades (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make grade-designs`, `make check-grade-designs` | the 1.1 GHz grade's design descriptions written from the 1.0 GHz ones, or checked against them |
 | `make checks CHECK_STAGE=final` | the own checks beside sign-off: scan shift through every chain, four-state reset, SLVT share, utilization, channels, flat timing, combined IR |
 | `make check-faults` | each own check run on its bad input, which it must fail |
 | `make size-breakdown` | each level's cells by unit and by what the layout added |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes. In the release run of 1.1 the partition took
-about two minutes from RTL to its views and the top about six, the
-partition's sign-off 12 minutes and the top's 45; `make handoff` takes
-about 15 more.
+inputs' content changes. In the release run of 1.2 the partition took
+about two minutes from RTL to its views and the top about six, each
+partition sign-off about 10 minutes and each top sign-off about 30 at 12
+cores.
 
 ## Layout of the repository
 
