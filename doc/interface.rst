@@ -511,14 +511,15 @@ and get OKAY.
      - STALLS
      - RO
      - 0
-     - cycles with ``quad_in_valid`` high and ``quad_in_ready`` low, core out
-       of reset
+     - cycles with ``quad_in_valid`` high and ``quad_in_ready`` low, from the
+       cycle in which the quad port opens after the core reset
 
 Unused bits read 0. Words above 0x028 (offsets 0x02C to 0xFFC) are unmapped.
 
 * IDLE is 1 when no quad is held in the quad input queue, the scoreboard or
   the output queue, no request is in any bank, no way is pending or discarded,
-  and OUTSTANDING is 0.
+  and OUTSTANDING is 0. While INVALIDATING is 1, IDLE may read 0 even with no
+  other work, because a bank is not idle while it holds the invalidate.
 * INVALIDATING rises in the cycle after a CONTROL write with INVALIDATE set
   is taken, and falls when the core acknowledges the invalidate, in the cycle
   in which that write's B response is raised.
@@ -559,6 +560,11 @@ event some clk cycles late:
        event in one cycle
      - three clk cycles after the request's or the beat's tag lookup in the
        bank
+   * - IDLE
+     - the banks' idle flags, registered in the bank and again at the top,
+       with the scoreboard, the quad input queue and OUTSTANDING
+     - three clk cycles after a change of state in a bank, and one clk cycle
+       after a change in the scoreboard, the input queue or OUTSTANDING
 
 A read returns the values of the cycle in which the register block takes it,
 some time between its address transfer and its data transfer, so the
@@ -867,8 +873,13 @@ An allocation in the cycle of a release of the same warp
 
 Back-pressure on AR
    While ``m_axi_arready`` is low, ``m_axi_arvalid`` and the AR fields hold.
-   Misses wait in the per-bank miss queues, and hits keep flowing. The order of
-   ARs from different banks is free.
+   Misses wait in the per-bank miss queues, and hits keep flowing, except
+   behind a request held at the head of its bank's queue (see A set with every
+   way pending or held), which waits until reads of its set go out and return.
+   A full replay queue holds the head of its bank's queue in the same way,
+   until a fill lets a parked request retire. Once such a bank's request queue
+   is full the crossbar stops too. The order of ARs from different banks is
+   free.
 
 Resets
 ~~~~~~
@@ -882,9 +893,10 @@ Core reset alone, with traffic
    outstanding read is abandoned. The L2 model drops its outstanding reads,
    and the address and filter units share the reset. All ways become invalid
    and the counters read 0. From the third ``clk`` cycle of the reset until
-   traffic resumes, STATUS reads IDLE = 1 and OUTSTANDING = 0. The AXI4-Lite
-   port keeps working and CONTROL keeps its value. An invalidate in progress
-   is restarted after the reset and its B response is sent once it completes.
+   traffic resumes, STATUS reads OUTSTANDING = 0, and IDLE = 1 unless
+   INVALIDATING is 1. The AXI4-Lite port keeps working and CONTROL keeps its
+   value. An invalidate in progress is restarted after the reset and its B
+   response is sent once it completes.
    ``ldst_out`` keeps following ``ldst_in``.
 
 Register reset alone, with traffic
