@@ -1291,6 +1291,79 @@ module tl1_tb;
     check_counters();
   endtask
 
+  // BANK CONFLICT STREAM
+  // Queues every quad at once, so quad_in_valid stays high, and times the acceptances. Each quad
+  // hits with k pixels on bank 3, on k lines or on one, and its other pixels on other banks. After
+  // the first quads, which fill the skid queue, one quad must be accepted every k cycles.
+  task automatic conflict_stream(int k, int skip, int gaps);
+    quad_lines_t lines;
+    int count;
+    int other;
+    int accepted [$];
+    int elapsed;
+    int valid_low;
+    int wrong_gaps;
+    int first_wrong;
+    int span;
+    real rate;
+
+    count = skip + 1 + gaps;
+    for (int i = 0; i < count; i++) begin
+      other = 0;
+      for (int p = 0; p < PIXELS; p++) begin
+        if ((p + i) % PIXELS < k && i % 2 == 0) begin
+          lines[p] = make_line(3, (i + 5 * p) % NUM_SETS, 1 + (i + p) % 2);
+        end else if ((p + i) % PIXELS < k) begin
+          lines[p] = make_line(3, i % NUM_SETS, 1 + (i / 2) % 2);
+        end else begin
+          lines[p] = make_line((4 + (i + other) % 7) % NUM_BANKS, 14, 1);
+          other++;
+        end
+      end
+      send(quad_of(i % NUM_WARPS, lines));
+    end
+
+    // acceptance cycles, with the bench's own transfer rule
+    elapsed = 0;
+    valid_low = 0;
+    while (accepted.size() < count && elapsed < 16 * k * count) begin
+      @(posedge clk);
+      if (quad_in_valid === 1'b1 && quad_in_ready_seen === 1'b1) begin
+        accepted.push_back(elapsed);
+      end else if (quad_in_valid !== 1'b1 && accepted.size() > 0) begin
+        valid_low++;
+      end
+      elapsed++;
+    end
+    if (accepted.size() < count) begin
+      report("CONFLICT_RATE", $sformatf("%0d pixels on one bank: %0d of %0d quads accepted in %0d cycles",
+                                        k, accepted.size(), count, elapsed));
+      return;
+    end
+    if (valid_low > 0) begin
+      report("CONFLICT_RATE", $sformatf("%0d pixels on one bank: quad_in_valid low in %0d cycles of the stream", k, valid_low));
+    end
+
+    // steady state
+    wrong_gaps = 0;
+    first_wrong = 0;
+    for (int i = skip + 1; i < count; i++) begin
+      if (accepted[i] - accepted[i - 1] != k) begin
+        if (wrong_gaps == 0) begin
+          first_wrong = accepted[i] - accepted[i - 1];
+        end
+        wrong_gaps++;
+      end
+    end
+    span = accepted[count - 1] - accepted[skip];
+    rate = real'(gaps) / real'(span);
+    $display("FIGURE quads_per_cycle_%0d_on_one_bank %0.3f", k, rate);
+    if (wrong_gaps > 0) begin
+      report("CONFLICT_RATE", $sformatf("%0d pixels on one bank: %0d quads in %0d cycles (%0.3f a cycle), expected %0.3f, %0d of %0d gaps not %0d cycles, first %0d",
+                                        k, gaps, span, rate, 1.0 / real'(k), wrong_gaps, gaps, k, first_wrong));
+    end
+  endtask
+
   // BANK CONFLICTS
   task automatic run_conflicts();
     logic [LINE_W-1:0] warm_lines [$];
@@ -1339,6 +1412,17 @@ module tl1_tb;
     random_traffic(300, 32, 15, 60, 10, 0, 1, 0);
     wait_drained();
     check_counters();
+
+    // held streams of hits, k pixels on one bank
+    warm(warm_lines);
+    take_baseline();
+    hits = 0;
+    for (int k = 2; k <= PIXELS; k++) begin
+      conflict_stream(k, 8, 32);
+      hits += (8 + 1 + 32) * PIXELS;
+    end
+    wait_drained();
+    check_counters(hits, 0);
   endtask
 
   // BACKPRESSURE
