@@ -9,11 +9,11 @@ CHECK_OUT := build/checks
 comma := ,
 CHECK_TIMEOUT := timeout --kill-after=10 1800
 
-.PHONY: checks check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels \
+.PHONY: checks check-scan-bank check-scan-top check-xprop check-reset-reach check-vt check-utilization check-channels \
   check-flat-timing check-flat-timing-dry check-ir-combined check-size check-clocks check-faults
 
-checks: check-scan-bank check-scan-top check-xprop check-vt check-utilization check-channels check-flat-timing check-ir-combined \
-  check-size
+checks: check-scan-bank check-scan-top check-xprop check-reset-reach check-vt check-utilization check-channels check-flat-timing \
+  check-ir-combined check-size
 
 # INPUTS
 # The placed databases until the layouts are routed, then CHECK_STAGE=final.
@@ -52,6 +52,17 @@ check-xprop:
 	  --library $(CHECK_KIT_CELLS) $(CHECK_RAM_MODELS) --out $(CHECK_OUT)/xprop
 	@$(CHECK_TIMEOUT) $(call check_simulate,$(CHECK_OUT)/xprop/files.f,tl1_xprop_tb,$(CHECK_OUT)/xprop/sim.log); \
 	  scripts/check_xprop.py judge --log $(CHECK_OUT)/xprop/sim.log --status $$?
+
+# RAW RESETS
+# Each raw reset may clear only the first two stages of its synchronizer, and
+# through them reach the third stage's D pin and the ports' valid and ready
+# pins. Sign-off's crossing check does not trace through a clear pin.
+RESET_REACH := rst_n:u_core_reset.meta_n,u_core_reset.sync_n:u_core_reset.rst_sync_n \
+  lite_rst_n:u_lite_reset.meta_n,u_lite_reset.sync_n:u_lite_reset.rst_sync_n
+
+check-reset-reach:
+	scripts/check_reset_reach.py --netlist $(CHECK_TOP_NETLIST) --top erne_tl1 --liberty $(CHECK_LIBERTY) \
+	  $(addprefix --reset ,$(RESET_REACH))
 
 # SLVT SHARE
 # The specification's limit, at each level and over the flat design.
@@ -200,9 +211,10 @@ check-clocks:
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults
 CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable partition-inputs ir-combined size \
-  grade-designs clocks clocks-rows
+  grade-designs clocks clocks-rows reset-reach
 fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
 fault_says_xprop := ^FAULT m_axi_arvalid is unknown
+fault_says_reset-reach := ^FAULT lite_rst_n reaches u_lite_regs.enable.* pin D
 fault_says_vt := ^FAULT vt_slvt_heavy: SLVT is
 fault_says_utilization := ^FAULT utilization is
 fault_says_channels := ^FAULT channel east of u_bank0 is
@@ -243,6 +255,11 @@ fault-xprop:
 	cp -r rtl $(CHECK_FAULTS)/xprop/
 	patch -d $(CHECK_FAULTS)/xprop -p1 --quiet < tests/cases/xprop_reset_removed.patch
 	$(MAKE) --no-print-directory check-xprop CHECK_RTL_ROOT=$(CHECK_FAULTS)/xprop CHECK_OUT=$(CHECK_FAULTS)/xprop
+
+# The ENABLE register samples the second stage of the lite_clk reset synchronizer.
+fault-reset-reach:
+	tests/cases/reset_reach_rewire.py $(CHECK_TOP_NETLIST) $(CHECK_FAULTS)/reset-reach/erne_tl1.v
+	$(MAKE) --no-print-directory check-reset-reach CHECK_TOP_NETLIST=$(CHECK_FAULTS)/reset-reach/erne_tl1.v
 
 # Half of the cells of a small netlist are SLVT.
 fault-vt:

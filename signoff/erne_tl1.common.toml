@@ -57,12 +57,15 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
 reason = "byte-address bits, protection bits, the strobes of bytes 1 to 3 and write data above the writable fields are ignored by the register block"
 
-# Each raw reset reaches only its own two-stage synchronizer.
+# Each raw reset reaches only the clears of its synchronizer's first two
+# stages. The crossing check stops at a clear pin, so make check-reset-reach
+# follows each raw reset on through the two stages.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
+to = ["u_core_reset.meta_n", "u_core_reset.sync_n", "u_lite_reset.meta_n", "u_lite_reset.sync_n"]
 modes = ["func"]
-reason = "asynchronous assertion, release synchronized in tl1_reset_sync"
+reason = "the raw reset clears the first two stages of its synchronizer asynchronously, and the third stage asserts and releases every other register's reset on a clock edge"
 
 # Activity for power: the steady-state window of the sustained run
 [power]
