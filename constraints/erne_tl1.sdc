@@ -32,7 +32,8 @@ if {![info exists port_drivers] || $port_drivers} {
 
 # RESETS
 # rst_n is asserted asynchronously and reaches only the clear pins of the core
-# reset synchronizer: it keeps a bound of one clk period from the port.
+# reset synchronizer's first two stages, and through the second only the port
+# pins: it keeps a bound of one clk period from the port.
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
 # lite_rst_n likewise, bounded by one lite_clk period.
 set_max_delay $lite_period -ignore_clock_latency -from [get_ports lite_rst_n]

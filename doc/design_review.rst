@@ -51,7 +51,7 @@ flow stage or check that covers them.
        The AXI4-Lite aw, w and ar readies fail the same way.
      - high
      - A two-entry skid queue behind every ready that the block drives, with
-       ready computed from its registered fill level.
+       ready registered from the fill level and the cycle's transfer.
      - ``conflicts``, ``registers``
    * - R2
      - ``m_axi_arready`` falls in the cycle a miss is offered and the block

@@ -136,7 +136,9 @@ synchronously, so the chip must observe the following:
   to its reset values (the cache enabled). The core keeps running.
 * A reset may be asserted and released at any time relative to its clock.
   The raw reset reaches only the first two stages of its synchronizer, within
-  one period of its clock from the pin.
+  one period of its clock from the pin. Through the second stage it closes the
+  ports' valid and ready pins at once, and it reaches no other register before
+  the third stage.
 
 The through bus has no reset and keeps moving through both resets. After
 power-up ``ldst_out`` is unknown until two cycles after ``ldst_in`` is driven.

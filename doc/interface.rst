@@ -355,9 +355,14 @@ ready inputs ``quad_out_ready``, ``m_axi_arready``, ``s_axil_bready`` and
 must arrive within the inside budget (570 ps, 420 ps and 1,070 ps). Behind
 every ready output (``quad_in_ready``, ``s_axil_awready``, ``s_axil_wready``,
 ``s_axil_arready``) sits a port register and a two-entry skid queue. The ready
-is a registered flag, high when the queue will be empty after the current
-cycle. It therefore falls a cycle after the queue starts to fill, and the two
-entries hold the transfers made meanwhile, so none is lost.
+is a registered flag, high while the queue and the port register will hold at
+most one transfer after the current cycle, counting the transfer made in it.
+It does not depend on the same cycle's valid at the pin. When it falls, two
+more transfers can still arrive, and the two entries hold them, so none is
+lost. A stream of transfers that each hold the head for k cycles is accepted
+at one every k cycles. The valid inputs behind these readies
+(``quad_in_valid``, ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``)
+reach the ready register through one gate, within the same inside budget.
 
 Scan chains 0 to 31 belong to the banks (chain c of bank b is index 4b + c),
 32 to 35 to the top's ``clk`` logic and 36 to its ``lite_clk`` logic.

@@ -196,7 +196,10 @@ domain. Both are active low and asserted asynchronously. Each enters one
 * ``port_open`` is the AND of the second and third stages. It falls as soon as
   the raw reset is asserted and rises only when ``rst_sync_n`` has released.
   Every valid and ready output of a top-level port is ANDed with its domain's
-  ``port_open``.
+  ``port_open``, and ``port_open`` drives nothing else. The handshakes inside
+  take the registered valid or ready instead, which differs from the pin only
+  between the raw reset and the next clock edge, and ``rst_sync_n`` resets
+  them at the edge after.
 
 The second stage alone would be the usual two-flop synchronizer, but its output
 falls at an arbitrary time within the cycle. Used as a synchronous reset it can
@@ -251,9 +254,12 @@ Top units
    Port register, two-entry skid queue, slot allocation and the crossbar. The
    port register samples ``quad_in_valid`` and the ``quad_in_ready`` that the
    sender saw in every cycle, and a transfer is the two together.
-   ``quad_in_ready`` is a registered flag that says the queue will be empty
-   after this cycle, so two more quads can still arrive after it falls, one in
-   the port register and one on the port. While the queue is empty the port
+   ``quad_in_ready`` is a registered flag, high while the queue and the port
+   register will hold at most one quad after this cycle, counting the quad
+   transferred in it. Two more quads can still arrive after it falls, one in
+   the port register and one on the port, and the two entries hold them. A
+   stream of quads that each hold the crossbar for k cycles is accepted at one
+   quad every k cycles. While the queue is empty the port
    register passes straight through to the crossbar. A quad takes its slot as
    it becomes the head, whether or not its banks have credits, and ENABLE
    holds back only quads that have no slot yet. The slot is the lowest-numbered
@@ -2100,11 +2106,14 @@ inside, after 30 ps of uncertainty.
      - 909 - 500 - 30 = 379
 
 Every input is captured in a register before any logic and every output comes
-from a register, with two written exceptions. The ready inputs of the channels
+from a register, with three written exceptions. The ready inputs of the channels
 that the block drives (``quad_out_ready``, ``m_axi_arready``,
 ``s_axil_bready``, ``s_axil_rready``) drive the load enable of their output
-register directly, within the inside budget above. The valid and ready outputs
-pass through the AND with ``port_open``.
+register directly, within the inside budget above. The valid inputs behind a
+skid queue (``quad_in_valid``, ``s_axil_awvalid``, ``s_axil_wvalid``,
+``s_axil_arvalid``) reach the queue's ready register through one gate, within
+the same budget. The valid and ready outputs pass through the AND with
+``port_open``.
 
 We use LVT cells throughout, and SLVT only on paths that need it and in the
 clock trees' buffers, at most 35% of cells.

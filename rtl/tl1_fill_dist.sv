@@ -46,7 +46,7 @@ module tl1_fill_dist
       r_ready_q <= 1'b0;
     end else begin
       r_valid_q <= m_axi_rvalid;
-      r_ready_q <= m_axi_rready;
+      r_ready_q <= 1'b1;
     end
   end
 

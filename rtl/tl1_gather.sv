@@ -291,7 +291,7 @@ module tl1_gather
 
   // OUTPUT REGISTER
   // quad_out_ready reaches the clock-gate enable here without a register.
-  assign out_taken = quad_out_valid & quad_out_ready;
+  assign out_taken = out_valid_q & quad_out_ready;
   assign out_free = ~out_valid_q | out_taken;
   assign out_load = head_ready & out_free;
 

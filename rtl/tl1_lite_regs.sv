@@ -136,7 +136,7 @@ module tl1_lite_regs
   // WRITES
   // A write waits while an invalidate is in progress, and its B response
   // waits for the core's acknowledge.
-  assign b_free = ~b_valid_q | (s_axil_bvalid & s_axil_bready);
+  assign b_free = ~b_valid_q | s_axil_bready;
   assign write_go = aw_valid & w_valid & b_free & ~invalidate_busy_q;
   assign control_write = write_go & (write_word == CONTROL) & w_strobe;
   assign start_invalidate = control_write & w_control[1];
@@ -172,7 +172,7 @@ module tl1_lite_regs
       end else if (invalidate_req && invalidate_ack) begin
         b_valid_q <= 1'b1;
         s_axil_bresp <= OKAY;
-      end else if (s_axil_bvalid && s_axil_bready) begin
+      end else if (b_valid_q && s_axil_bready) begin
         b_valid_q <= 1'b0;
       end
     end
@@ -181,7 +181,7 @@ module tl1_lite_regs
   assign s_axil_bvalid = b_valid_q & port_open;
 
   // READS
-  assign r_free = ~r_valid_q | (s_axil_rvalid & s_axil_rready);
+  assign r_free = ~r_valid_q | s_axil_rready;
   assign read_go = ar_valid & r_free;
 
   always_comb begin
@@ -213,7 +213,7 @@ module tl1_lite_regs
       if (read_go) begin
         r_valid_q <= 1'b1;
         s_axil_rresp <= read_mapped ? OKAY : SLVERR;
-      end else if (s_axil_rvalid && s_axil_rready) begin
+      end else if (r_valid_q && s_axil_rready) begin
         r_valid_q <= 1'b0;
       end
     end

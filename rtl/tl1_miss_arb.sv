@@ -132,7 +132,7 @@ module tl1_miss_arb
 
   // AR REGISTER
   // m_axi_arready drives this register's load enable without a register.
-  assign ar_free = ~ar_valid_q | (m_axi_arvalid & m_axi_arready);
+  assign ar_free = ~ar_valid_q | m_axi_arready;
   assign ar_load = ar_free & any_request;
   assign pop = grant & {NUM_BANKS{ar_load}};
 
@@ -150,7 +150,7 @@ module tl1_miss_arb
         upper_q <= ~((grant << 1) - NUM_BANKS'(1));
       end
       miss_credit <= pop;
-      ar_issued <= m_axi_arvalid & m_axi_arready;
+      ar_issued <= ar_valid_q & m_axi_arready;
     end
   end
 

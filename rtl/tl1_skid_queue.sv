@@ -23,7 +23,7 @@ module tl1_skid_queue #(
 );
 
   logic             port_valid;
-  logic             port_ready;     // ready as the sender saw it
+  logic             port_ready;     // ready as the sender saw it while open
   logic [WIDTH-1:0] port_data;
   logic             ready_q;
   logic             full0;
@@ -46,7 +46,7 @@ module tl1_skid_queue #(
       port_ready <= 1'b0;
     end else begin
       port_valid <= in_valid;
-      port_ready <= in_ready;
+      port_ready <= ready_q;
     end
   end
 
@@ -71,8 +71,9 @@ module tl1_skid_queue #(
   assign load0 = (incoming & ~take & ~full0) | (take & full0 & (full1 | incoming));
   assign load1 = incoming & full0 & (full1 ? take : ~take);
 
-  // Ready looks only at the registered fill level: two transfers may still
-  // arrive after it falls, one in the port register and one on the port.
+  // Ready stays high while the queue and the port register will hold at most
+  // one transfer after this cycle, so two more may still arrive after it
+  // falls, one in the port register and one on the port.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       full0 <= 1'b0;
@@ -81,7 +82,7 @@ module tl1_skid_queue #(
     end else begin
       full0 <= full0_next;
       full1 <= full1_next;
-      ready_q <= ~full0_next;
+      ready_q <= ~full1_next & ~(full0_next & in_valid & ready_q);
     end
   end
 
