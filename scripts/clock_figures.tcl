@@ -112,7 +112,8 @@ foreach line [split $annotation \n] {
 
 # REGISTERS
 # Clock pins by clock, each kept with its instance and its kind: flop, RAM,
-# clock gate or partition.
+# clock gate or partition. Flops behind the top's useful-skew buffers
+# (read_skew_*) are delayed on purpose and count apart from the tree.
 set registers {}
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -126,6 +127,10 @@ foreach clock [lmap clock [all_clocks] { get_name $clock }] {
       set kind ram
     } else {
       set kind flop
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] && [string match read_skew_* [get_full_name [get_cells -of_objects $driver]]]} {
+        set kind skewed
+      }
     }
     dict set registers [get_full_name $cell] [list $clock $kind [get_full_name $pin] \
       [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
@@ -173,6 +178,7 @@ switch $session {
       add_row insertion $clock flops [arrivals $clock flop all]
       add_row insertion $clock top_flops [arrivals $clock flop top]
       if {$clock eq "clk"} {
+        add_row insertion $clock skewed_flops [arrivals $clock skewed all]
         add_row insertion $clock rams [arrivals $clock ram all]
         add_row insertion $clock partition_flops [arrivals $clock flop partitions]
         foreach instance $bank_instances {

@@ -20,7 +20,7 @@ proc tap_clock {tap} {
 }
 
 # Register clock pins behind a net, through the tree's buffers and the clock
-# gates.
+# gates. Registers behind a useful-skew buffer are left out.
 proc tap_registers {net} {
   set found {}
   set nets [list $net]
@@ -34,6 +34,8 @@ proc tap_registers {net} {
         lappend found [$inst getName]/CLK
       } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match read_skew_* [$inst getName]]} {
+        continue
       } elseif {[repeater_output $inst] ne "NULL"} {
         lappend nets [[repeater_output $inst] getNet]
       }
