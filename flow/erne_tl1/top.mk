@@ -97,6 +97,9 @@ $(eval $(call top_stage,05_cts,clock,$(TOP)/04_place.odb))
 $(eval $(call top_stage,06_route,route,$(TOP)/05_cts.odb))
 $(eval $(call top_stage,07_eco,eco,$(TOP)/06_route.odb))
 $(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
+# The trunk's and the taps' procedures are sourced by the stages that use them.
+$(STAMPS)/erne_tl1.05_cts.sum: flow/erne_tl1/trunk.tcl flow/erne_tl1/taps.tcl
+$(STAMPS)/erne_tl1.07_eco.sum: flow/erne_tl1/taps.tcl
 
 # A route whose overflow can't be read is no result.
 $(TOP)/06_route.odb: private stage_after = @$(call route_overflow,$(TOP)/logs/06_route.log,$(TOP)/reports/06_route.overflow) \
