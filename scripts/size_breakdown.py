@@ -11,8 +11,9 @@ CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
 
 # Cells the layout adds, by the name that each step gives them.
 ADDED = [
-    # The top's trunk, taps and their delay stages are named by the clock stage.
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|lite_clk_delay_|clk_trunk_|clk_tap_|lite_clk_tap|lite_clk_trunk_|[a-z0-9]+_tap_delay_)")),
+    # The top's trunk, taps, their delay stages and the useful-skew buffers
+    # are named by the clock stage.
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|lite_clk_delay_|clk_trunk_|clk_tap_|lite_clk_tap|lite_clk_trunk_|[a-z0-9]+_tap_delay_|read_skew_)")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|split|wire)\d")),
