@@ -58,36 +58,40 @@ release run).
    * - Figure (ps)
      - SS
      - FF
-   * - ``clk`` at all 49,590 flops, min / mean / max
-     - 310.0 / 333.2 / 355.7
-     - 205.7 / 229.3 / 247.2
-   * - ``clk`` at the top's own 10,558 flops, mean
-     - 334.0
-     - 223.5
+   * - ``clk`` at all 49,520 flops of the balanced tree, min / mean / max
+     - 308.9 / 333.1 / 362.8
+     - 207.6 / 229.5 / 246.2
+   * - ``clk`` at the top's own 10,488 flops of the balanced tree, mean
+     - 339.4
+     - 228.0
+   * - ``clk`` at the 70 read scheduling flops delayed on purpose, min / mean / max
+     - 373.1 / 384.6 / 396.0
+     - 247.0 / 258.6 / 266.2
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 255.3 / 265.4 / 275.6
-     - 182.9 / 189.2 / 195.7
+     - 253.7 / 263.8 / 274.4
+     - 181.9 / 188.2 / 194.8
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 315.4 / 329.2 / 334.7
-     - 205.5 / 212.3 / 215.3
+     - 323.1 / 328.6 / 337.2
+     - 209.6 / 212.8 / 218.0
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
      - 124.9 / 142.1 / 157.7
      - 80.2 / 92.9 / 105.4
 
-These are the figures of release 1.3, whose ``clk`` reaches the partitions
-through a trunk of equal stages (see Clock tree in the specification). A
-chip tree balanced to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF)
-must be rebalanced to these: the block now clocks its flops 6.6 ps later at
-SS and 18.5 ps later at FF on average. The chip must deliver ``clk`` and
+These are the figures of release 1.3.1, whose ``clk`` reaches the partitions
+through a trunk of equal stages and whose gather delays 70 read scheduling
+flops on purpose (see Clock tree in the specification). A chip tree balanced
+to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF) must be rebalanced
+to these: the block clocks its flops 6.5 ps later at SS and 18.7 ps later at
+FF on average. The chip must deliver ``clk`` and
 ``lite_clk`` early by these insertions at each grade, since the trees do not
 depend on the period: at 1.0 GHz ``clk`` at 1.000 ns and ``lite_clk`` at
 2.000 ns, at 1.1 GHz 0.909 and 1.818 ns, with the two pins' rising edges
 coinciding every second ``clk`` edge within the 8 ps of hold uncertainty.
-Inside the block, ``lite_clk`` reaches its flops 4.8 ps before the mean of
-the top's ``clk`` flops at SS and 11.2 ps before it at FF, within the
+Inside the block, ``lite_clk`` reaches its flops 10.8 ps before the mean of
+the top's ``clk`` flops at SS and 15.2 ps before it at FF, within the
 pair's timing at both grades. The flops of each copy are clocked between
--2.6 and +0.3 ps from the mean of the top's own flops at SS and between
-+6.0 and +8.6 ps at FF. The flat figures above hold the delay of the
+-9.7 and -6.1 ps from the mean of the top's own flops at SS and between
++0.4 and +3.3 ps at FF. The flat figures above hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that drives each pin. The top's flow times each
 partition on the partition's own view, and the trunk's arrival at the
 eight partition pins and the top's views are in the hand-off's
@@ -268,8 +272,11 @@ every input driven by a ``BUFx2_ASAP7_75t_R`` and a 5 fF load on every output.
   comes from a register. The exceptions are the ready inputs
   ``quad_out_ready``, ``m_axi_arready``, ``s_axil_bready`` and
   ``s_axil_rready``, which drive an output register's load enable directly,
-  so they must arrive within the inside budget. The valid and ready outputs
-  pass an AND with the port's reset state.
+  and the valid inputs ``quad_in_valid``, ``s_axil_awvalid``,
+  ``s_axil_wvalid`` and ``s_axil_arvalid``, which reach their skid queue's
+  ready register through one gate, so they must arrive within the inside
+  budget. The valid and ready outputs pass an AND with the port's reset
+  state.
 * The pins of each AXI channel are kept together within the middle 240 um of
   the north edge, so that the ready inputs reach their registers in time.
 * ``ldst_in`` and ``ldst_out`` stand on the west and east edges within the

@@ -13,7 +13,7 @@ bus from its west edge to its east edge in two cycles.
 The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
 SRAM macros, and a 1.1 GHz grade of the same layout is signed off beside it
 (see Speed grades). The first estimate was about 202,000 placed cells;
-release 1.3 places 159,666 and 1,848 spare cells (see Cells from synthesis
+release 1.3.1 places 159,452 and 1,848 spare cells (see Cells from synthesis
 to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
@@ -60,12 +60,12 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own (49,138 placed and 504 spares in release 1.3)
+     - 18,000 of its own (48,924 placed and 504 spares in release 1.3.1)
      - ``signoff/erne_tl1.limits.toml`` (both grades)
    * - partition
      - ``tl1_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 23,000 each (13,816 placed and 168 spares in release 1.3)
+     - 23,000 each (13,816 placed and 168 spares in release 1.3.1)
      - ``signoff/tl1_bank.limits.toml``, ``signoff/tl1_bank_1100.limits.toml``
 
 * The top is configured by ``design.json`` and the partition by
@@ -1415,12 +1415,12 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts of release 1.3 hold 13,816 cells and 168 spares in each
-partition and 49,138 cells and 504 spares in the top, 159,666 cells and
-1,848 spares in all, against 12,057 and 31,170 synthesized (``make
+The layouts of release 1.3.1 hold 13,816 cells and 168 spares in each
+partition and 48,924 cells and 504 spares in the top, 159,452 cells and
+1,848 spares in all, against 12,057 and 31,234 synthesized (``make
 size-breakdown`` on the release run; the top's synthesis count leaves out the
-eight partition boxes). Release 1.2 placed 14,725 and 48,688, 166,488 in
-all, release 1.1 160,801 and release 1.0 199,795. Scan adds no cell, since
+eight partition boxes). Release 1.3 placed 13,816 and 49,138, 159,666 in
+all, release 1.2 166,488, release 1.1 160,801 and release 1.0 199,795. Scan adds no cell, since
 every flop is swapped for its scan twin under the same name. Synthesized
 gates without a name of their own are counted with the unit whose registers
 they feed.
@@ -1429,38 +1429,38 @@ they feed.
    :header-rows: 1
 
    * - Group
-     - Partition, 1.3 (1.2)
-     - Top, 1.3 (1.2)
+     - Partition, 1.3.1 (1.2)
+     - Top, 1.3.1 (1.3)
    * - synthesized, kept
      - 11,906 (11,896)
-     - 29,941 (29,949)
+     - 30,244 (29,941)
    * - clock tree
      - 368 (426)
-     - 1,402 (1,164)
+     - 1,420 (1,402)
    * - hold buffers
      - 130 (995)
-     - 1,787 (1,826)
+     - 1,611 (1,787)
    * - port buffers
      - 517 (517)
-     - 1,420 (1,420)
+     - 1,407 (1,420)
    * - repair buffers
      - 657 (638)
-     - 13,252 (13,129)
+     - 13,207 (13,252)
    * - repair logic
      - 111 (126)
-     - 1,300 (1,164)
+     - 999 (1,300)
    * - tie cells
      - 127 (127)
      - 36 (36)
    * - placed cells
      - 13,816 (14,725)
-     - 49,138 (48,688)
+     - 48,924 (49,138)
    * - spare cells
      - 168
      - 504
    * - taps / end caps / fillers
      - 384 / 632 / 71,103
-     - 2,952 / 7,120 / 1,006,061
+     - 2,952 / 7,120 / 1,009,119
 
 In release 1.2 the partition's hold buffers rose to 995, 467 of them on the
 data stage's paths. The cause was the RAM clock buffers, hung on the tree
@@ -1469,8 +1469,8 @@ its margin. Release 1.3 feeds the RAM clocks off the tree and pads only the
 ends that miss the margin, and the partition takes 130, 103 of them on the
 partition's own cells outside its units (see Clock tree and the run records
 of release 1.3). At the
-top, the clock tree now counts the trunk, its taps and their delay stages
-(1,402 cells). The analysis below is release 1.1's.
+top, the clock tree counts the trunk, its taps, their delay stages and the
+24 useful-skew buffers (1,420 cells). The analysis below is release 1.1's.
 
 In release 1.1, at the top the 18,729 added cells went as follows:
 
@@ -1823,6 +1823,26 @@ partition's own mean insertion. The clock stage does this on estimated
 wires, and the ECO stage again on extracted wires, where it adds or removes
 stages and routes them.
 
+Useful skew
+~~~~~~~~~~~
+
+The top's longest paths run from the scoreboard's done and pending registers
+to the gather's read scheduling registers, through the release logic. The
+placer puts some of the scoreboard's registers in the north strip, so such a
+path can cross the middle channel twice. Every path that the read scheduling
+registers start has over 150 ps of setup in hand at 909 ps (about 190 ps to
+the partitions' read pins), so their clock is delayed on purpose:
+
+* The 70 registers are ``rb_read_valid``, ``rb_read_pixel``,
+  ``release_allowed``, ``stage_last_q``, ``stage_mask_q``, ``sched_*``,
+  ``reads_left_q`` and ``read_index_q`` of ``u_gather``.
+* After the taps' delay stages, each leaf net's share of their clock pins
+  gets two SLVT ``BUFx4`` of its own (``read_skew_*``), some 48 ps at SS on
+  estimated wires.
+* The taps' means and the clock figures leave them out of the balanced
+  tree, and the figures report them in a row of their own.
+* Hold into them is repaired like any other hold.
+
 ``lite_clk``
 ~~~~~~~~~~~~
 
@@ -1879,28 +1899,32 @@ Partition
 Figures
 ~~~~~~~
 
-.. list-table:: Release 1.3 (ps)
+.. list-table:: Release 1.3.1 (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
      - Goal
-   * - ``clk`` at all 49,590 flops, min / mean / max (spread)
-     - 310.0 / 333.2 / 355.7 (45.7)
-     - 205.7 / 229.3 / 247.2 (41.5)
+   * - ``clk`` at the 49,520 flops of the balanced tree, min / mean / max (spread)
+     - 308.9 / 333.1 / 362.8 (53.9)
+     - 207.6 / 229.5 / 246.2 (38.6)
      - spread at most 50 and mean at most 326.6 at SS
-   * - the top's own flops, mean
-     - 334.0
-     - 223.5
+   * - the top's own flops of the balanced tree, mean
+     - 339.4
+     - 228.0
+     -
+   * - the 70 read scheduling flops delayed on purpose, min / mean / max
+     - 373.1 / 384.6 / 396.0
+     - 247.0 / 258.6 / 266.2
      -
    * - each copy's flops against the top's own, mean
-     - -2.6 to +0.3
-     - +6.0 to +8.6
+     - -9.7 to -6.1
+     - +0.4 to +3.3
      - within 10
    * - ``lite_clk`` at its flops against the top's ``clk`` flops, mean
-     - -4.8
-     - -11.2
+     - -10.8
+     - -15.2
      - within 10
    * - partition alone from its pin, min / mean / max (spread)
      - 124.9 / 142.1 / 157.7 (32.8)
@@ -1911,19 +1935,20 @@ Figures
      - 41.7
      - 60 to 70 at SS
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 255.3 / 265.4 / 275.6
-     - 182.9 / 189.2 / 195.7
+     - 253.7 / 263.8 / 274.4
+     - 181.9 / 188.2 / 194.8
      -
 
 The mean insertion misses its goal of 326.6 ps, release 1.2's figure: the
-trunk's four stages over wires of the least width bring the pins at 185.5 to
-188.3 ps on sign-off's parasitics, and the partition's own mean of 142.1 ps
-comes on top. ``lite_clk`` misses at FF by 1.2 ps, since its eight delay
-stages are cells and its partners ride the wire-heavy trunk; on a trial,
-its farthest stage moved 12.5 um along the row brought it to -2.3 ps at SS
-and -9.6 ps at FF, which is not in release 1.3. The clock tree power at TT,
-14.70 mW, misses its goal of 13.22 mW. All three are open (run record of
-release 1.3).
+trunk's four stages over wires of the least width bring the pins at 183.8 to
+187.3 ps on sign-off's parasitics, and the partition's own mean of 142.1 ps
+comes on top. The top's own flops come 5.4 ps later than in release 1.3
+(339.4 ps against 334.0), on leaves that the builder made for the new
+placement, which puts the spread at 53.9 ps against its goal of 50 and
+``lite_clk`` 10.8 ps early at SS and 15.2 ps at FF against 10. ``lite_clk``'s
+delay stages are cells and its partners ride the wire-heavy trunk, so it
+comes earlier at FF. The clock tree power at TT, 14.79 mW, misses its goal
+of 13.22 mW. All four are open (run record of release 1.3.1).
 
 The figures are those of the clock figures report on the final layouts with
 sign-off's parasitics (``make handoff``, ``clocks/``), without derates, each
