@@ -673,3 +673,70 @@ cells. Rows whose runs could not be repeated say so.
      - 49,642 (504 spares)
      - 7,717
      - release 1.3
+   * - 1.3.1 trial: mended RTL, flow of release 1.3 (top)
+     - top
+     - ECO stage, flow's reports at 0.909 ns
+     - -10.6
+     - -52.5
+     - +8.7
+     - 0 / 0
+     - 0
+     - 49,374 (504 spares)
+     - 7,889
+     - release 1.3.1, Layout
+   * - 1.3.1 trial: two useful-skew buffers on the read scheduling registers
+     - top
+     - ECO stage, flow's reports at 0.909 ns
+     - +42.2
+     - 0
+     - +9.3
+     - 0 / 0
+     - 0
+     - 49,428 (504 spares)
+     - 7,911
+     - release 1.3.1, Layout
+   * - release 1.3.1, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--record``
+     - +180.0
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.1
+   * - release 1.3.1, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--record``
+     - +110.9
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.1
+   * - release 1.3.1, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record``: failed on the hold goal, then open on
+       the power and hold goals once hold was listed
+     - +97.8
+     - 0
+     - +1.9
+     - 0 / 0
+     - 0
+     - 49,428 (504 spares)
+     - 7,617
+     - release 1.3.1
+   * - release 1.3.1, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--record``: open on the hold goal
+     - +41.5
+     - 0
+     - +1.9
+     - 0 / 0
+     - 0
+     - 49,428 (504 spares)
+     - 7,617
+     - release 1.3.1
