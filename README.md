@@ -13,59 +13,70 @@ metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.3, open on four goals.** Both levels are built from the
-frozen RTL on one layout per level, with a clock trunk at the top designed
-from the floorplan. In the release run from a fresh clone with an empty
-build folder (commit `0b828ff`, then `bea5e20` for the `--release` runs,
-which changes only the power row's figure in `signoff/pending` and
-documents), `tl1_bank`, `tl1_bank_1100` and `erne_tl1_1100` gave SIGNOFF PASS
-in both passes. `erne_tl1` gave SIGNOFF OPEN in the recorded run and SIGNOFF
-FAIL with `--release`, which allows nothing open: its power at 1.0 GHz is
-195.74 mW against the goal of 194.2, listed in `signoff/pending`. The
-1.0 GHz part of release 1.3 is therefore not signed off. Every own check passed except
-`make check-clocks`, which fails on three goals of release 1.3, also listed
-there (record in `runs/2026-12-22-release-1.3.rst`). Release 1.2 is commit
-`fcb4740`, release 1.1 `d74a83a` and release 1.0 `df08d7b`; each builds from
-its commit as before, and the repository carries no tag.
+**Status: release 1.3.1, open on six goals.** Release 1.3.1 mends two faults
+of the top's ports: the skid queues' ready rose a cycle late after a quad of
+several crossbar cycles, and the raw resets reached internal registers
+through `port_open`. The top is laid out again, with useful skew on the
+gather's read scheduling registers (see Useful skew in the specification).
+The partition is release 1.3's. In the release run from a fresh clone with
+an empty build folder (commit `ab64199`), `tl1_bank` and `tl1_bank_1100`
+gave SIGNOFF PASS, and `erne_tl1` gave SIGNOFF FAIL on its hold goal
+(+1.9 ps at FF against +6.8), which was not yet listed open. With the hold
+goal listed (commit `a81c8c5`, which changes only `signoff/pending` and a
+make dependency), both top runs were repeated on the same layouts:
+`erne_tl1` gave SIGNOFF OPEN on its power (195.86 mW against 194.2) and hold
+goals, and `erne_tl1_1100` SIGNOFF OPEN on its hold goal. Neither top grade
+of release 1.3.1 is signed off. The own checks ran on the same build at
+`1c9013e`, which teaches the size breakdown the new buffers. Every own check
+passed except `make check-clocks`, which misses four clock goals, and `make
+check-flat-timing`, which misses the hold goal on the same hops as sign-off;
+both are listed in `signoff/pending` (record in
+`runs/2026-12-22-release-1.3.1.rst`). Release 1.3 is commit `0b828ff`,
+release 1.2 `fcb4740`, release 1.1 `d74a83a` and release 1.0 `df08d7b`; each
+builds from its commit as before, and the repository carries no tag.
 
-The RTL is frozen (see RTL freeze in the specification). The die is
+The RTL changes only for a failing test or check (see RTL freeze in the
+specification). The die is
 484.164 x 245.160 um (118,698 um2), set from the measured areas at 53%
-utilization; the signed-off layouts fill 50.5% of it. IR maps of each rail,
+utilization; the layouts fill 50.5% of it. IR maps of each rail,
 of each level and of the whole die, are in `runs/` (`ir_*.png` at 1.0 GHz,
 `ir_*_1100_*.png` at 1.1 GHz), and the top's clock trunk over the floorplan
 in `runs/top_trunk.png`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3 on commit `0b828ff` (record in
-`runs/2026-12-22-release-1.3.rst`, excerpts in `runs/excerpts/`); each row
-names the run or check that gave it. Release 1.2's figures are in the same
-record. The 1.1 GHz grade runs `clk` at 0.909 ns and `lite_clk` at
+Every figure comes from the release run of 1.3.1 on commit `ab64199`, the
+top's sign-off repeated at `a81c8c5` with the same figures (record
+in `runs/2026-12-22-release-1.3.1.rst`, excerpts in `runs/excerpts/`); each
+row names the run or check that gave it. Release 1.3's figures are in the
+same record. The 1.1 GHz grade runs `clk` at 0.909 ns and `lite_clk` at
 1.818 ns with the same port budgets in absolute terms (see Speed grades in
 the specification).
 
 | Target | Limit (goal of 1.3) | 1.0 GHz part | 1.1 GHz grade | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +112.4 ps | +110.9 / +39.4 ps | sign-off `slack` and `goals` |
-| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +7.8 ps | +8.3 / +7.8 ps | sign-off `slack` and `goals` |
+| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +97.8 ps | +110.9 / +41.5 ps | sign-off `slack` and `goals` |
+| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / **+1.9 ps, missed** | +8.3 / **+1.9 ps, missed** | sign-off `slack` and `goals` |
 | Period | 1.000 / 0.909 ns (`lite_clk` 1.818) | 1.000 ns | 0.909 / 1.818 ns | sign-off `goals` (`period_ns`) |
-| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +107.6 / +7.1 ps | +39.1 / +7.1 ps | `make check-flat-timing CHECK_STAGE=final` |
-| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +47.8 ps | (same mode) | same, mode `shift_enable` |
-| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan (scan 10 ps over) | all over; scan +13.7 ps (`u_bank2/scan_in[2]`) | (hold: no change) | same, modes `func` and `shift` |
-| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 2.8 / 2.5 ps | same layout | `make check-clocks` |
-| Each copy's flops against the top's, SS / FF | (within 10 ps) | -2.6 to +0.3 / +6.0 to +8.6 ps | same layout | `make check-clocks` |
-| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | -4.8 / **-11.2 ps, missed** | same layout | `make check-clocks` |
-| Register spread / mean insertion, SS | (≤ 50 / ≤ 326.6 ps) | 45.7 / **333.2 ps, missed** | same layout | `make check-clocks` |
-| Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.70 mW, missed** | | `make check-clocks` |
+| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +105.5 / **+1.9 ps, hold missed** | +41.5 / **+1.9 ps, hold missed** | `make check-flat-timing CHECK_STAGE=final` |
+| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +50.7 ps | (same mode) | same, mode `shift_enable` |
+| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan (scan 10 ps over) | all over; scan +15.6 ps (`u_bank6/scan_in[3]`) | (hold: no change) | same, modes `func` and `shift` |
+| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 3.5 / 2.9 ps | same layout | `make check-clocks` |
+| Each copy's flops against the top's, SS / FF | (within 10 ps) | -9.7 to -6.1 / +0.4 to +3.3 ps | same layout | `make check-clocks` |
+| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | **-10.8 / -15.2 ps, missed** | same layout | `make check-clocks` |
+| Register spread / mean insertion of the balanced tree, SS | (≤ 50 / ≤ 326.6 ps) | **53.9 / 333.1 ps, missed** | same layout | `make check-clocks` |
+| Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.79 mW, missed** | | `make check-clocks` |
 | Static IR drop per rail (VDD / VSS), partition | 0.8% | 0.47% / 0.40% | 0.51% / 0.44% | sign-off `ir` |
-| Static IR drop per rail (VDD / VSS), top | 1.6% | 1.25% / 1.22% | 1.38% / 1.34% | sign-off `ir` |
-| Combined IR drop at 1.25 times the workload's power | 3% | 2.06% / 2.03% | 2.27% / 2.23% | `make check-ir-combined` |
-| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.7 mW, missed** (18.87 a partition) | 215.2 mW (20.74 a partition) | sign-off `power` and `goals` |
-| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,787 top | same layout | `make check-size CHECK_STAGE=final` |
-| SLVT share of cells | ≤ 35% | 4.3% partition, 23.3% top, 10.1% flat | same layout | `make check-vt CHECK_STAGE=final` |
+| Static IR drop per rail (VDD / VSS), top | 1.6% | 1.22% / 1.34% | 1.34% / 1.47% | sign-off `ir` |
+| Combined IR drop at 1.25 times the workload's power | 3% | 2.06% / 2.02% | 2.27% / 2.22% | `make check-ir-combined` |
+| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.9 mW, missed** (18.87 a partition) | 215.3 mW (20.74 a partition) | sign-off `power` and `goals` |
+| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,611 top | same layout | `make check-size CHECK_STAGE=final` |
+| SLVT share of cells | ≤ 35% | 4.3% partition, 27.1% top, 11.3% flat | same layout | `make check-vt CHECK_STAGE=final` |
 | Hit latency, uncontended | ≤ 16 cycles | 12 cycles | 12 cycles | testbench run `latency` |
 | Hit throughput, sustained | 1 quad per cycle | 1.000 | 1.000 | testbench run `workload` |
-| Placed cells | about 202,000 | 159,666 and 1,848 spares | same layout | `make size-breakdown` |
+| Hits with k pixels on one bank, streamed | one quad every k cycles | 0.500 / 0.333 / 0.250 for k = 2 / 3 / 4 | same | testbench run `conflicts` |
+| Raw resets reach only their synchronizers and the port pins | (specification) | passed | same layout | `make check-reset-reach CHECK_STAGE=final` |
+| Placed cells | about 202,000 | 159,452 and 1,848 spares | same layout | `make size-breakdown` |
 | Utilization over all levels | 53% ± 3 | 50.5% | same layout | `make check-utilization CHECK_STAGE=final` |
 | Coverage, lines and branches | ≥ 90% | 100% / 100% at both levels | same RTL | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition); 30 of 30, 19 of 20 (top), both grades | | sign-off `mutants` |
@@ -74,42 +85,55 @@ The placed-cell estimate of 202,000 is not reached: the design as specified
 synthesizes to fewer cells (see Cells from synthesis to layout in the
 specification). No cell was added to reach a size.
 
-## Closed in release 1.3
+## Closed in release 1.3.1
 
-- The top's `clk` reaches the eight partition pins through an H-tree of
-  equal stages and wire lengths, placed from the pins' queried places and
-  routed on M7 and M6 with double spacing; the pins arrive within 2.8 ps at
-  SS (20.7 ps in release 1.2). The top's registers hang on six taps of the
-  trunk, each delayed to the partitions' mean, and every copy now sits
-  within 2.6 ps of the top's flops at SS and 8.6 ps at FF (up to 18.6 ps).
-- `lite_clk` takes the same stages as the `clk` path and comes 4.8 ps
-  before the top's `clk` flops at SS (28.5 ps in release 1.2).
-- The partition's hold buffers went from 995 to 130 a copy, at their cause:
-  the RAM clock buffers had been hung on the tree after it was balanced,
-  and the repair padded ends that met its margin. The top has 1,787.
-- The partition's RAM clocks lead its flops by 67.7 ps at SS, as planned,
-  and its register spread bound is corrected to 35 ps after three attempts
-  at 20 ps (see Clock tree in the specification).
-- The review of the clock plan (R58 to R68) is in the design review.
+- The skid queues' ready (`quad_in_ready`, `s_axil_awready`, `s_axil_wready`,
+  `s_axil_arready`) stays high while the queue and the port register will
+  hold at most one transfer after the cycle. Hits with k pixels on one bank
+  now go in at one quad every k cycles (0.500, 0.333 and 0.250 for k = 2, 3
+  and 4, against 0.400, 0.286 and 0.222 in release 1.3), checked in the
+  `conflicts` run.
+- `port_open` drives only the ports' valid and ready pins, so each raw reset
+  reaches no register but its synchronizer's stages. Sign-off's crossing
+  check stops at a clear pin and passed on release 1.3 as well, so `make
+  check-reset-reach` stands in for it (a `tool:` row in `signoff/pending`);
+  it failed on release 1.3's netlist and passes on this one.
+- The gather's read scheduling registers take two buffers of useful skew,
+  which brought the top at 909 ps from -10.6 to +42.2 ps in the flow.
 
-Releases 1.2 to 1.0 closed the 1.1 GHz grade, the spare cells and the top's
-drop (1.2), the hold and clock costs and the hand-off views and SDC (1.1),
-and the first whole sign-off (1.0); their records are in `runs/`.
+Release 1.3 gave the top a designed clock trunk and took the partition's
+hold buffers to 130 a copy. Releases 1.2 to 1.0 closed the 1.1 GHz grade,
+the spare cells and the top's drop (1.2), the hold and clock costs and the
+hand-off views and SDC (1.1), and the first whole sign-off (1.0); their
+records are in `runs/`.
 
 ## Open items
 
-- Power at 1.0 GHz: 195.74 mW against the goal of 194.2 (release 1.2:
-  194.20). The top's clock tree takes 1.13 mW more with the trunk, the
-  taps' delay stages and six leaf trees; three attempts missed it
-  (`signoff/pending`).
-- `lite_clk` is 11.2 ps early at FF against 10: its delay stages are cells,
-  which speed up more at FF than the trunk's wires. Moving one stage to add
-  12.5 um of wire met it on a trial (-9.6 ps) and is not in this release.
-- The mean insertion at SS is 333.2 ps against 326.6, and the clock tree
-  power 14.70 mW against 13.22 (`signoff/pending`).
+- Hold at the top reads +1.9 ps at FF against the goal of +6.8 (the limit
+  of 0 is met) at both grades, on three scan hops from the gather's output
+  register into texel registers behind other clock gates, which sign-off
+  reads 8.7 ps below the flow's extracted timing. A larger ECO hold margin
+  on such hops was not tried (`signoff/pending`).
+- Power at 1.0 GHz: 195.86 mW against the goal of 194.2 (release 1.3:
+  195.74, release 1.2: 194.20). The top's clock tree takes 1.13 mW more with
+  the trunk, the taps' delay stages and six leaf trees; three attempts in
+  release 1.3 missed it (`signoff/pending`).
+- The clock figures miss four goals: `lite_clk` is 10.8 ps early at SS
+  and 15.2 ps at FF against 10, the register spread of the balanced tree is
+  53.9 ps against 50, the mean insertion 333.1 ps against 326.6 and the
+  clock tree power 14.79 mW against 13.22. The top's own flops come 5.4 ps
+  later than in release 1.3 on the leaves that the builder made for the
+  new placement (`signoff/pending`).
+- Sign-off's crossing check stops at a clear pin, so it cannot judge where a
+  raw reset reaches through a synchronizer's stages; `make
+  check-reset-reach` stands in (`signoff/pending`).
 - The flow's ECO stage and the clock report read `lite_clk` 4 to 5 ps
   apart, and sign-off's top run reads hold up to 12 ps below the flow on
-  one input, from another reference register; the ECO's margins cover it.
+  some ends; the ECO's margins cover the inputs but not the gated scan hops
+  above.
+- The top's longest paths cross the middle channel where the placer puts
+  scoreboard registers in the north strip. Useful skew covers them; the
+  placement itself was not changed.
 - The top's long runs keep the router's layers (two attempts on M6 and M7
   in release 1.1 left 229,631 and 32 routing markers).
 - Mutants that sign-off's benches leave alive, the C2 hold model's limits,
@@ -134,19 +158,19 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 | `make handoff` | after `make signoff`: both levels' GDS, LEF, Liberty at SS, TT and FF, netlists with and without supplies, SPEF, hand-off SDC per mode and corner, timing reports per mode and corner, power, IR maps and clock figures in `build/handoff/`, timing, SDC, power and IR per grade under `build/handoff/1000` and `build/handoff/1100`; `make handoff-faults` runs its checks on bad inputs |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off at each level and grade, and the own checks at both grades (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make grade-designs`, `make check-grade-designs` | the 1.1 GHz grade's design descriptions written from the 1.0 GHz ones, or checked against them |
-| `make checks CHECK_STAGE=final` | the own checks beside sign-off: scan shift through every chain, four-state reset, SLVT share, utilization, channels, flat timing, combined IR |
+| `make checks CHECK_STAGE=final` | the own checks beside sign-off: scan shift through every chain, four-state reset, the raw resets' reach, SLVT share, utilization, channels, flat timing, combined IR, hold buffers |
 | `make check-size CHECK_STAGE=final` | hold buffers of each level against the goals of release 1.3 |
 | `make check-clocks` | after `make handoff`: the clock figures and the clock tree power against the goals of release 1.3 |
-| `make check-faults` | each own check run on its bad input, which it must fail |
+| `make check-faults CHECK_STAGE=final` | each own check run on its bad input, which it must fail |
 | `make size-breakdown` | each level's cells by unit and by what the layout added |
 | `make pictures`, `make ir-maps` | the layout pictures and the IR maps under `runs/` |
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes. In the release run of 1.3, on 15 cores with six
-jobs a sign-off run, the partition took about a minute from RTL to its
-routed layout and the top about eleven; `make signoff` took two hours, of
-which each top sign-off took 40 to 50 minutes.
+inputs' content changes. In the release run of 1.3.1, on 15 cores with
+four jobs a sign-off run, the partition took about a minute from RTL to its
+routed layout and the top about ten; each top sign-off took 70 minutes, and
+about 75 with the two grades side by side.
 
 ## Layout of the repository
 
