@@ -8,7 +8,7 @@ source [file join $root flow $level setup.tcl]
 if {$level eq "erne_tl1"} {
   read_liberty [bank_routed_lib SS]
 }
-open_stage 07_eco
+open_stage [expr {$level eq "erne_tl1" ? "08_hold" : "07_eco"}]
 
 # NETLIST WITH SUPPLIES
 # Taps stay, because the kit's cell netlist has a tap subcircuit with VDD and

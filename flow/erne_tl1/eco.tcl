@@ -30,16 +30,19 @@ set_input_delay {*}[at_mean_arrival clk] -min -30 [get_ports scan_en]
 # against 308 on one net), so the round holds slews to 90% of the cells'
 # 320 ps limit.
 set_max_transition 288 [current_design]
-extract_wires
 
 # CLOCK TAPS ON EXTRACTED WIRES
 # The taps were delayed at the clock stage on estimated wires. Here each tap
 # gets the count of delay stages that brings the worse of the two corners
-# nearest its target on extracted wires, and the changed nets are routed
-# again. A stage's delay is read from the stage nearest the tap, or from the
+# nearest its target on the routed stage's wires as sign-off extracts them
+# (extract.tcl), and the changed nets are routed again. On the layout tool's
+# own extraction the taps were aimed 7 ps apart at FF in release 1.3.1: the
+# south tap, whose trunk wire is short, came out right, and the others late. A stage's delay is read from the stage nearest the tap, or from the
 # tap itself where there is none. No finer step is to be had: a smaller
 # buffer in front of the tap took longer than a BUFx12, at 23.7 ps at SS.
 source [file join [file dirname [info script]] taps.tcl]
+read_spef -corner slow [stage_path 06_route .spef]
+read_spef -corner fast [stage_path 06_route .spef]
 set clk_reference [clk_tap_registers]
 set edits {}
 dict for {tap inst} [taps] {
@@ -119,12 +122,13 @@ if {[llength $edits]} {
     -output_drc [file join $reports 07_eco.taps.drc.rpt]
   filler_placement [dict keys $filler_masters]
   global_connect
-  extract_wires
-  dict for {tap inst} [taps] {
-    set gap [tap_gap $tap [tap_registers [[$inst findITerm Y] getNet]]]
-    puts [format "ECO: tap %s now %+.1f ps (slow) %+.1f ps (fast) from its target, %d stages" \
-      $tap {*}[lrange $gap 0 1] [llength [tap_stages $inst]]]
-  }
+}
+# The repair below reads the layout tool's own extraction.
+extract_wires
+dict for {tap inst} [taps] {
+  set gap [tap_gap $tap [tap_registers [[$inst findITerm Y] getNet]]]
+  puts [format "ECO: tap %s now %+.1f ps (slow) %+.1f ps (fast) from its target on the tool's extraction, %d stages" \
+    $tap {*}[lrange $gap 0 1] [llength [tap_stages $inst]]]
 }
 # HOLD MARGINS
 # Hold is held to 12 ps at FF on extracted wires, the outputs' hold to 8 ps

@@ -9,7 +9,7 @@ TOP_BANK := $(BANK)/views/tl1_bank.lef $(BANK)/views/tl1_bank_slow.lib $(BANK)/0
 TOP_THREADS := 6
 
 .PHONY: synth-top floorplan-top gpl-top place-top top-early-def early-top top-bumps top-image
-.PHONY: cts-top route-top eco-top final-top top-routed-image signoff-top
+.PHONY: cts-top route-top eco-top hold-top final-top top-routed-image signoff-top
 
 # SYNTHESIS
 # The partition stays a box, timed by its slow view.
@@ -96,10 +96,24 @@ TOP_LATE_FLOW := flow/erne_tl1/reports.tcl $(BANK)/views_07_eco/tl1_bank.lef \
 $(eval $(call top_stage,05_cts,clock,$(TOP)/04_place.odb))
 $(eval $(call top_stage,06_route,route,$(TOP)/05_cts.odb))
 $(eval $(call top_stage,07_eco,eco,$(TOP)/06_route.odb))
-$(foreach stage,05_cts 06_route 07_eco,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
+$(eval $(call top_stage,08_hold,hold,$(TOP)/07_eco.odb))
+$(foreach stage,05_cts 06_route 07_eco 08_hold,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
 # The trunk's and the taps' procedures are sourced by the stages that use them.
 $(STAMPS)/erne_tl1.05_cts.sum: flow/erne_tl1/trunk.tcl flow/erne_tl1/taps.tcl
-$(STAMPS)/erne_tl1.07_eco.sum: flow/erne_tl1/taps.tcl
+# The ECO stage aims the taps, and the hold stage pads, on the previous
+# stage's wires as sign-off extracts them.
+$(STAMPS)/erne_tl1.07_eco.sum: flow/erne_tl1/taps.tcl $(TOP)/06_route.spef
+$(STAMPS)/erne_tl1.08_hold.sum: $(TOP)/07_eco.spef
+
+# WIRES AS SIGN-OFF EXTRACTS THEM
+# OpenROAD's extractor on a routed stage's DEF. The date in the file's header
+# is cleared, so that the stages that read it are redone for its content
+# alone.
+$(TOP)/%.spef: $(TOP)/%.odb flow/erne_tl1/extract.tcl $(BANK)/views_07_eco/tl1_bank.lef
+	EXTRACT_STAGE=$* openroad -threads $(TOP_THREADS) -no_splash -exit flow/erne_tl1/extract.tcl \
+	  > $(TOP)/logs/$*.extract.log 2>&1 || { tail -20 $(TOP)/logs/$*.extract.log; rm -f $@; exit 1; }
+	@test -s $@ || { echo "$@ was not written"; exit 1; }
+	sed -i '1,20s/^\*DATE .*/*DATE ""/' $@
 
 # A route whose overflow can't be read is no result.
 $(TOP)/06_route.odb: private stage_after = @$(call route_overflow,$(TOP)/logs/06_route.log,$(TOP)/reports/06_route.overflow) \
@@ -108,14 +122,21 @@ $(TOP)/06_route.odb: private stage_after = @$(call route_overflow,$(TOP)/logs/06
 cts-top: $(TOP)/05_cts.odb
 route-top: $(TOP)/06_route.odb
 eco-top: $(TOP)/07_eco.odb
+hold-top: $(TOP)/08_hold.odb
 
 # FINAL VIEWS
-# The database of the last stage is the final one.
-$(TOP)/final.def: $(TOP)/07_eco.odb
-	cp $(TOP)/07_eco.def $@
+# The database of the last stage is the final one. Its timing on its wires
+# as sign-off extracts them is recorded beside it.
+$(TOP)/final.def: $(TOP)/08_hold.odb $(TOP)/reports/08_hold.signoff_wires.summary
+	cp $(TOP)/08_hold.def $@
 
-$(TOP)/final.v: $(TOP)/07_eco.odb
-	cp $(TOP)/07_eco.v $@
+$(TOP)/final.v: $(TOP)/08_hold.odb
+	cp $(TOP)/08_hold.v $@
+
+$(TOP)/reports/08_hold.signoff_wires.summary: private PNR_THREADS := $(TOP_THREADS)
+$(TOP)/reports/08_hold.signoff_wires.summary: $(TOP)/08_hold.spef flow/erne_tl1/final_timing.tcl
+	TIMING_STAGE=08_hold $(call layout,flow/erne_tl1/final_timing.tcl,$(TOP)/logs/08_hold.final_timing.log)
+	@tail -1 $(TOP)/logs/08_hold.final_timing.log
 
 # GDS
 # The kit's cell layouts fill the standard cells and the routed partition's
@@ -152,7 +173,7 @@ signoff-top: final-top $(TOP)/power_sources.toml
 
 # VIEWS OF THE ROUTED TOP
 # LEF, Liberty for each corner and SPEF, one corner a session.
-$(STAMPS)/erne_tl1.views.sum: $(TOP)/07_eco.odb flow/erne_tl1/views.tcl $(TOP_FLOW) $(TOP_LATE_FLOW) \
+$(STAMPS)/erne_tl1.views.sum: $(TOP)/08_hold.odb flow/erne_tl1/views.tcl $(TOP_FLOW) $(TOP_LATE_FLOW) \
     $(BANK)/views_07_eco/tl1_bank_typical.lib $(TOOLS) FORCE
 	@scripts/stamp $@ $(filter-out FORCE,$^)
 

@@ -8,7 +8,7 @@ set names {SS slow TT typical FF fast}
 set views [file join $build_dir views]
 
 read_liberty [bank_routed_lib $corner]
-open_stage 07_eco $corner
+open_stage 08_hold $corner
 set ::clock_tree_built 1
 set port_drivers 0
 read_constraints $flow_sdc
