@@ -651,7 +651,8 @@ flow stage or check that covers them.
      - medium
      - Kept: the goals hold each copy and ``lite_clk`` against the top's
        mean at SS and FF, and the ECO stage chooses each tap's stages for
-       the worse corner on extracted wires. A finer last stage and a
+       the worse corner on sign-off's extraction of the routed wires. A
+       finer last stage and a
        per-tap limit are open.
      - ``make check-clocks``
    * - R60
@@ -698,7 +699,11 @@ flow stage or check that covers them.
      - Scan hops that cross taps share only the root, so the derates act on
        nearly the whole insertion (+1.0 to +3.7 ps of hold at FF).
      - low
-     - The ECO stage's 12 ps hold margin at FF covers them.
+     - The ECO stage's 12 ps hold margin at FF, on the layout tool's own
+       extraction, did not cover them: sign-off read such a hop at +1.9 ps
+       in release 1.3.1, as that extraction put the column taps 7 ps early.
+       The hold stage pads every end under 10 ps at FF on sign-off's
+       extraction of the routed wires.
      - sign-off ``slack``
    * - R66
      - The ``BUFx12`` delay stages cost about 0.24 mW.

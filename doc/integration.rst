@@ -68,16 +68,16 @@ release run).
      - 373.1 / 384.6 / 396.0
      - 247.0 / 258.6 / 266.2
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 253.7 / 263.8 / 274.4
-     - 181.9 / 188.2 / 194.8
+     - 253.7 / 263.8 / 274.2
+     - 181.9 / 188.2 / 194.7
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 323.1 / 328.6 / 337.2
-     - 209.6 / 212.8 / 218.0
+     - 343.3 / 348.9 / 357.7
+     - 223.0 / 226.3 / 231.5
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
      - 124.9 / 142.1 / 157.7
      - 80.2 / 92.9 / 105.4
 
-These are the figures of release 1.3.1, whose ``clk`` reaches the partitions
+These are the figures of release 1.3.2, whose ``clk`` reaches the partitions
 through a trunk of equal stages and whose gather delays 70 read scheduling
 flops on purpose (see Clock tree in the specification). A chip tree balanced
 to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF) must be rebalanced
@@ -87,10 +87,10 @@ FF on average. The chip must deliver ``clk`` and
 depend on the period: at 1.0 GHz ``clk`` at 1.000 ns and ``lite_clk`` at
 2.000 ns, at 1.1 GHz 0.909 and 1.818 ns, with the two pins' rising edges
 coinciding every second ``clk`` edge within the 8 ps of hold uncertainty.
-Inside the block, ``lite_clk`` reaches its flops 10.8 ps before the mean of
-the top's ``clk`` flops at SS and 15.2 ps before it at FF, within the
+Inside the block, ``lite_clk`` reaches its flops 9.5 ps after the mean of
+the top's ``clk`` flops at SS and 1.7 ps before it at FF, within the
 pair's timing at both grades. The flops of each copy are clocked between
--9.7 and -6.1 ps from the mean of the top's own flops at SS and between
+-9.7 and -6.2 ps from the mean of the top's own flops at SS and between
 +0.4 and +3.3 ps at FF. The flat figures above hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that drives each pin. The top's flow times each
 partition on the partition's own view, and the trunk's arrival at the
@@ -458,7 +458,7 @@ hand-off views.
      - ``final-bank``
    * - ``erne_tl1/erne_tl1.gds``
      - block layout, the partition's GDS merged in
-     - final (07_eco)
+     - final (08_hold)
      - ``final-top``
    * - ``*/LEVEL.lef``
      - abstract: pins, obstructions over the outline (top: M1 to M9, VDD

@@ -13,7 +13,7 @@ bus from its west edge to its east edge in two cycles.
 The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
 SRAM macros, and a 1.1 GHz grade of the same layout is signed off beside it
 (see Speed grades). The first estimate was about 202,000 placed cells;
-release 1.3.1 places 159,452 and 1,848 spare cells (see Cells from synthesis
+release 1.3.2 places 159,509 and 1,848 spare cells (see Cells from synthesis
 to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
@@ -60,12 +60,12 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own (48,924 placed and 504 spares in release 1.3.1)
+     - 18,000 of its own (48,981 placed and 504 spares in release 1.3.2)
      - ``signoff/erne_tl1.limits.toml`` (both grades)
    * - partition
      - ``tl1_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 23,000 each (13,816 placed and 168 spares in release 1.3.1)
+     - 23,000 each (13,816 placed and 168 spares in release 1.3.2)
      - ``signoff/tl1_bank.limits.toml``, ``signoff/tl1_bank_1100.limits.toml``
 
 * The top is configured by ``design.json`` and the partition by
@@ -1415,11 +1415,12 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts of release 1.3.1 hold 13,816 cells and 168 spares in each
-partition and 48,924 cells and 504 spares in the top, 159,452 cells and
+The layouts of release 1.3.2 hold 13,816 cells and 168 spares in each
+partition and 48,981 cells and 504 spares in the top, 159,509 cells and
 1,848 spares in all, against 12,057 and 31,234 synthesized (``make
 size-breakdown`` on the release run; the top's synthesis count leaves out the
-eight partition boxes). Release 1.3 placed 13,816 and 49,138, 159,666 in
+eight partition boxes). Release 1.3.1 placed 13,816 and 48,924, 159,452 in
+all, release 1.3 placed 13,816 and 49,138, 159,666 in
 all, release 1.2 166,488, release 1.1 160,801 and release 1.0 199,795. Scan adds no cell, since
 every flop is swapped for its scan twin under the same name. Synthesized
 gates without a name of their own are counted with the unit whose registers
@@ -1429,38 +1430,38 @@ they feed.
    :header-rows: 1
 
    * - Group
-     - Partition, 1.3.1 (1.2)
-     - Top, 1.3.1 (1.3)
+     - Partition, 1.3.2 (1.2)
+     - Top, 1.3.2 (1.3.1)
    * - synthesized, kept
      - 11,906 (11,896)
-     - 30,244 (29,941)
+     - 30,244 (30,244)
    * - clock tree
      - 368 (426)
-     - 1,420 (1,402)
+     - 1,421 (1,420)
    * - hold buffers
      - 130 (995)
-     - 1,611 (1,787)
+     - 1,668 (1,611)
    * - port buffers
      - 517 (517)
-     - 1,407 (1,420)
+     - 1,407 (1,407)
    * - repair buffers
      - 657 (638)
-     - 13,207 (13,252)
+     - 13,206 (13,207)
    * - repair logic
      - 111 (126)
-     - 999 (1,300)
+     - 999 (999)
    * - tie cells
      - 127 (127)
      - 36 (36)
    * - placed cells
      - 13,816 (14,725)
-     - 48,924 (49,138)
+     - 48,981 (48,924)
    * - spare cells
      - 168
      - 504
    * - taps / end caps / fillers
      - 384 / 632 / 71,103
-     - 2,952 / 7,120 / 1,009,119
+     - 2,952 / 7,120 / 1,008,981
 
 In release 1.2 the partition's hold buffers rose to 995, 467 of them on the
 data stage's paths. The cause was the RAM clock buffers, hung on the tree
@@ -1470,7 +1471,7 @@ ends that miss the margin, and the partition takes 130, 103 of them on the
 partition's own cells outside its units (see Clock tree and the run records
 of release 1.3). At the
 top, the clock tree counts the trunk, its taps, their delay stages and the
-24 useful-skew buffers (1,420 cells). The analysis below is release 1.1's.
+24 useful-skew buffers (1,421 cells). The analysis below is release 1.1's.
 
 In release 1.1, at the top the 18,729 added cells went as follows:
 
@@ -1820,8 +1821,12 @@ stage adds about 20 ps at SS and scales between corners as the trunk does.
 Stages go in while they bring the worse of SS and FF nearer to the
 partitions' mean register arrival: each copy's pin arrival plus the
 partition's own mean insertion. The clock stage does this on estimated
-wires, and the ECO stage again on extracted wires, where it adds or removes
-stages and routes them.
+wires, and the ECO stage again on the routed wires as sign-off extracts them
+(OpenROAD's extractor with the kit's rules), where it adds or removes stages
+and routes them. The layout tool's own extraction put the clock at the top's
+registers 7.7 ps earlier at FF than sign-off's in release 1.3.1 on average,
+5.1 ps of it on the worst hold path lying on the trunk's wire to the column2
+tap, so taps aimed on it missed at sign-off.
 
 Useful skew
 ~~~~~~~~~~~
@@ -1847,17 +1852,17 @@ the partitions' read pins), so their clock is delayed on purpose:
 ~~~~~~~~~~~~
 
 ``lite_clk``'s 128 registers sit in the north strip. The ``clk`` registers
-they exchange data with are mostly ``u_scoreboard``'s in the spine (the
-ends of ``lite_clk`` paths) and the event counters in the north strip (the
-starts of paths into ``lite_clk``), on the column taps and the north tap.
-Its path takes the same stages as the ``clk`` path to the north strip: a
-root ``BUFx12`` at its port, a tap ``BUFx12`` and the builder's leaves, with
-delay stages of the same cell in front of the tap. It is delayed to the same
-target as every ``clk`` tap, the partitions' mean, which is also the mean
-that every ``clk`` tap is held to, on estimated wires at the clock stage and
-on extracted wires in the ECO stage. It needs more stages than the ``clk``
-taps because its port stands beside its registers, while ``clk`` comes up
-240 um from the south edge.
+they exchange data with are mostly ``u_scoreboard``'s in the spine (the ends
+of ``lite_clk`` paths) and the event counters in the north strip (the starts
+of paths into ``lite_clk``), on the column taps and the north tap. Its path
+takes the same stages as the ``clk`` path to the north strip: a root
+``BUFx12`` at its port, a tap ``BUFx12`` and the builder's leaves, with delay
+stages of the same cell in front of the tap. It is delayed to the same target
+as every ``clk`` tap, the partitions' mean, which is also the mean that every
+``clk`` tap is held to, on estimated wires at the clock stage and on
+sign-off's extraction of the routed wires in the ECO stage. It needs more
+stages than the ``clk`` taps because its port stands beside its registers,
+while ``clk`` comes up 240 um from the south edge.
 
 Partition
 ~~~~~~~~~
@@ -1899,7 +1904,7 @@ Partition
 Figures
 ~~~~~~~
 
-.. list-table:: Release 1.3.1 (ps)
+.. list-table:: Release 1.3.2 (ps)
    :header-rows: 1
 
    * - Figure
@@ -1919,12 +1924,12 @@ Figures
      - 247.0 / 258.6 / 266.2
      -
    * - each copy's flops against the top's own, mean
-     - -9.7 to -6.1
+     - -9.7 to -6.2
      - +0.4 to +3.3
      - within 10
    * - ``lite_clk`` at its flops against the top's ``clk`` flops, mean
-     - -10.8
-     - -15.2
+     - +9.5
+     - -1.7
      - within 10
    * - partition alone from its pin, min / mean / max (spread)
      - 124.9 / 142.1 / 157.7 (32.8)
@@ -1935,20 +1940,22 @@ Figures
      - 41.7
      - 60 to 70 at SS
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 253.7 / 263.8 / 274.4
-     - 181.9 / 188.2 / 194.8
+     - 253.7 / 263.8 / 274.2
+     - 181.9 / 188.2 / 194.7
      -
 
 The mean insertion misses its goal of 326.6 ps, release 1.2's figure: the
 trunk's four stages over wires of the least width bring the pins at 183.8 to
 187.3 ps on sign-off's parasitics, and the partition's own mean of 142.1 ps
 comes on top. The top's own flops come 5.4 ps later than in release 1.3
-(339.4 ps against 334.0), on leaves that the builder made for the new
-placement, which puts the spread at 53.9 ps against its goal of 50 and
-``lite_clk`` 10.8 ps early at SS and 15.2 ps at FF against 10. ``lite_clk``'s
-delay stages are cells and its partners ride the wire-heavy trunk, so it
-comes earlier at FF. The clock tree power at TT, 14.79 mW, misses its goal
-of 13.22 mW. All four are open (run record of release 1.3.1).
+(339.4 ps against 334.0), on leaves that the builder made for release
+1.3.1's placement, which puts the spread at 53.9 ps against its goal of 50.
+``lite_clk``'s delay stages are cells and its partners ride the wire-heavy
+trunk, so it comes earlier at FF than at SS: aimed on sign-off's extraction,
+its tap took an eleventh stage and sits +9.5 ps from the top's ``clk`` flops
+at SS and -1.7 ps at FF. The clock tree power at TT, 14.79 mW, misses its
+goal of 13.22 mW. The three misses are open (run record of release
+1.3.2).
 
 The figures are those of the clock figures report on the final layouts with
 sign-off's parasitics (``make handoff``, ``clocks/``), without derates, each
@@ -2096,7 +2103,10 @@ at FF to 12 ps, paths between ``lite_clk`` and ``clk`` to 10 ps more. Sign-off's
 top run takes its reference register near the mean on its own parasitics,
 and read hold below the flow by up to 12 ps on the AXI4 read port's ready
 input and by 7 ps on a ``lite_clk`` to ``clk`` path before these margins (run
-record of release 1.3, Trials).
+record of release 1.3, Trials). The ECO stage repairs on the layout tool's
+own extraction. A last stage (``08_hold``) reads the ECO stage's wires as
+sign-off extracts them and pads every end under 10 ps at FF with the kit's
+delay cells at its load pin; only the padded nets are routed again.
 
 At the top-level ports the external delays leave the following for the path
 inside, after 30 ps of uncertainty.
