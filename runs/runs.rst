@@ -740,3 +740,58 @@ cells. Rows whose runs could not be repeated say so.
      - 49,428 (504 spares)
      - 7,617
      - release 1.3.1
+   * - 1.3.2: taps aimed and hold padded on sign-off's wires (top)
+     - top
+     - hold stage, on sign-off's extraction at 0.909 ns
+     - +39.4
+     - 0
+     - +10.5
+     - 0 / 0
+     - 0
+     - 49,485 (504 spares)
+     - 7,915
+     - release 1.3.2, Change
+   * - release 1.3.2, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--record``
+     - +180.0
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.2
+   * - release 1.3.2, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--record``
+     - +110.9
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.2
+   * - release 1.3.2, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record``: open on the power goal
+     - +98.4
+     - 0
+     - +10.5
+     - 0 / 0
+     - 0
+     - 49,485 (504 spares)
+     - 7,621
+     - release 1.3.2
+   * - release 1.3.2, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--record``
+     - +39.5
+     - 0
+     - +10.5
+     - 0 / 0
+     - 0
+     - 49,485 (504 spares)
+     - 7,621
+     - release 1.3.2
