@@ -13,27 +13,27 @@ metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.3.1, open on six goals.** Release 1.3.1 mends two faults
-of the top's ports: the skid queues' ready rose a cycle late after a quad of
+**Status: release 1.3.2: `tl1_bank`, `tl1_bank_1100` and the top's
+1.1 GHz grade `erne_tl1_1100` give SIGNOFF PASS; `erne_tl1` at 1.0 GHz gives
+SIGNOFF OPEN on its power goal alone.** Release 1.3.1 mended two faults of
+the top's ports (the skid queues' ready rose a cycle late after a quad of
 several crossbar cycles, and the raw resets reached internal registers
-through `port_open`. The top is laid out again, with useful skew on the
-gather's read scheduling registers (see Useful skew in the specification).
-The partition is release 1.3's. In the release run from a fresh clone with
-an empty build folder (commit `ab64199`), `tl1_bank` and `tl1_bank_1100`
-gave SIGNOFF PASS, and `erne_tl1` gave SIGNOFF FAIL on its hold goal
-(+1.9 ps at FF against +6.8), which was not yet listed open. With the hold
-goal listed (commit `a81c8c5`, which changes only `signoff/pending` and a
-make dependency), both top runs were repeated on the same layouts:
-`erne_tl1` gave SIGNOFF OPEN on its power (195.86 mW against 194.2) and hold
-goals, and `erne_tl1_1100` SIGNOFF OPEN on its hold goal. Neither top grade
-of release 1.3.1 is signed off. The own checks ran on the same build at
-`1c9013e`, which teaches the size breakdown the new buffers. Every own check
-passed except `make check-clocks`, which misses four clock goals, and `make
-check-flat-timing`, which misses the hold goal on the same hops as sign-off;
-both are listed in `signoff/pending` (record in
-`runs/2026-12-22-release-1.3.1.rst`). Release 1.3 is commit `0b828ff`,
-release 1.2 `fcb4740`, release 1.1 `d74a83a` and release 1.0 `df08d7b`; each
-builds from its commit as before, and the repository carries no tag.
+through `port_open`) and laid the top out again, which left its hold goal
+missed at +1.9 ps. Release 1.3.2 keeps that RTL, the partition and the top's
+route, and closes the top's last steps on the routed wires as sign-off
+extracts them: the ECO stage aims the clock taps on them, and a new hold
+stage pads the ends under 10 ps at FF. The release figures come from the
+clone of release 1.3.1's run brought to commit `6c393bf`, where make redid
+the top from its ECO stage; every level and grade was signed off again with
+`--record`, and the own checks ran on the same build (record in
+`runs/2026-12-23-release-1.3.2.rst`). The top's power at 1.0 GHz is
+195.88 mW against the goal of 194.2, so that configuration is not signed
+off. Every own check passed except `make check-clocks`, which misses three
+clock goals; both are listed in `signoff/pending`. Release 1.3.1's figures
+are in `runs/2026-12-22-release-1.3.1.rst` (commit `ab64199`). Release 1.3
+is commit `0b828ff`, release 1.2 `fcb4740`, release 1.1 `d74a83a` and
+release 1.0 `df08d7b`; each builds from its commit as before, and the
+repository carries no tag.
 
 The RTL changes only for a failing test or check (see RTL freeze in the
 specification). The die is
@@ -45,38 +45,37 @@ in `runs/top_trunk.png`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3.1 on commit `ab64199`, the
-top's sign-off repeated at `a81c8c5` with the same figures (record
-in `runs/2026-12-22-release-1.3.1.rst`, excerpts in `runs/excerpts/`); each
-row names the run or check that gave it. Release 1.3's figures are in the
+Every figure comes from the release run of 1.3.2 on commit `6c393bf` (record
+in `runs/2026-12-23-release-1.3.2.rst`, excerpts in `runs/excerpts/`); each
+row names the run or check that gave it. Release 1.3.1's figures are in the
 same record. The 1.1 GHz grade runs `clk` at 0.909 ns and `lite_clk` at
 1.818 ns with the same port budgets in absolute terms (see Speed grades in
 the specification).
 
 | Target | Limit (goal of 1.3) | 1.0 GHz part | 1.1 GHz grade | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +97.8 ps | +110.9 / +41.5 ps | sign-off `slack` and `goals` |
-| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / **+1.9 ps, missed** | +8.3 / **+1.9 ps, missed** | sign-off `slack` and `goals` |
+| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +98.4 ps | +110.9 / +39.5 ps | sign-off `slack` and `goals` |
+| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +10.5 ps | +8.3 / +10.5 ps | sign-off `slack` and `goals` |
 | Period | 1.000 / 0.909 ns (`lite_clk` 1.818) | 1.000 ns | 0.909 / 1.818 ns | sign-off `goals` (`period_ns`) |
-| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +105.5 / **+1.9 ps, hold missed** | +41.5 / **+1.9 ps, hold missed** | `make check-flat-timing CHECK_STAGE=final` |
-| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +50.7 ps | (same mode) | same, mode `shift_enable` |
-| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan (scan 10 ps over) | all over; scan +15.6 ps (`u_bank6/scan_in[3]`) | (hold: no change) | same, modes `func` and `shift` |
-| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 3.5 / 2.9 ps | same layout | `make check-clocks` |
-| Each copy's flops against the top's, SS / FF | (within 10 ps) | -9.7 to -6.1 / +0.4 to +3.3 ps | same layout | `make check-clocks` |
-| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | **-10.8 / -15.2 ps, missed** | same layout | `make check-clocks` |
+| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +104.2 / +8.4 ps | +39.4 / +8.4 ps | `make check-flat-timing CHECK_STAGE=final` |
+| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +51.0 ps | (same mode) | same, mode `shift_enable` |
+| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan (scan 10 ps over) | all over; scan +15.8 ps (`u_bank6/scan_in[3]`) | (hold: no change) | same, modes `func` and `shift` |
+| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 3.4 / 2.8 ps | same layout | `make check-clocks` |
+| Each copy's flops against the top's, SS / FF | (within 10 ps) | -9.7 to -6.2 / +0.4 to +3.3 ps | same layout | `make check-clocks` |
+| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | +9.5 / -1.7 ps | same layout | `make check-clocks` |
 | Register spread / mean insertion of the balanced tree, SS | (≤ 50 / ≤ 326.6 ps) | **53.9 / 333.1 ps, missed** | same layout | `make check-clocks` |
 | Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.79 mW, missed** | | `make check-clocks` |
 | Static IR drop per rail (VDD / VSS), partition | 0.8% | 0.47% / 0.40% | 0.51% / 0.44% | sign-off `ir` |
 | Static IR drop per rail (VDD / VSS), top | 1.6% | 1.22% / 1.34% | 1.34% / 1.47% | sign-off `ir` |
 | Combined IR drop at 1.25 times the workload's power | 3% | 2.06% / 2.02% | 2.27% / 2.22% | `make check-ir-combined` |
 | Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.9 mW, missed** (18.87 a partition) | 215.3 mW (20.74 a partition) | sign-off `power` and `goals` |
-| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,611 top | same layout | `make check-size CHECK_STAGE=final` |
+| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,668 top | same layout | `make check-size CHECK_STAGE=final` |
 | SLVT share of cells | ≤ 35% | 4.3% partition, 27.1% top, 11.3% flat | same layout | `make check-vt CHECK_STAGE=final` |
 | Hit latency, uncontended | ≤ 16 cycles | 12 cycles | 12 cycles | testbench run `latency` |
 | Hit throughput, sustained | 1 quad per cycle | 1.000 | 1.000 | testbench run `workload` |
 | Hits with k pixels on one bank, streamed | one quad every k cycles | 0.500 / 0.333 / 0.250 for k = 2 / 3 / 4 | same | testbench run `conflicts` |
 | Raw resets reach only their synchronizers and the port pins | (specification) | passed | same layout | `make check-reset-reach CHECK_STAGE=final` |
-| Placed cells | about 202,000 | 159,452 and 1,848 spares | same layout | `make size-breakdown` |
+| Placed cells | about 202,000 | 159,509 and 1,848 spares | same layout | `make size-breakdown` |
 | Utilization over all levels | 53% ± 3 | 50.5% | same layout | `make check-utilization CHECK_STAGE=final` |
 | Coverage, lines and branches | ≥ 90% | 100% / 100% at both levels | same RTL | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition); 30 of 30, 19 of 20 (top), both grades | | sign-off `mutants` |
@@ -85,60 +84,63 @@ The placed-cell estimate of 202,000 is not reached: the design as specified
 synthesizes to fewer cells (see Cells from synthesis to layout in the
 specification). No cell was added to reach a size.
 
-## Closed in release 1.3.1
+## Closed in release 1.3.2
 
-- The skid queues' ready (`quad_in_ready`, `s_axil_awready`, `s_axil_wready`,
-  `s_axil_arready`) stays high while the queue and the port register will
-  hold at most one transfer after the cycle. Hits with k pixels on one bank
-  now go in at one quad every k cycles (0.500, 0.333 and 0.250 for k = 2, 3
-  and 4, against 0.400, 0.286 and 0.222 in release 1.3), checked in the
-  `conflicts` run.
-- `port_open` drives only the ports' valid and ready pins, so each raw reset
-  reaches no register but its synchronizer's stages. Sign-off's crossing
-  check stops at a clear pin and passed on release 1.3 as well, so `make
-  check-reset-reach` stands in for it (a `tool:` row in `signoff/pending`);
-  it failed on release 1.3's netlist and passes on this one.
-- The gather's read scheduling registers take two buffers of useful skew,
-  which brought the top at 909 ps from -10.6 to +42.2 ps in the flow.
+- The top's hold goal: +10.5 ps at FF at both grades (release 1.3.1: +1.9),
+  and +8.4 ps in flat timing. The layout tool's extraction had put the clock
+  at the top's registers 7.7 ps earlier at FF than sign-off's on average. A make rule now extracts each routed stage of the top as
+  sign-off does (OpenROAD's extractor with the kit's rules, see
+  [tools/README.rst](tools/README.rst)); the ECO stage aims the taps on it,
+  and the new hold stage `08_hold` pads the 16 ends under 10 ps at FF.
+- `lite_clk` against the top's `clk` flops: +9.5 ps at SS and -1.7 ps at FF
+  (release 1.3.1: -10.8 and -15.2), as its tap took an eleventh stage when
+  aimed on those wires.
 
-Release 1.3 gave the top a designed clock trunk and took the partition's
-hold buffers to 130 a copy. Releases 1.2 to 1.0 closed the 1.1 GHz grade,
-the spare cells and the top's drop (1.2), the hold and clock costs and the
-hand-off views and SDC (1.1), and the first whole sign-off (1.0); their
-records are in `runs/`.
+Release 1.3.1 mended the top's two port faults: the skid queues' ready
+(`quad_in_ready`, `s_axil_awready`, `s_axil_wready`, `s_axil_arready`) now
+stays high while the queue and the port register will hold at most one
+transfer after the cycle, so hits with k pixels on one bank go in at one
+quad every k cycles (the `conflicts` run), and `port_open` drives only the
+ports' valid and ready pins, so each raw reset reaches no register but its
+synchronizer's stages (`make check-reset-reach`). It also gave the gather's
+read scheduling registers two buffers of useful skew. Release 1.3 gave the
+top a designed clock trunk and took the partition's hold buffers to 130 a
+copy. Releases 1.2 to 1.0 closed the 1.1 GHz grade, the spare cells and the
+top's drop (1.2), the hold and clock costs and the hand-off views and SDC
+(1.1), and the first whole sign-off (1.0); their records are in `runs/`.
 
 ## Open items
 
-- Hold at the top reads +1.9 ps at FF against the goal of +6.8 (the limit
-  of 0 is met) at both grades, on three scan hops from the gather's output
-  register into texel registers behind other clock gates, which sign-off
-  reads 8.7 ps below the flow's extracted timing. A larger ECO hold margin
-  on such hops was not tried (`signoff/pending`).
-- Power at 1.0 GHz: 195.86 mW against the goal of 194.2 (release 1.3:
-  195.74, release 1.2: 194.20). The top's clock tree takes 1.13 mW more with
-  the trunk, the taps' delay stages and six leaf trees; three attempts in
-  release 1.3 missed it (`signoff/pending`).
-- The clock figures miss four goals: `lite_clk` is 10.8 ps early at SS
-  and 15.2 ps at FF against 10, the register spread of the balanced tree is
-  53.9 ps against 50, the mean insertion 333.1 ps against 326.6 and the
-  clock tree power 14.79 mW against 13.22. The top's own flops come 5.4 ps
-  later than in release 1.3 on the leaves that the builder made for the
-  new placement (`signoff/pending`).
+- Power at 1.0 GHz: 195.88 mW against the goal of 194.2 (release 1.3.1:
+  195.86, release 1.3: 195.74, release 1.2: 194.20). The top's clock tree
+  takes 1.13 mW more with the trunk, the taps' delay stages and six leaf
+  trees; three attempts in release 1.3 missed it (`signoff/pending`). This
+  keeps `erne_tl1` at SIGNOFF OPEN.
+- The clock figures miss three goals: the register spread of the balanced
+  tree is 53.9 ps against 50 (the latest are gated texel registers of the
+  gather on the column2 tap), the mean insertion 333.1 ps against 326.6 and
+  the clock tree power 14.79 mW against 13.22 (`signoff/pending`).
+- The taps move in whole stages of about 20 ps at SS; on sign-off's wires
+  the south tap sits 15.8 ps early at FF, and `lite_clk` sits +9.5 ps from
+  the top's `clk` flops at SS, near its 10 ps.
+- The ECO stage still repairs on the layout tool's own extraction, with
+  margins found for it; only the taps' aim and the hold stage read
+  sign-off's wires.
 - Sign-off's crossing check stops at a clear pin, so it cannot judge where a
-  raw reset reaches through a synchronizer's stages; `make
-  check-reset-reach` stands in (`signoff/pending`).
-- The flow's ECO stage and the clock report read `lite_clk` 4 to 5 ps
-  apart, and sign-off's top run reads hold up to 12 ps below the flow on
-  some ends; the ECO's margins cover the inputs but not the gated scan hops
-  above.
+  raw reset reaches through a synchronizer's stages. Tried again in this
+  release on a DEF with `u_lite_regs.enable` fed from the synchronizer's
+  second stage, it still passed; `make check-reset-reach` stands in
+  (`signoff/pending`). It covers only the top's two reset ports.
 - The top's longest paths cross the middle channel where the placer puts
-  scoreboard registers in the north strip. Useful skew covers them; the
-  placement itself was not changed.
+  scoreboard registers in the north strip. Useful skew covers them (a
+  fixed two stages); the placement itself was not changed.
 - The top's long runs keep the router's layers (two attempts on M6 and M7
   in release 1.1 left 229,631 and 32 routing markers).
 - Mutants that sign-off's benches leave alive, the C2 hold model's limits,
   and the RAMs' typical-only view, as in release 1.1 (see its record).
 - The kit has neither an LVS deck nor antenna rules.
+- The release figures come from the clone of release 1.3.1's run, with the
+  top redone from its ECO stage by content, not from a fresh clone.
 
 ## Building
 
@@ -167,10 +169,11 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes. In the release run of 1.3.1, on 15 cores with
-four jobs a sign-off run, the partition took about a minute from RTL to its
-routed layout and the top about ten; each top sign-off took 70 minutes, and
-about 75 with the two grades side by side.
+inputs' content changes. On 15 cores with four jobs a sign-off run, the
+partition took about a minute from RTL to its routed layout and the top
+about ten (release 1.3.1); in release 1.3.2 the top's ECO and hold stages,
+their three extractions and the GDS took about ten minutes, and the two top
+sign-offs, side by side, 66 and 73 minutes.
 
 ## Layout of the repository
 
