@@ -131,6 +131,13 @@ stage's 16. By the unit they feed: ``u_lite_regs`` +17, ``u_gather`` +11,
 setup is set by the same scan input as in 1.3.1 (``scan_in[5]`` to
 ``u_bank1/scan_in[1]``).
 
+The three configurations that passed were then run with ``--release``
+(``--out build/signoff-release/NAME``, after the own checks): SIGNOFF PASS
+for ``tl1_bank`` (30 checks), ``tl1_bank_1100`` (30) and ``erne_tl1_1100``
+(31). ``erne_tl1`` was not, since its power goal is open and the release
+bars allow nothing open; ``runs/excerpts/erne_tl1-release.txt`` is still
+release 1.3's.
+
 Own checks
 ----------
 

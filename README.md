@@ -25,7 +25,8 @@ extracts them: the ECO stage aims the clock taps on them, and a new hold
 stage pads the ends under 10 ps at FF. The release figures come from the
 clone of release 1.3.1's run brought to commit `6c393bf`, where make redid
 the top from its ECO stage; every level and grade was signed off again with
-`--record`, and the own checks ran on the same build (record in
+`--record`, and the own checks ran on the same build; the three that
+passed also pass `signoff run --release` (record in
 `runs/2026-12-23-release-1.3.2.rst`). The top's power at 1.0 GHz is
 195.88 mW against the goal of 194.2, so that configuration is not signed
 off. Every own check passed except `make check-clocks`, which misses three
