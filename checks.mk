@@ -211,7 +211,7 @@ check-clocks:
 # BAD INPUTS
 CHECK_FAULTS := $(CHECK_OUT)/faults
 CHECK_FAULT_NAMES := scan xprop vt utilization channels flat-timing scan-enable partition-inputs ir-combined size \
-  grade-designs clocks clocks-rows reset-reach
+  grade-designs clocks clocks-rows clocks-skewed reset-reach
 fault_says_scan := ^FAULT (the chains hold|chain [0-9]+)
 fault_says_xprop := ^FAULT m_axi_arvalid is unknown
 fault_says_reset-reach := ^FAULT lite_rst_n reaches u_lite_regs.enable.* pin D
@@ -226,6 +226,7 @@ fault_says_size := ^FAULT tl1_bank: [0-9]+ hold buffers, more than 100
 fault_says_grade-designs := ^FAULT .*/tl1_bank_1100.json differs from designs/tl1_bank.json
 fault_says_clocks := ^FAULT slow: partition clk pins spread is 7.0 ps
 fault_says_clocks-rows := ^FAULT .*/clocks.csv has no trunk section at slow
+fault_says_clocks-skewed := ^FAULT slow: spread over all registers is 108.4 ps
 
 .PHONY: $(addprefix fault-,$(CHECK_FAULT_NAMES))
 
@@ -311,6 +312,13 @@ fault-grade-designs:
 # after the earliest pin at SS.
 fault-clocks:
 	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=tests/cases/clocks/clocks.csv \
+	  CHECK_POWER_SPLIT=tests/cases/clocks/erne_tl1.power.csv
+
+# Figures that meet every clock goal, but for one flop behind a useful-skew
+# buffer that arrives 60 ps after every other register at SS, in a table
+# whose flops row leaves it out.
+fault-clocks-skewed:
+	$(MAKE) --no-print-directory check-clocks CHECK_CLOCKS=tests/cases/clocks-skewed/clocks.csv \
 	  CHECK_POWER_SPLIT=tests/cases/clocks/erne_tl1.power.csv
 
 # The same figures without the trunk rows, which release 1.2's table lacks.

@@ -55,6 +55,21 @@ class Figures:
         self.path = path
         self.rows = rows
 
+    # The row of an item, or None where an item that is not needed has none.
+    # A row's count and figures must be numbers.
+    def row(self, section, corner, clock, item, needed=True):
+        if not any(row["section"] == section and row["corner"] == corner for row in self.rows):
+            raise BadInput(f"{self.path} has no {section} section at {corner}")
+        for row in self.rows:
+            if (row["section"], row["corner"], row["clock"], row["item"]) == (section, corner, clock, item):
+                for column in ("registers", "min_ps", "mean_ps", "max_ps"):
+                    if row[column] == "":
+                        raise BadInput(f"{self.path}: {section} {clock} {item} at {corner} gives no {column}")
+                return row
+        if needed:
+            raise BadInput(f"{self.path} has no {section} row for {clock} {item} at {corner}")
+        return None
+
     def get(self, section, corner, clock, item, column):
         if not any(row["section"] == section and row["corner"] == corner for row in self.rows):
             raise BadInput(f"{self.path} has no {section} section at {corner}")
@@ -73,8 +88,8 @@ def main():
     parser.add_argument("--pin-spread-ps", type=float, required=True)
     parser.add_argument("--copy-offset-ps", type=float, required=True)
     parser.add_argument("--lite-offset-ps", type=float, required=True)
-    parser.add_argument("--spread-ps", type=float, required=True, help="over all registers at SS")
-    parser.add_argument("--insertion-ps", type=float, required=True, help="mean over all registers at SS")
+    parser.add_argument("--spread-ps", type=float, required=True, help="over all flops of clk at SS")
+    parser.add_argument("--insertion-ps", type=float, required=True, help="mean over all flops of clk at SS")
     parser.add_argument("--clock-tree-mw", type=float, required=True)
     args = parser.parse_args()
 
@@ -90,10 +105,6 @@ def main():
                             ("pin", "clk", instance, "offset_ps"), args.copy_offset_ps, True))
         targets.append(("lite_clk mean against clk over the top flops", corner,
                         ("offset", "lite_clk", "top_flops_vs_clk", "offset_ps"), args.lite_offset_ps, True))
-    targets.append(("spread over all registers", SLOW, ("insertion", "clk", "flops", "spread_ps"), args.spread_ps,
-                    False))
-    targets.append(("mean insertion over all registers", SLOW, ("insertion", "clk", "flops", "mean_ps"),
-                    args.insertion_ps, False))
 
     faults, lines = [], []
     try:
@@ -115,6 +126,36 @@ def main():
             if missed:
                 faults.append(f"{corner}: {name} is {shown} ps, {'not within' if either_way else 'more than'} "
                               f"{limit:g} ps")
+
+    # ALL REGISTERS
+    # The spread and the mean at SS count every flop of clk. Flops whose clock
+    # is delayed on purpose (useful skew) also have a row of their own,
+    # skewed_flops; a flops row that leaves any of them out is a fault, and
+    # the spread is taken over both rows, so that a table that leaves them
+    # out still gives the true spread.
+    if figures:
+        try:
+            flops = figures.row("insertion", SLOW, "clk", "flops")
+            skewed = figures.row("insertion", SLOW, "clk", "skewed_flops", needed=False)
+            low, high = flops["min_ps"], flops["max_ps"]
+            if skewed:
+                if not (low <= skewed["min_ps"] and high >= skewed["max_ps"]
+                        and flops["registers"] >= skewed["registers"]):
+                    faults.append(f"{SLOW}: the flops row ({flops['registers']:.0f} registers, {low:.1f} to "
+                                  f"{high:.1f} ps) leaves out delayed flops of the skewed_flops row "
+                                  f"({skewed['registers']:.0f}, {skewed['min_ps']:.1f} to {skewed['max_ps']:.1f} ps)")
+                low, high = min(low, skewed["min_ps"]), max(high, skewed["max_ps"])
+            for name, value, limit in (("spread over all registers", high - low, args.spread_ps),
+                                       ("mean insertion over all registers", flops["mean_ps"], args.insertion_ps)):
+                missed = value > limit
+                lines.append((name, SLOW, f"{value:.1f}", f"at most {limit:g} ps", "missed" if missed else "met"))
+                if missed:
+                    faults.append(f"{SLOW}: {name} is {value:.1f} ps, more than {limit:g} ps")
+            if skewed:
+                lines.append(("of which delayed on purpose", SLOW, f"{skewed['registers']:.0f}",
+                              f"{skewed['min_ps']:.1f} to {skewed['max_ps']:.1f} ps", "counted"))
+        except BadInput as fault:
+            faults.append(str(fault))
 
     # CLOCK TREE POWER
     # Only the top's split counts the partitions, so a table without their

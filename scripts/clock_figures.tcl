@@ -112,8 +112,9 @@ foreach line [split $annotation \n] {
 
 # REGISTERS
 # Clock pins by clock, each kept with its instance and its kind: flop, RAM,
-# clock gate or partition. Flops behind the top's useful-skew buffers
-# (read_skew_*) are delayed on purpose and count apart from the tree.
+# clock gate or partition. Flops behind a useful-skew buffer (read_skew_*)
+# are also of the kind skewed, so that they have a row of their own; every
+# row of flops counts them.
 set registers {}
 foreach clock [lmap clock [all_clocks] { get_name $clock }] {
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -149,13 +150,13 @@ proc add_row {section clock name values} {
   lappend rows [format "%s,%s,%s,%s,%d,%.1f,%.1f,%.1f" $section $corner $clock $name [llength $values] $early $mean $late]
 }
 
-# Arrivals at one kind of register within a scope: the whole block, the
-# top's own registers, every partition or one copy.
-proc arrivals {clock kind scope} {
+# Arrivals at the registers of some kinds within a scope: the whole block,
+# the top's own registers, every partition or one copy.
+proc arrivals {clock kinds scope} {
   set values {}
   dict for {cell entry} $::registers {
     lassign $entry owner found pin early late
-    if {$owner ne $clock || $found ne $kind} continue
+    if {$owner ne $clock || $found ni $kinds} continue
     switch $scope {
       all {}
       top { if {[string first / $cell] >= 0} continue }
@@ -175,10 +176,11 @@ switch $session {
     foreach clock {clk lite_clk} {
       set slew [get_property [get_ports $clock] slew_max_rise]
       lappend rows [format "clock_pin,%s,%s,%s,0,0.0,0.0,0.0,%.1f" $corner $clock $clock $slew]
-      add_row insertion $clock flops [arrivals $clock flop all]
-      add_row insertion $clock top_flops [arrivals $clock flop top]
+      add_row insertion $clock flops [arrivals $clock {flop skewed} all]
+      add_row insertion $clock top_flops [arrivals $clock {flop skewed} top]
       if {$clock eq "clk"} {
-        add_row insertion $clock skewed_flops [arrivals $clock skewed all]
+        set skewed [arrivals $clock skewed all]
+        if {[llength $skewed]} { add_row insertion $clock skewed_flops $skewed }
         add_row insertion $clock rams [arrivals $clock ram all]
         add_row insertion $clock partition_flops [arrivals $clock flop partitions]
         foreach instance $bank_instances {
@@ -188,7 +190,7 @@ switch $session {
     }
   }
   bank {
-    add_row partition clk flops [arrivals clk flop all]
+    add_row partition clk flops [arrivals clk {flop skewed} all]
     add_row partition clk rams [arrivals clk ram all]
   }
 }
