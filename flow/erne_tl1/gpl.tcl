@@ -5,8 +5,118 @@ read_constraints $flow_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook gpl
 
+# STRIPS
+# Global placement spreads cells over the partitions as if these were open,
+# and some of the spine's registers, with logic of theirs, end up in the
+# north and south strips; every path through them then crosses a partition
+# to the spine and back. The scoreboard's registers feed the gather's read
+# scheduling registers through the release logic, the top's longest paths,
+# and about 180 of them stood in the strips. After the first pass each strip
+# becomes a region whose members are the cells that the pass put there, less
+# those bound for the spine: the registers and clock gates of the spine's
+# units in the north strip and the scoreboard's in the south strip (the
+# crossbar's and the gather's there are the quad ports'), and the strips'
+# logic cells that connect more to the spine or to cells bound for it than
+# to the strip's other cells. The second pass and legalization keep the
+# rest out; the regions then go, so that later repairs place cells anywhere.
+proc strip_regions {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows {}
+  foreach name $::bank_instances {
+    set box [[$block findInst $name] getBBox]
+    dict set rows [$box yMin] [$box yMax]
+  }
+  lassign [lsort -integer [dict keys $rows]] south_bottom north_bottom
+  set south_middle [expr {($south_bottom + [dict get $rows $south_bottom]) / 2}]
+  set north_middle [expr {($north_bottom + [dict get $rows $north_bottom]) / 2}]
+  set south_top [dict get $rows $south_bottom]
+  set north_top [dict get $rows $north_bottom]
+  # Where each movable cell stands: north, south or spine.
+  set side {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict set side $inst [expr {$y >= $north_middle ? "north" : ($y < $south_middle ? "south" : "spine")}]
+  }
+  # Cells bound for the spine: the registers and clock gates of the spine's
+  # units that stand in the north strip, and the scoreboard's in the south
+  # strip (the crossbar's and the gather's there are the quad ports'); then
+  # the strips' logic cells whose neighbours on nets of up to 16 pins stand
+  # more in the spine or among those bound for it than among the strip's
+  # other cells. Registers and clock gates keep their side otherwise.
+  set bound {}
+  dict for {inst where} $side {
+    set name [$inst getName]
+    if {($where eq "north" && [regexp {^u_(scoreboard|xbar|gather|invalidate_ctrl)\.} $name]) ||
+        ($where eq "south" && [regexp {^u_(scoreboard|invalidate_ctrl)\.} $name])} {
+      dict set bound $inst 1
+    }
+  }
+  set registers [dict size $bound]
+  for {set round 0} {$round < 20} {incr round} {
+    set added 0
+    dict for {inst where} $side {
+      if {$where eq "spine" || [dict exists $bound $inst]} continue
+      if {[[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+      set to_spine 0
+      set to_strip 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pins [$net getITerms]
+        if {[llength $pins] > 16} continue
+        foreach other $pins {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || ![dict exists $side $neighbour]} continue
+          if {[dict exists $bound $neighbour] || [dict get $side $neighbour] eq "spine"} {
+            incr to_spine
+          } elseif {[dict get $side $neighbour] eq $where} {
+            incr to_strip
+          }
+        }
+      }
+      if {$to_spine > $to_strip} {
+        dict set bound $inst 1
+        incr added
+      }
+    }
+    if {!$added} break
+  }
+  # One region over each strip, clear of the partitions.
+  set regions {}
+  foreach {name y1 y2} [list north_strip $north_top [$core yMax] south_strip [$core yMin] $south_bottom] {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] $y1 [$core xMax] $y2
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    dict for {inst where} $side {
+      if {$where ne [lindex [split $name _] 0] || [dict exists $bound $inst]} continue
+      $group addInst $inst
+      incr members
+    }
+    lappend regions $region
+    puts "strip regions: $name holds $members cells"
+  }
+  puts "strip regions: [dict size $bound] cells bound for the spine, $registers of them registers and clock gates"
+  return $regions
+}
+
+proc drop_strip_regions {regions} {
+  foreach region $regions {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] { $group removeInst $inst }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
+set strip_regions [strip_regions]
 
 # SCAN CHAINS
 # The top's own flops, stitched by place: four chains on clk and one on
@@ -22,8 +132,11 @@ set lite_lengths [scan_stitch $lite_flops [chain_ports scan_in $lite_chains] [ch
 puts "scan chains: clk $clk_lengths, lite_clk $lite_lengths"
 global_connect
 
-# Timing-driven placement again, now with the chains.
+# Timing-driven placement again, now with the chains, and legalized while
+# the strip regions hold.
 global_placement -timing_driven -incremental -density $place_density
+detailed_placement
+drop_strip_regions $strip_regions
 
 # SPARE CELLS
 # Groups of 14 cells, about 1% of the top's own cells, along the top's
