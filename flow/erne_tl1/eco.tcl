@@ -35,10 +35,10 @@ set_max_transition 288 [current_design]
 # The taps were delayed at the clock stage on estimated wires. Here each tap
 # gets the count of delay stages that brings the worse of the two corners
 # nearest its target on the routed stage's wires as sign-off extracts them
-# (extract.tcl), and the changed nets are routed again. On the layout tool's
-# own extraction the taps were aimed 7 ps apart at FF in release 1.3.1: the
-# south tap, whose trunk wire is short, came out right, and the others late. A stage's delay is read from the stage nearest the tap, or from the
-# tap itself where there is none. No finer step is to be had: a smaller
+# (extract.tcl), and the changed nets are routed again. The layout tool's own
+# extraction reads the trunk's long wires faster than sign-off, so taps aimed
+# on it come out late. A stage's delay is read from the stage nearest the
+# tap, or from the tap itself where there is none. No finer step is to be had: a smaller
 # buffer in front of the tap took longer than a BUFx12, at 23.7 ps at SS.
 source [file join [file dirname [info script]] taps.tcl]
 read_spef -corner slow [stage_path 06_route .spef]

@@ -4,12 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 # OpenROAD's extractor with the kit's rules, on a routed stage's DEF, with
 # the via resistances that the kit gives its estimates (ohms a cut; V9, which
 # it leaves out, takes V8's, and no signal reaches it). Sign-off extracts the
-# top in the same way. The layout tool's own extraction, with the same rules,
-# put the clock at the top's registers 7.7 ps earlier on average at FF (0.5
-# to 13.3 ps by register) on release 1.3.1's layout, and read its worst hold
-# path at +10.6 ps where sign-off read +1.9 ps; 5.1 ps of that came from the
-# trunk's wire to the column2 tap. The stage that aims the clock taps and the
-# one that pads hold read this file.
+# top in the same way, and this file equals its SPEF but for the date. The
+# layout tool's own extraction, with the same rules, puts the clock at the
+# top's registers several picoseconds earlier at FF, most of it on the
+# trunk's long wires, so the stage that aims the clock taps and the one that
+# pads hold read this file.
 set stage $::env(EXTRACT_STAGE)
 set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 # HOLD ON SIGN-OFF'S WIRES
-# The ECO stage repairs on the layout tool's own extraction, which read the
-# top's worst hold path 8.7 ps above sign-off in release 1.3.1 (extract.tcl).
-# This stage reads the ECO stage's wires as sign-off extracts them, and pads
+# The ECO stage repairs on the layout tool's own extraction, which reads the
+# top's clock earlier at FF than sign-off does (extract.tcl), and so hold
+# better. This stage reads the ECO stage's wires as sign-off extracts them, and pads
 # with the kit's delay cells, at their load pins, the ends that fall under
 # the margin at FF. Only the padded nets are routed again.
 open_top_corners 07_eco
