@@ -191,6 +191,12 @@ if {[llength $misses]} {
   puts "ECO: no violation, the routed database passes through unchanged"
 }
 
+# The router can leave a net's wire closed on itself in a ring, which the
+# wiring check counts as a fault; the rings are opened here, as after the
+# route.
+set left [mend_routes]
+if {$left} { error "$left routing markers left after the ECO's routes" }
+
 # CHECKS
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 # What is left goes to the log and on to sign-off, which judges it.

@@ -88,6 +88,10 @@ if {[llength $ends]} {
   puts "HOLD: no end under the margin, the ECO stage's database passes through unchanged"
 }
 
+# Rings that the routes may close are opened, as after the route.
+set left [mend_routes]
+if {$left} { error "$left routing markers left after the hold stage's routes" }
+
 # CHECKS
 read_constraints $flow_sdc
 check_placement -verbose
