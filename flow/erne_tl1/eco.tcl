@@ -38,33 +38,54 @@ set_max_transition 288 [current_design]
 # (extract.tcl), and the changed nets are routed again. The layout tool's own
 # extraction reads the trunk's long wires faster than sign-off, so taps aimed
 # on it come out late. A stage's delay is read from the stage nearest the
-# tap, or from the tap itself where there is none. No finer step is to be had: a smaller
-# buffer in front of the tap took longer than a BUFx12, at 23.7 ps at SS.
+# tap, or from the tap itself where there is none. A smaller buffer in front
+# of the tap took longer than a BUFx12 (23.7 ps at SS). lite_clk's tap, whose
+# offset from the top's clk registers is a goal of its own, is also tried as
+# a BUFx16f, which drives its leaves some picoseconds sooner, and the size
+# and count whose worse corner comes nearest the target are kept. The clk
+# taps keep their size: an earlier south tap moved the top's mean, and with
+# it the port budgets, against the AXI4 inputs.
 source [file join [file dirname [info script]] taps.tcl]
 read_spef -corner slow [stage_path 06_route .spef]
 read_spef -corner fast [stage_path 06_route .spef]
 set clk_reference [clk_tap_registers]
 set edits {}
+set resized {}
 dict for {tap inst} [taps] {
   set clock [tap_clock $tap]
-  set gap [tap_gap $tap [tap_registers [[$inst findITerm Y] getNet]]]
+  set registers [tap_registers [[$inst findITerm Y] getNet]]
   set stages [tap_stages $inst]
   set measured [expr {[llength $stages] ? [lindex $stages 0] : $inst}]
   foreach corner {slow fast} {
     set step($corner) [expr {[clock_arrival [$measured getName]/Y $clock $corner] - [clock_arrival [$measured getName]/A $clock $corner]}]
   }
+  set size [[$inst getMaster] getName]
+  set gap [tap_gap $tap $registers]
   set best 0
+  set best_size $size
   set best_gap [lindex $gap 2]
-  for {set count [expr {-[llength $stages]}]} {$count <= 4} {incr count} {
-    set worse [expr {max(abs([lindex $gap 0] - $count * $step(slow)), abs([lindex $gap 1] - $count * $step(fast)))}]
-    if {$worse < $best_gap - 1.0} {
-      set best $count
-      set best_gap $worse
+  unset_dont_touch [get_cells [$inst getName]]
+  set sizes [expr {$tap eq "lite" ? [list $trunk_cell BUFx16f_ASAP7_75t_SL] : [list $size]}]
+  foreach candidate $sizes {
+    if {$candidate ne $size} {
+      replace_cell [$inst getName] $candidate
+    }
+    set trial [tap_gap $tap $registers]
+    for {set count [expr {-[llength $stages]}]} {$count <= 4} {incr count} {
+      set worse [expr {max(abs([lindex $trial 0] - $count * $step(slow)), abs([lindex $trial 1] - $count * $step(fast)))}]
+      if {$worse < $best_gap - 1.0} {
+        set best $count
+        set best_size $candidate
+        set best_gap $worse
+      }
     }
   }
-  puts [format "ECO: tap %s %+.1f ps (slow) %+.1f ps (fast) from its target, %d stages, a stage %.1f ps; %+d stages" \
-    $tap {*}[lrange $gap 0 1] [llength $stages] $step(slow) $best]
-  if {$best} { lappend edits $inst $best }
+  replace_cell [$inst getName] $size
+  set_dont_touch [get_cells [$inst getName]]
+  puts [format "ECO: tap %s %+.1f ps (slow) %+.1f ps (fast) from its target, %d stages, a stage %.1f ps; %+d stages, %s" \
+    $tap {*}[lrange $gap 0 1] [llength $stages] $step(slow) $best $best_size]
+  if {$best || $best_size ne $size} { lappend edits $inst $best }
+  if {$best_size ne $size} { dict set resized $inst $best_size }
 }
 if {[llength $edits]} {
   set db_block [ord::get_db_block]
@@ -83,6 +104,12 @@ if {[llength $edits]} {
       unset_dont_touch [get_cells [$cell getName]]
       unset_dont_touch [get_nets [[[$cell findITerm A] getNet] getName]]
     }
+    if {[dict exists $resized $inst]} {
+      replace_cell [$inst getName] [dict get $resized $inst]
+      $inst setPlacementStatus PLACED
+      unset_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+      lappend touched [[$inst findITerm Y] getNet]
+    }
     for {set index 0} {$index < abs($count)} {incr index} {
       if {$count > 0} {
         add_tap_stage $inst [string map {clk_tap_ "" lite_clk_tap lite} [$inst getName]]_tap_delay_eco$index
@@ -95,7 +122,7 @@ if {[llength $edits]} {
     }
   }
   foreach inst [$db_block getInsts] {
-    if {[string match *_tap_delay_eco* [$inst getName]]} { lappend added $inst; continue }
+    if {[string match *_tap_delay_eco* [$inst getName]] || [dict exists $resized $inst]} { lappend added $inst; continue }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend relocked $inst
