@@ -29,7 +29,9 @@ at SS and FF, scan shift, the ``clk`` and ``lite_clk`` pair, each copy's pin
 against its registers, the spare flops, the trunk's rule in the channels and
 the drop at its buffers), with the requirements, the revised Clock tree
 section and a trial layout to go on; their runs are in the run record of
-release 1.3.
+release 1.3. R69 to R71 came from reading the clock check against its goal
+and the top's longest paths, placement and power on release 1.3.2's layout;
+their runs are in the run record of release 1.3.3.
 
 Runs are the testbench's ``+test=`` runs. Floorplan and power rows name the
 flow stage or check that covers them.
@@ -725,3 +727,33 @@ flow stage or check that covers them.
        its logic's own tap, never a trunk, delay-stage or RAM feed net, and
        is timed at both grades and corners.
      - integration notes, Spare cells
+   * - R69
+     - The clock check's spread and mean "over all registers" read a row of
+       the clock figures that left out the 70 flops behind the useful-skew
+       buffers, so release 1.3.2's spread was 87.1 ps, not 53.9 ps.
+     - high
+     - Every row of flops counts every flop; the delayed ones keep a row of
+       their own, and the check takes the spread over both and fails where
+       the flops row leaves any out. A bad input with one delayed flop 60 ps
+       late passed the old check and fails the new one.
+     - ``make check-clocks``; ``make check-faults`` (``clocks-skewed``)
+   * - R70
+     - The top's longest paths were closed by delaying the clock of the
+       gather's read scheduling registers, not at their cause: about 180 of
+       the scoreboard's registers, in the fan-in of those registers, stood
+       in the north and south strips.
+     - medium
+     - Global placement holds the spine's units' registers, with the logic
+       that connects more to them than to the strip, out of the strips
+       (strip regions, see Floorplan at RTL freeze in the specification),
+       and the useful skew is no longer built.
+     - placement counts in the run record of release 1.3.3; sign-off
+       ``slack``
+   * - R71
+     - With the strip regions the placer swelled cells for routes up to three
+       times and lengthened the top's wires by 18%, which cost 1.9 mW.
+     - medium
+     - Swelling is held to 1.5 times in that pass (wires 10% longer than
+       without the regions). The power goal is listed open with the rest of
+       its cause.
+     - sign-off ``power``

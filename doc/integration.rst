@@ -58,40 +58,37 @@ release run).
    * - Figure (ps)
      - SS
      - FF
-   * - ``clk`` at all 49,520 flops of the balanced tree, min / mean / max
-     - 308.9 / 333.1 / 362.8
-     - 207.6 / 229.5 / 246.2
-   * - ``clk`` at the top's own 10,488 flops of the balanced tree, mean
-     - 339.4
-     - 228.0
-   * - ``clk`` at the 70 read scheduling flops delayed on purpose, min / mean / max
-     - 373.1 / 384.6 / 396.0
-     - 247.0 / 258.6 / 266.2
+   * - ``clk`` at all 49,590 flops, min / mean / max
+     - 306.4 / 329.7 / 351.7
+     - 201.5 / 226.5 / 245.8
+   * - ``clk`` at the top's own 10,558 flops, mean
+     - 331.0
+     - 220.5
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 253.7 / 263.8 / 274.2
-     - 181.9 / 188.2 / 194.7
+     - 251.2 / 261.7 / 273.5
+     - 179.9 / 186.5 / 194.4
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 343.3 / 348.9 / 357.7
-     - 223.0 / 226.3 / 231.5
+     - 331.6 / 338.2 / 345.0
+     - 215.4 / 219.4 / 223.4
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
      - 124.9 / 142.1 / 157.7
      - 80.2 / 92.9 / 105.4
 
-These are the figures of release 1.3.2, whose ``clk`` reaches the partitions
-through a trunk of equal stages and whose gather delays 70 read scheduling
-flops on purpose (see Clock tree in the specification). A chip tree balanced
-to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF) must be rebalanced
-to these: the block clocks its flops 6.5 ps later at SS and 18.7 ps later at
+These are the figures of release 1.3.3, whose ``clk`` reaches the partitions
+through a trunk of equal stages (see Clock tree in the specification). A
+chip tree balanced to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF)
+must be rebalanced to these: the block clocks its flops 3.1 ps later at SS
+and 15.7 ps later at
 FF on average. The chip must deliver ``clk`` and
 ``lite_clk`` early by these insertions at each grade, since the trees do not
 depend on the period: at 1.0 GHz ``clk`` at 1.000 ns and ``lite_clk`` at
 2.000 ns, at 1.1 GHz 0.909 and 1.818 ns, with the two pins' rising edges
 coinciding every second ``clk`` edge within the 8 ps of hold uncertainty.
-Inside the block, ``lite_clk`` reaches its flops 9.5 ps after the mean of
-the top's ``clk`` flops at SS and 1.7 ps before it at FF, within the
+Inside the block, ``lite_clk`` reaches its flops 7.2 ps after the mean of
+the top's ``clk`` flops at SS and 1.1 ps before it at FF, within the
 pair's timing at both grades. The flops of each copy are clocked between
--9.7 and -6.2 ps from the mean of the top's own flops at SS and between
-+0.4 and +3.3 ps at FF. The flat figures above hold the delay of the
+-3.4 and +1.0 ps from the mean of the top's own flops at SS and between
++6.1 and +10.0 ps at FF. The flat figures above hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that drives each pin. The top's flow times each
 partition on the partition's own view, and the trunk's arrival at the
 eight partition pins and the top's views are in the hand-off's

@@ -1338,9 +1338,20 @@ The top's cells are placed by region, and other cells may share each region:
 * The AXI4 and AXI4-Lite port registers, the miss arbiter (but for its input
   registers, which stand near their partitions), the register block and the
   counters stand in the middle 240 um of the north strip.
-* Soft blockages keep the placer out of the channels, where the quad wires
-  climb beside the south partitions and the fill and miss wires beside the
-  north ones. Buffers may still be legalized there.
+* An exclusive region without members keeps cells out of the channels, where
+  the quad wires climb beside the south partitions and the fill and miss
+  wires beside the north ones, and out of the margins beside the partitions.
+* Global placement spreads cells over the partitions as if they were open,
+  which left about 180 of the scoreboard's registers, with logic of theirs,
+  in the strips. They lie in the fan-in of the gather's read scheduling
+  registers, the top's longest paths (scoreboard through the release logic
+  to those registers), which then crossed a partition and back. So after
+  the first pass each strip becomes a region of the cells placed there,
+  less the spine's units' registers and clock gates in the north strip, the
+  scoreboard's in the south strip, and the strips' logic that connects more
+  to the spine or to those cells than to the strip. The second pass and
+  legalization keep the rest out of the strips; the regions then go, so
+  that repair and the clock tree place their cells freely.
 
 Pins follow the same plan. ``clk`` enters at the middle of the south edge and
 ``lite_clk`` at the middle of the north edge, both on M5. The quad ports,
@@ -1823,30 +1834,9 @@ partitions' mean register arrival: each copy's pin arrival plus the
 partition's own mean insertion. The clock stage does this on estimated
 wires, and the ECO stage again on the routed wires as sign-off extracts them
 (OpenROAD's extractor with the kit's rules), where it adds or removes stages
-and routes them. The layout tool's own extraction put the clock at the top's
-registers 7.7 ps earlier at FF than sign-off's in release 1.3.1 on average,
-5.1 ps of it on the worst hold path lying on the trunk's wire to the column2
-tap, so taps aimed on it missed at sign-off.
-
-Useful skew
-~~~~~~~~~~~
-
-The top's longest paths run from the scoreboard's done and pending registers
-to the gather's read scheduling registers, through the release logic. The
-placer puts some of the scoreboard's registers in the north strip, so such a
-path can cross the middle channel twice. Every path that the read scheduling
-registers start has over 150 ps of setup in hand at 909 ps (about 190 ps to
-the partitions' read pins), so their clock is delayed on purpose:
-
-* The 70 registers are ``rb_read_valid``, ``rb_read_pixel``,
-  ``release_allowed``, ``stage_last_q``, ``stage_mask_q``, ``sched_*``,
-  ``reads_left_q`` and ``read_index_q`` of ``u_gather``.
-* After the taps' delay stages, each leaf net's share of their clock pins
-  gets two SLVT ``BUFx4`` of its own (``read_skew_*``), some 48 ps at SS on
-  estimated wires.
-* The taps' means and the clock figures leave them out of the balanced
-  tree, and the figures report them in a row of their own.
-* Hold into them is repaired like any other hold.
+and routes them. The layout tool's own extraction reads the top's clock
+wires faster than sign-off's, by several picoseconds at FF, so the taps are
+not aimed on it.
 
 ``lite_clk``
 ~~~~~~~~~~~~
