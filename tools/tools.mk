@@ -28,6 +28,9 @@ equivalence = tools/eqcheck.sh $(1) $(2) $(3) $(4) $(EQCHECK_THREADS) $(5) -- $(
 SIM := poppy
 # $(call bench_simulate,FILE_LIST,TOP,PLUSARGS): one four-state run of the testbench
 bench_simulate = $(SIM) sim -f $(1) --top $(2) --seed 1 --threads 1 --build-threads 3 $(3)
+# $(call bench_dump,FILE_LIST,TOP,PLUSARGS,VCD): the same run, with every signal
+# of the design written to VCD
+bench_dump = $(call bench_simulate,$(1),$(2),$(3)) -vcd $(4)
 # The simulator's own closing lines, which a run's verdict skips
 SIM_LOG_LINES := -e '^poppy: '
 

@@ -55,3 +55,10 @@ proc repair_routed_missed {hold_margin setup_margin report} {
   repair_routed_timing -hold_margin $hold_margin -hold_args [list -setup_margin $setup_margin -hold_missed_only] \
     -route_args [list -output_drc $report]
 }
+
+# Placement and repairs price the power of the workload whose ports VCD holds,
+# under SCOPE, as the tool simulates it on the netlist, glitches included.
+# The setting ends with the session, so every stage gives it again.
+proc price_workload {vcd scope} {
+  set_power_test -input_vcd $vcd -scope $scope
+}
