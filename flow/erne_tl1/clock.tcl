@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 
 open_top_corners 04_place
 read_constraints $flow_sdc
+price_top_workload
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook erne_tl1_cts
 

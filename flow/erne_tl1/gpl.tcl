@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_top_stage 02_pdn
 read_constraints $flow_sdc
+price_top_workload
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook gpl
 

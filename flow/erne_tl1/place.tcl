@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 open_top_stage 03_gpl
 read_constraints $flow_sdc
+price_top_workload
 set_routing_layers -signal $signal_layers -clock $clock_layers
 hook erne_tl1_place
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] reports.tcl]
 open_top_corners 05_cts
 set ::clock_tree_built 1
 read_constraints $flow_sdc
+price_top_workload
 set_routing_layers -signal $signal_layers -clock $clock_layers
 load_extraction_rules $extraction_rules
 hook erne_tl1_route

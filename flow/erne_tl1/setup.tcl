@@ -12,6 +12,20 @@ set flow_sdc [file join $root constraints $block.func.sdc]
 # two it is signed off at, so that the 1.0 GHz part has the difference in hand.
 set ::period 909
 
+# WORKLOAD
+# Global placement, the repairs after it, the clock stage and the route stage
+# price the power of the sustained workload: the testbench's run workload
+# over its steady-state window, the one that sign-off's power check reads,
+# from the top's ports in that run (make rule in top.mk). Where slack allows,
+# placement keeps the busiest nets short and the repairs take the cells and
+# buffers that cost the least power. The ECO and hold stages change few cells
+# and do not price it.
+set workload_vcd [file join $build_dir workload_ports.vcd]
+proc price_top_workload {} {
+  if {![file exists $::workload_vcd]} { error "missing workload ports $::workload_vcd" }
+  price_workload $::workload_vcd dut
+}
+
 foreach file {kit stage pins scan checks spares} {
   source [file join $root flow lib $file.tcl]
 }

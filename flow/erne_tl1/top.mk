@@ -28,6 +28,27 @@ $(SYNTH_DIR)/erne_tl1.v: $(STAMPS)/synth-top.sum
 
 synth-top: $(SYNTH_DIR)/erne_tl1.v
 
+# WORKLOAD AT THE PORTS
+# The top's stages from global placement to routing price the power of the
+# sustained workload. Its ports come from the testbench's run workload at
+# 1.0 GHz in the simulator (bench_dump in tools/tools.mk), cut to the window
+# that the run gives for sign-off's power check. The whole dump is not kept.
+TOP_WORKLOAD := $(TOP)/workload_ports.vcd
+$(STAMPS)/erne_tl1.workload.sum: $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) scripts/port_vcd.py $(TOOLS) FORCE
+	@scripts/stamp $@ $(filter-out FORCE,$^)
+
+$(TOP_WORKLOAD): $(STAMPS)/erne_tl1.workload.sum
+	$(if $(bench_dump),,$(error bench_dump is not defined; tools/tools.mk names the simulator))
+	@mkdir -p $(TOP)/workload
+	@printf '%s\n' "--timescale 1ns/1ps" $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) > $(TOP)/workload/files.f
+	$(call bench_dump,$(TOP)/workload/files.f,$(BENCH_TOP),+test=workload +period_ns=$(BENCH_PERIOD_NS),$(TOP)/workload/run.vcd) \
+	  > $(TOP)/workload/run.log 2>&1 || { tail -20 $(TOP)/workload/run.log; exit 1; }
+	@test "$$($(call bench_verdict,$(TOP)/workload/run.log))" = "BENCH PASS" || \
+	  { echo "the workload run did not pass, see $(TOP)/workload/run.log"; exit 1; }
+	scripts/port_vcd.py --vcd $(TOP)/workload/run.vcd --scope $(BENCH_TOP).dut \
+	  --window-log $(TOP)/workload/run.log --out $@
+	@rm -f $(TOP)/workload/run.vcd
+
 # LAYOUT OF THE TOP
 # $(call top_stage,STAGE,SCRIPT,PREVIOUS RESULT)
 define top_stage
@@ -98,6 +119,7 @@ $(eval $(call top_stage,06_route,route,$(TOP)/05_cts.odb))
 $(eval $(call top_stage,07_eco,eco,$(TOP)/06_route.odb))
 $(eval $(call top_stage,08_hold,hold,$(TOP)/07_eco.odb))
 $(foreach stage,05_cts 06_route 07_eco 08_hold,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_LATE_FLOW)))
+$(foreach stage,03_gpl 04_place 05_cts 06_route,$(eval $(STAMPS)/erne_tl1.$(stage).sum: $(TOP_WORKLOAD)))
 # The trunk's and the taps' procedures are sourced by the stages that use them.
 $(STAMPS)/erne_tl1.05_cts.sum: flow/erne_tl1/trunk.tcl flow/erne_tl1/taps.tcl
 # The ECO stage aims the taps, and the hold stage pads, on the previous

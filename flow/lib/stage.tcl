@@ -161,13 +161,14 @@ proc report_stage {stage} {
 # Loading the extraction rules, extraction for timing, the route check, the
 # wiring check, the mending of a routed layout, the repair of a routed
 # database, hold repair of the failing ends alone and nets held to layers and
-# matched lengths have no OpenROAD command. Hold repair pads only the ends
+# matched lengths, and steps that price a workload's power, have no OpenROAD
+# command. Hold repair pads only the ends
 # that miss its margin: the tool's default also pads ends that meet it
 # narrowly, which after the partition's global routing gave 407 hold buffers
 # for 48 failing ends. The flow calls them by the names below, which the tool's own file
 # in the hooks folder defines; without that file each of them stops the run.
 set extraction_rules [file join $kit_dir rcx_patterns.rules]
-foreach command {load_extraction_rules extract_wires check_routes mend_routes wiring_faults repair_routed route_matched repair_missed_hold repair_routed_missed} {
+foreach command {load_extraction_rules extract_wires check_routes mend_routes wiring_faults repair_routed route_matched repair_missed_hold repair_routed_missed price_workload} {
   proc $command {args} [list error "$command has no definition: FLOW_HOOKS must name the hooks folder of the layout tool"]
 }
 hook commands
