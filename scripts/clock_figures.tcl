@@ -102,11 +102,19 @@ if {$session ne "bank"} {
 }
 set_propagated_clock [all_clocks]
 
+# A clock driver with loads and no wires would give ideal figures. One
+# without loads has no wire to carry: the trunk keeps a half's tap stage as
+# the root's load when both of that half's column taps hang on the root.
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {[llength $name] != 1} continue
   set driver [get_pins -quiet $name]
-  if {![llength $driver]} { set driver [get_ports -quiet $name] }
+  if {[llength $driver]} {
+    set net [get_nets -quiet -of_objects $driver]
+    if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+  } else {
+    set driver [get_ports -quiet $name]
+  }
   if {[llength $driver] && [llength [get_property $driver clocks]]} { give_up "clock driver $name has no wires" }
 }
 
