@@ -6,12 +6,16 @@ top out again from its global placement: the registers of the spine's units
 that the placer had put in the north and south strips are held in the spine,
 and the useful skew on the gather's read scheduling registers goes. The
 clock check now counts every register, the delayed ones included. The
-release figures come from a clone of commit ``22c745f`` with an empty build
-folder, in which the partition was built and signed off at both grades; the
-clone was then brought to commit ``1cc8421``, which changes only the top's
-placement script and comments, and make built the top from its floorplan and
-signed it off at both grades (``--record``), followed by the own checks,
-``make handoff`` and the fault checks.
+release was built at commit ``7e48954``. Its figures come from a clone of
+commit ``22c745f`` with an empty build folder, in which the partition was
+built and signed off at both grades. The clone was then brought to commit
+``1cc8421``, which changes only the top's scripts, and make built the top
+from its floorplan; brought on to ``41b3025`` and then ``7e48954``, which
+change only the top's ECO and hold scripts, make redid those two stages.
+Every input of the other stages is the same at ``7e48954``, so the layout is
+the one that ``7e48954`` builds. The top was then signed off at both grades
+(``--record``), followed by the own checks, ``make handoff`` and the fault
+checks.
 
 Clock check
 -----------

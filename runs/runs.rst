@@ -795,3 +795,91 @@ cells. Rows whose runs could not be repeated say so.
      - 49,485 (504 spares)
      - 7,621
      - release 1.3.2
+   * - release 1.3.3, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--record``
+     - +180.0
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.3
+   * - release 1.3.3, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--record``
+     - +110.9
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.3
+   * - release 1.3.3, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record``: open on the power goal
+     - +121.8
+     - 0
+     - +10.1
+     - 0 / 0 (2 edges short at the first)
+     - 0
+     - 48,929 (504 spares)
+     - 7,611
+     - release 1.3.3
+   * - release 1.3.3, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--record``
+     - +40.9
+     - 0
+     - +10.1
+     - 0 / 0 (2 edges short at the first)
+     - 0
+     - 48,929 (504 spares)
+     - 7,611
+     - release 1.3.3
+   * - release 1.3.4, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--record``
+     - +180.0
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.4
+   * - release 1.3.4, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--record``
+     - +110.9
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.4
+   * - release 1.3.4, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record``: open on the power goal
+     - +128.2
+     - 0
+     - +10.3
+     - 0 / 0
+     - 0
+     - 48,753 (504 spares)
+     - 7,575
+     - release 1.3.4
+   * - release 1.3.4, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--record``
+     - +47.4
+     - 0
+     - +10.3
+     - 0 / 0
+     - 0
+     - 48,753 (504 spares)
+     - 7,575
+     - release 1.3.4
