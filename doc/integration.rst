@@ -59,36 +59,35 @@ release run).
      - SS
      - FF
    * - ``clk`` at all 49,590 flops, min / mean / max
-     - 306.4 / 329.7 / 351.7
-     - 201.5 / 226.5 / 245.8
+     - 311.5 / 335.0 / 356.8
+     - 207.1 / 232.0 / 250.7
    * - ``clk`` at the top's own 10,558 flops, mean
-     - 331.0
-     - 220.5
+     - 334.6
+     - 226.1
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 251.2 / 261.7 / 273.5
-     - 179.9 / 186.5 / 194.4
+     - 256.4 / 267.5 / 278.6
+     - 184.7 / 192.0 / 199.2
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 331.6 / 338.2 / 345.0
-     - 215.4 / 219.4 / 223.4
+     - 329.5 / 335.5 / 341.0
+     - 213.7 / 217.3 / 220.6
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
      - 124.9 / 142.1 / 157.7
      - 80.2 / 92.9 / 105.4
 
-These are the figures of release 1.3.3, whose ``clk`` reaches the partitions
+These are the figures of release 1.3.4, whose ``clk`` reaches the partitions
 through a trunk of equal stages (see Clock tree in the specification). A
 chip tree balanced to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF)
-must be rebalanced to these: the block clocks its flops 3.1 ps later at SS
-and 15.7 ps later at
-FF on average. The chip must deliver ``clk`` and
+must be rebalanced to these: the block clocks its flops 8.4 ps later at SS
+and 21.2 ps later at FF on average. The chip must deliver ``clk`` and
 ``lite_clk`` early by these insertions at each grade, since the trees do not
 depend on the period: at 1.0 GHz ``clk`` at 1.000 ns and ``lite_clk`` at
 2.000 ns, at 1.1 GHz 0.909 and 1.818 ns, with the two pins' rising edges
 coinciding every second ``clk`` edge within the 8 ps of hold uncertainty.
-Inside the block, ``lite_clk`` reaches its flops 7.2 ps after the mean of
-the top's ``clk`` flops at SS and 1.1 ps before it at FF, within the
+Inside the block, ``lite_clk`` reaches its flops 0.9 ps after the mean of
+the top's ``clk`` flops at SS and 8.8 ps before it at FF, within the
 pair's timing at both grades. The flops of each copy are clocked between
--3.4 and +1.0 ps from the mean of the top's own flops at SS and between
-+6.1 and +10.0 ps at FF. The flat figures above hold the delay of the
+-1.8 and +2.4 ps from the mean of the top's own flops at SS and between
++5.5 and +9.2 ps at FF. The flat figures above hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that drives each pin. The top's flow times each
 partition on the partition's own view, and the trunk's arrival at the
 eight partition pins and the top's views are in the hand-off's
@@ -381,27 +380,27 @@ RAMs. The power at TT (0.7 V), from the release run's tables
      - 0
      - 114.11
    * - clock tree
-     - 1.05
-     - 4.92
-     - 13.29
+     - 1.12
+     - 5.65
+     - 14.59
    * - registers
-     - 2.03
-     - 12.46
-     - 28.66
+     - 2.02
+     - 12.66
+     - 28.85
    * - other logic
-     - 1.42
-     - 26.58
-     - 37.92
+     - 1.46
+     - 26.46
+     - 38.16
    * - total
-     - 18.75
-     - 43.96
-     - 193.98
+     - 18.87
+     - 44.78
+     - 195.71
 
-The block has one supply, so VDD and VSS each carry 277.1 mA at this power.
+The block has one supply, so VDD and VSS each carry 279.6 mA at this power.
 The RAMs' share rests on the figures per RAM above, not on a model of the
-RAMs, and is an estimate. The whole block's total includes 0.47 mW on the
+RAMs, and is an estimate. The whole block's total includes 0.70 mW on the
 top's nets that the partitions drive (counted under other logic), which
-sign-off's figure (193.5 mW) leaves out.
+sign-off's figure (195.01 mW) leaves out.
 
 Static drop per rail, from the release run's sign-off (each level at its own
 workload power) and the hand-off maps (the whole die at 1.25 times that
@@ -416,15 +415,15 @@ power, each point the top's drop plus the partition's own at that copy):
      - Limit
    * - partition, 1.0 x
      - 0.47%
-     - 0.44%
+     - 0.40%
      - 0.8%
    * - top, 1.0 x
-     - 1.43%
-     - 1.39%
+     - 1.19%
+     - 1.22%
      - 1.6%
    * - whole die, 1.25 x
-     - 2.05% (14.35 mV, over ``u_bank2``)
-     - 2.06% (14.45 mV, over ``u_bank1``)
+     - 2.06% (14.45 mV, over ``u_bank2``)
+     - 2.02% (14.13 mV, over ``u_bank1``)
      - 3%
 
 The pictures are ``ir/ir_*.png`` in the hand-off set and ``runs/ir_*.png`` in

@@ -13,8 +13,8 @@ bus from its west edge to its east edge in two cycles.
 The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
 SRAM macros, and a 1.1 GHz grade of the same layout is signed off beside it
 (see Speed grades). The first estimate was about 202,000 placed cells;
-release 1.3.2 places 159,509 and 1,848 spare cells (see Cells from synthesis
-to layout). What is seen at the ports and
+the layouts place 158,777 cells and 1,848 spare cells (see Cells from
+synthesis to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
 
@@ -60,12 +60,12 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own (48,981 placed and 504 spares in release 1.3.2)
+     - 18,000 of its own (48,249 placed and 504 spares)
      - ``signoff/erne_tl1.limits.toml`` (both grades)
    * - partition
      - ``tl1_bank``
      - ``u_bank0`` to ``u_bank7``
-     - 23,000 each (13,816 placed and 168 spares in release 1.3.2)
+     - 23,000 each (13,816 placed and 168 spares)
      - ``signoff/tl1_bank.limits.toml``, ``signoff/tl1_bank_1100.limits.toml``
 
 * The top is configured by ``design.json`` and the partition by
@@ -1352,6 +1352,12 @@ The top's cells are placed by region, and other cells may share each region:
   to the spine or to those cells than to the strip. The second pass and
   legalization keep the rest out of the strips; the regions then go, so
   that repair and the clock tree place their cells freely.
+* Global placement and the repairs up to routing price the power of the
+  sustained workload, played from the top's ports in the testbench's run
+  ``workload`` over its steady-state window: where slack allows, busy nets
+  are kept short and cells and buffers are chosen for power. On the same
+  netlist and floorplan this took the top's own power from 45.40 to
+  44.07 mW (release 1.3.4).
 
 Pins follow the same plan. ``clk`` enters at the middle of the south edge and
 ``lite_clk`` at the middle of the north edge, both on M5. The quad ports,
@@ -1426,91 +1432,73 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts of release 1.3.2 hold 13,816 cells and 168 spares in each
-partition and 48,981 cells and 504 spares in the top, 159,509 cells and
-1,848 spares in all, against 12,057 and 31,234 synthesized (``make
-size-breakdown`` on the release run; the top's synthesis count leaves out the
-eight partition boxes). Release 1.3.1 placed 13,816 and 48,924, 159,452 in
-all, release 1.3 placed 13,816 and 49,138, 159,666 in
-all, release 1.2 166,488, release 1.1 160,801 and release 1.0 199,795. Scan adds no cell, since
-every flop is swapped for its scan twin under the same name. Synthesized
-gates without a name of their own are counted with the unit whose registers
-they feed.
+The layouts hold 13,816 cells and 168 spares in each partition and 48,249
+cells and 504 spares in the top, 158,777 cells and 1,848 spares in all,
+against 12,057 and 31,234 synthesized (``make size-breakdown`` on the
+release run of 1.3.4; the top's synthesis count leaves out the eight
+partition boxes). Scan adds no cell, since every flop is swapped for its
+scan twin under the same name. Synthesized gates without a name of their
+own are counted with the unit whose registers they feed.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Partition, 1.3.2 (1.2)
-     - Top, 1.3.2 (1.3.1)
+     - Partition
+     - Top
    * - synthesized, kept
-     - 11,906 (11,896)
-     - 30,244 (30,244)
+     - 11,906
+     - 30,040
    * - clock tree
-     - 368 (426)
-     - 1,421 (1,420)
+     - 368
+     - 1,203
    * - hold buffers
-     - 130 (995)
-     - 1,668 (1,611)
+     - 130
+     - 1,433
    * - port buffers
-     - 517 (517)
-     - 1,407 (1,407)
+     - 517
+     - 1,416
    * - repair buffers
-     - 657 (638)
-     - 13,206 (13,207)
+     - 657
+     - 12,975
    * - repair logic
-     - 111 (126)
-     - 999 (999)
+     - 111
+     - 1,144
    * - tie cells
-     - 127 (127)
-     - 36 (36)
+     - 127
+     - 38
    * - placed cells
-     - 13,816 (14,725)
-     - 48,981 (48,924)
+     - 13,816
+     - 48,249
    * - spare cells
      - 168
      - 504
    * - taps / end caps / fillers
      - 384 / 632 / 71,103
-     - 2,952 / 7,120 / 1,008,981
+     - 2,952 / 7,120 / 1,010,500
 
-In release 1.2 the partition's hold buffers rose to 995, 467 of them on the
-data stage's paths. The cause was the RAM clock buffers, hung on the tree
-after the builder had balanced it, and a repair that padded every end near
-its margin. Release 1.3 feeds the RAM clocks off the tree and pads only the
-ends that miss the margin, and the partition takes 130, 103 of them on the
-partition's own cells outside its units (see Clock tree and the run records
-of release 1.3). At the
-top, the clock tree counts the trunk, its taps, their delay stages and the
-24 useful-skew buffers (1,421 cells). The analysis below is release 1.1's.
+What the layout adds, by the unit that the cells feed:
 
-In release 1.1, at the top the 18,729 added cells went as follows:
+* At the top, the repair buffers drive the long wires: 3,729 feed the
+  gather, whose inputs come from the eight partitions and whose 512 texel
+  bits leave at the south edge, 3,378 feed ports alone, 2,008 the
+  scoreboard, 1,066 the east half of the load-store return bus and 1,065 the
+  miss arbiter.
+* The top's hold buffers sit mostly on input paths, whose budgets count from
+  the mean clock arrival and get no credit for the shared clock path: the
+  AXI4 read data into the fill distribution (539) and the quad inputs into
+  the crossbar (506). 189 feed the gather.
+* The top's clock tree counts the trunk, its taps, their delay stages and
+  the builder's leaves (1,203 cells), 673 of them on the gather's registers.
+* In the partition the RAM clocks are fed off the tree and hold repair pads
+  only the ends that miss its margin (see Clock tree): 103 of its 130 hold
+  buffers feed the partition's own cells outside its units. The 127 tie
+  cells hold the return RAMs' unused inputs.
 
-* Repair buffers (13,764) drive the long wires: 3,918 of them feed output
-  ports, chiefly the 512 texel bits that leave at the south edge, 3,836 the
-  gather's inputs from the eight partitions, and 1,196 the through bus into
-  its second stage, now 240 um from the first (2,586 over 460 um in 1.0).
-  The fill distribution's trees to the eight partitions take 2,356 in
-  chains of about five in series.
-* Hold buffers (1,635): about 990 start at input ports, whose budgets count
-  from the mean clock arrival and get no credit for the shared clock path,
-  chiefly the AXI4 read data into the fill distribution (540) and the quad
-  inputs into the crossbar (367). 382 sit on scan hops where the chain
-  passes from one clock leaf to the next (254 in the gather). In release 1.0,
-  7,650 sat on scan hops.
-* Port buffers (1,417) separate the port pins from the logic inside; some
-  became delay cells in hold repair. The clock trees take 1,112 cells.
-* Repair logic (763 cells) replaces synthesized gates on the slowest paths.
-
-In the partition the hold buffers fell from 3,456 to 266: about 2,500 were
-on scan hops and about 850 on input paths, which the new scan order and the
-15 ps input minimum removed. Of the 266, 70 are on input ports, 80 on
-register paths into the data stage and request queue, and 116 on scan hops.
-The 127 tie cells hold the return RAMs' unused inputs. Every added cell is a
-buffer, delay cell, tie or tree cell that the layout needs, or a spare
-cell (below); none was added to reach a size. The cell limit of sign-off's
-``size`` check counts the synthesized netlist, which holds no layout cell and
-no spare.
+Every added cell is a buffer, delay cell, tie or tree cell that the layout
+needs, or a spare cell (below); none was added to reach a size. The cell
+limit of sign-off's ``size`` check counts the synthesized netlist, which
+holds no layout cell and no spare.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1756,7 +1744,8 @@ branches four rows off the spine's centre line, so that no spot of the grid
 feeds them all (the top's worst drop of release 1.2 was where the middle
 channel opens into the spine). A tap whose leaves are too slow even from the
 half's centre moves to the spine's centre, on the root's net, whose loads
-every pin shares.
+every pin shares. A half's tap stage whose two column taps have both moved
+stays on the root's net without a load of its own.
 
 The trunk runs on M7 north-south and on M6 east-west. These are the top's
 own layers where it runs: M7 is the highest north-south signal layer, the
@@ -1810,13 +1799,13 @@ Taps
      - Registers
    * - south
      - beside the root
-     - the south strip's, about 720 with those behind its clock gates
+     - the south strip's, about 190 with those behind its clock gates
    * - north
      - north strip, at the middle channel's head
-     - the north strip's, about 1,090
+     - the north strip's, about 1,020
    * - column 0 to 3
      - the half's centre, or the spine's centre where its leaves are late
-     - the spine's and margins' registers nearest each column, 790 to 4,440
+     - the spine's and margins' registers nearest each column, 770 to 4,410
 
 Registers go to the tap of their region: the strips to their taps, all else
 to the nearest column. A clock gate takes its registers along, so that the
@@ -1825,8 +1814,8 @@ onto the column tap.
 
 The builder takes each tap as a clock of its own while it builds the leaves,
 so that it builds the gated branches too and leaves the trunk standing. Its
-leaves reach their registers in 90 ps (column 3, 790 registers) to 240 ps
-(column 2, the gather) at SS. Each tap then gets delay stages, each a
+leaves reach their registers in about 105 ps (column 3, 768 registers) to
+207 ps (column 1) at SS, from the half's centre. Each tap then gets delay stages, each a
 ``BUFx12`` in front of the tap driving the next one's input alone, so that a
 stage adds about 20 ps at SS and scales between corners as the trunk does.
 Stages go in while they bring the worse of SS and FF nearer to the
@@ -1879,9 +1868,9 @@ Partition
 * The RAM clock pins are taken off the tree while it is built. Each RAM gets
   a ``BUFx12`` beside its clock pin, fed by a ``BUFx12`` of its own beside
   the root from the partition pin's net. The feeds keep the RAMs' wires off
-  the trunk, which in release 1.2 took the RAM wires after the builder had
-  balanced it, so that the tree read 22.4 ps instead of its own 12.6 ps and
-  the data stage took 594 hold buffers.
+  the tree that the builder balanced: hung on it afterwards, they bring the
+  tree's spread from 12.6 to 22.4 ps and some 600 hold buffers into the
+  data stage.
 * The RAMs come 67.7 ps ahead of the registers at SS and 41.7 ps at FF
   (Figures below), as planned. Each RAM input asks for 50 ps of hold at every
   corner, and the RAM input paths have over 200 ps of setup to spare, so the
@@ -1894,33 +1883,33 @@ Partition
 Figures
 ~~~~~~~
 
-.. list-table:: Release 1.3.2 (ps)
+.. list-table:: Release 1.3.4 (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
      - Goal
-   * - ``clk`` at the 49,520 flops of the balanced tree, min / mean / max (spread)
-     - 308.9 / 333.1 / 362.8 (53.9)
-     - 207.6 / 229.5 / 246.2 (38.6)
+   * - ``clk`` at all 49,590 flops, min / mean / max (spread)
+     - 311.5 / 335.0 / 356.8 (45.3)
+     - 207.1 / 232.0 / 250.7 (43.6)
      - spread at most 50 and mean at most 326.6 at SS
-   * - the top's own flops of the balanced tree, mean
-     - 339.4
-     - 228.0
-     -
-   * - the 70 read scheduling flops delayed on purpose, min / mean / max
-     - 373.1 / 384.6 / 396.0
-     - 247.0 / 258.6 / 266.2
+   * - the top's own 10,558 flops, min / mean / max
+     - 315.0 / 334.6 / 353.7
+     - 207.1 / 226.1 / 239.1
      -
    * - each copy's flops against the top's own, mean
-     - -9.7 to -6.2
-     - +0.4 to +3.3
+     - -1.8 to +2.4
+     - +5.5 to +9.2
      - within 10
    * - ``lite_clk`` at its flops against the top's ``clk`` flops, mean
-     - +9.5
-     - -1.7
+     - +0.9
+     - -8.8
      - within 10
+   * - partition pins from the block's ``clk`` pin (spread)
+     - 186.9 to 190.9 (4.0)
+     - 136.7 to 140.3 (3.6)
+     - spread at most 5
    * - partition alone from its pin, min / mean / max (spread)
      - 124.9 / 142.1 / 157.7 (32.8)
      - 80.2 / 92.9 / 105.4 (25.2)
@@ -1930,22 +1919,20 @@ Figures
      - 41.7
      - 60 to 70 at SS
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 253.7 / 263.8 / 274.2
-     - 181.9 / 188.2 / 194.7
+     - 256.4 / 267.5 / 278.6
+     - 184.7 / 192.0 / 199.2
      -
 
-The mean insertion misses its goal of 326.6 ps, release 1.2's figure: the
-trunk's four stages over wires of the least width bring the pins at 183.8 to
-187.3 ps on sign-off's parasitics, and the partition's own mean of 142.1 ps
-comes on top. The top's own flops come 5.4 ps later than in release 1.3
-(339.4 ps against 334.0), on leaves that the builder made for release
-1.3.1's placement, which puts the spread at 53.9 ps against its goal of 50.
+The spread over all registers meets its goal. The mean insertion misses its
+goal of 326.6 ps, release 1.2's figure: the trunk's four stages over wires
+of the least width bring the partition pins at 186.9 to 190.9 ps on
+sign-off's parasitics, and the partition's own mean of 142.1 ps comes on
+top. Three of the four column taps hang on the trunk's root (see Taps),
+whose larger load brings every pin about 5 ps later than with one.
 ``lite_clk``'s delay stages are cells and its partners ride the wire-heavy
-trunk, so it comes earlier at FF than at SS: aimed on sign-off's extraction,
-its tap took an eleventh stage and sits +9.5 ps from the top's ``clk`` flops
-at SS and -1.7 ps at FF. The clock tree power at TT, 14.79 mW, misses its
-goal of 13.22 mW. The three misses are open (run record of release
-1.3.2).
+trunk, so it comes earlier at FF than at SS: +0.9 ps from the top's ``clk``
+flops at SS and -8.8 ps at FF, both within 10 ps. The clock tree power at TT, 14.59 mW, misses its goal of 13.22 mW. These two
+misses are open (``signoff/pending``).
 
 The figures are those of the clock figures report on the final layouts with
 sign-off's parasitics (``make handoff``, ``clocks/``), without derates, each
@@ -2079,10 +2066,10 @@ through buffers alone, and are taken as early as 10 ps before the mean (one
 reached ``u_bank6`` 0.4 ps before it in the first flat timing of this
 release). The flat
 timing check measures each copy's inputs against these minimums in both
-modes at both corners, and fails below them. On the release 1.2 layouts the
-earliest functional input of any copy arrives 33.8 ps after the mean at FF
-(``u_bank2/req_line[26]``) and the earliest scan input 2.3 ps after it
-(``u_bank3/scan_in[1]``), the same at both grades.
+modes at both corners, and fails below them. On the layouts of release
+1.3.4 the earliest functional input of any copy arrives 32.8 ps after the
+mean at FF (``u_bank4/req_pixel[1]``) and the earliest scan input 19.5 ps
+after it (``u_bank7/scan_in[3]``), the same at both grades.
 
 The reference register is chosen among the registers of the level that is
 timed. Flat timing of the whole block chooses it among all registers, most

@@ -13,54 +13,54 @@ metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.3.3 (commit `7e48954`): `tl1_bank`, `tl1_bank_1100`
+**Status: release 1.3.4 (commit `8a25608`): `tl1_bank`, `tl1_bank_1100`
 and the top's 1.1 GHz grade `erne_tl1_1100` give SIGNOFF PASS; `erne_tl1`
-at 1.0 GHz gives SIGNOFF OPEN on its power goal alone (196.33 mW against
-194.2).** Every figure below comes from the release run (record in
-`runs/2026-12-23-release-1.3.3.rst`); what is not met is listed under Open
-items and in `signoff/pending`.
+at 1.0 GHz gives SIGNOFF OPEN on its power goal alone (195.01 mW against
+194.2).** The three that pass also pass `signoff run --release`. Every
+figure below comes from the release run (record in
+`runs/2026-12-23-release-1.3.4.rst`, excerpts in `runs/excerpts/`); what is
+not met is listed under Open items and in `signoff/pending`.
 
 The RTL changes only for a failing test or check (see RTL freeze in the
 specification). The die is
 484.164 x 245.160 um (118,698 um2), set from the measured areas at 53%
-utilization; the layouts fill 50.5% of it. IR maps of each rail,
+utilization; the layouts fill 50.4% of it. IR maps of each rail,
 of each level and of the whole die, are in `runs/` (`ir_*.png` at 1.0 GHz,
 `ir_*_1100_*.png` at 1.1 GHz), and the top's clock trunk over the floorplan
 in `runs/top_trunk.png`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3.3 (excerpts in
-`runs/excerpts/`); each row names the run or check that gave it. The
-1.1 GHz grade runs `clk` at 0.909 ns and `lite_clk` at 1.818 ns with the
-same port budgets in absolute terms (see Speed grades in the
-specification).
+Every figure comes from the release run of 1.3.4; each row names the run or
+check that gave it. The 1.1 GHz grade runs `clk` at 0.909 ns and
+`lite_clk` at 1.818 ns with the same port budgets in absolute terms (see
+Speed grades in the specification).
 
 | Target | Limit (goal of 1.3) | 1.0 GHz part | 1.1 GHz grade | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +121.8 ps | +110.9 / +40.9 ps | sign-off `slack` and `goals` |
-| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +10.1 ps | +8.3 / +10.1 ps | sign-off `slack` and `goals` |
+| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +128.2 ps | +110.9 / +47.4 ps | sign-off `slack` and `goals` |
+| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +10.3 ps | +8.3 / +10.3 ps | sign-off `slack` and `goals` |
 | Period | 1.000 / 0.909 ns (`lite_clk` 1.818) | 1.000 ns | 0.909 / 1.818 ns | sign-off `goals` (`period_ns`) |
-| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +106.4 / +8.4 ps | +37.3 / +8.4 ps | `make check-flat-timing CHECK_STAGE=final` |
-| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +51.2 ps | (same mode) | same, mode `shift_enable` |
-| Partition inputs, earliest after the reference clock, FF | 15 ps functional, -10 ps scan (scan 10 ps over) | all over; scan see the run record | (hold: no change) | same, modes `func` and `shift` |
-| Partition clock pins' spread, SS / FF | (≤ 5 ps) | see `make check-clocks` ps | same layout | `make check-clocks` |
-| Each copy's flops against the top's, SS / FF | (within 10 ps) | -3.4 to +1.0 / +6.1 to +9.9 ps | same layout | `make check-clocks` |
-| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | +7.2 / -1.1 ps | same layout | `make check-clocks` |
-| Register spread / mean insertion over all registers, SS | (≤ 50 / ≤ 326.6 ps) | 45.3 ps, met / **329.7 ps, missed** | same layout | `make check-clocks` |
+| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +119.2 / +8.4 ps | +47.3 / +8.4 ps | `make check-flat-timing CHECK_STAGE=final` |
+| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +55.0 ps | (same mode) | same, mode `shift_enable` |
+| Partition inputs, earliest after the reference clock, FF | ≥ 15 ps functional, ≥ -10 ps scan | functional 32.8 ps (`u_bank4`), scan 19.5 ps (`u_bank7`) | same layout | same, modes `func` and `shift` |
+| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 4.0 / 3.6 ps | same layout | `make check-clocks` |
+| Each copy's flops against the top's, SS / FF | (within 10 ps) | -1.8 to +2.4 / +5.5 to +9.2 ps | same layout | `make check-clocks` |
+| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | +0.9 / -8.8 ps | same layout | `make check-clocks` |
+| Register spread / mean insertion over all registers, SS | (≤ 50 / ≤ 326.6 ps) | 45.3 ps, met / **335.0 ps, missed** | same layout | `make check-clocks` |
 | Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.59 mW, missed** | | `make check-clocks` |
 | Static IR drop per rail (VDD / VSS), partition | 0.8% | 0.47% / 0.40% | 0.51% / 0.44% | sign-off `ir` |
-| Static IR drop per rail (VDD / VSS), top | 1.6% | 1.22% (VDD) | 1.34% (VDD) | sign-off `ir` |
-| Combined IR drop at 1.25 times the workload's power | 3% | passed | passed | `make check-ir-combined` |
-| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **196.3 mW, missed** (18.87 a partition) | 215.8 mW (20.74 a partition) | sign-off `power` and `goals` |
-| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,556 top | same layout | `make check-size CHECK_STAGE=final` |
-| SLVT share of cells | ≤ 35% | 4.3% partition, 25.5% top, 10.7% flat | same layout | `make check-vt CHECK_STAGE=final` |
+| Static IR drop per rail (VDD / VSS), top | 1.6% | 1.19% / 1.22% | 1.30% / 1.34% | sign-off `ir` |
+| Combined IR drop at 1.25 times the workload's power | 3% | 2.06%, worst copy and rail | 2.27% | `make check-ir-combined` |
+| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.01 mW, missed** (18.87 a partition, 44.07 the top's own cells) | 214.36 mW (20.74 a partition) | sign-off `power` and `goals` |
+| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,433 top | same layout | `make check-size CHECK_STAGE=final` |
+| SLVT share of cells | ≤ 35% | 4.3% partition, 23.0% top, 9.9% flat | same layout | `make check-vt CHECK_STAGE=final` |
 | Hit latency, uncontended | ≤ 16 cycles | 12 cycles | 12 cycles | testbench run `latency` |
 | Hit throughput, sustained | 1 quad per cycle | 1.000 | 1.000 | testbench run `workload` |
 | Hits with k pixels on one bank, streamed | one quad every k cycles | 0.500 / 0.333 / 0.250 for k = 2 / 3 / 4 | same | testbench run `conflicts` |
 | Raw resets reach only their synchronizers and the port pins | (specification) | passed | same layout | `make check-reset-reach CHECK_STAGE=final` |
-| Placed cells | about 202,000 | 160,801 flat (48,929 top) | same layout | `make size-breakdown` |
-| Utilization over all levels | 53% ± 3 | 50.5% | same layout | `make check-utilization CHECK_STAGE=final` |
+| Placed cells | about 202,000 | 158,777 (8 x 13,816 + 48,249), and 1,848 spare cells (8 x 168 + 504) | same layout | `make size-breakdown` |
+| Utilization over all levels | 53% ± 3 | 50.4% | same layout | `make check-utilization CHECK_STAGE=final` |
 | Coverage, lines and branches | ≥ 90% | 100% / 100% at both levels | same RTL | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition); 30 of 30, 19 of 20 (top), both grades | | sign-off `mutants` |
 
@@ -72,6 +72,7 @@ specification). No cell was added to reach a size.
 
 | Release | Commit | Record |
 |---|---|---|
+| 1.3.4 | `8a25608` | `runs/2026-12-23-release-1.3.4.rst` |
 | 1.3.3 | `7e48954` | `runs/2026-12-23-release-1.3.3.rst` |
 | 1.3.2 | `6c393bf` | `runs/2026-12-23-release-1.3.2.rst` |
 | 1.3.1 | `ab64199` | `runs/2026-12-22-release-1.3.1.rst` |
@@ -87,28 +88,26 @@ Each builds from its commit. The repository carries no tag.
 
 ## Open items
 
-- Power at 1.0 GHz: 196.33 mW against the goal of 194.2, and above release
-  1.3's 195.74 mW. Holding the spine's registers out of the strips makes the
-  top's wires about 10% longer; three attempts are listed in
-  `signoff/pending`. This keeps `erne_tl1` at SIGNOFF OPEN.
-- Mean insertion 329.7 ps against 326.6, clock tree power 14.59 mW against
-  13.22 (`signoff/pending`).
-- Each copy's flops at FF come up to +9.9 ps from the top's (limit 10), and
-  the 1.1 GHz setup is +40.9 ps against +35: small margins.
+- Power at 1.0 GHz: 195.01 mW against the goal of 194.2. The RAMs take
+  114.1 mW of it; the attempts are listed in `signoff/pending`. This keeps
+  `erne_tl1` at SIGNOFF OPEN.
+- Mean insertion 335.0 ps against 326.6, clock tree power 14.59 mW against
+  13.22 (`signoff/pending`). Three of the four column taps hang on the
+  trunk's root, whose heavier load brings every partition pin about 5 ps
+  later.
+- Small margins: `lite_clk` at FF is -8.8 ps from the top's `clk` flops and
+  each copy's flops at FF come up to +9.2 ps (limit 10 for both).
 - The clk taps move in whole stages of about 20 ps; only `lite_clk`'s tap
   has a finer step (its size).
-- The ECO stage still repairs on the layout tool's own extraction.
-- Sign-off's crossing check stops at a clear pin; tried again on this
-  release's final DEF with `u_lite_regs.enable` fed from the synchronizer's
-  second stage, it still passed; `make check-reset-reach` stands in.
+- The ECO stage repairs on the layout tool's own extraction.
+- Sign-off's crossing check stops at a clear pin; `make check-reset-reach`
+  stands in (`signoff/pending`).
+- Placement variants can leave detailed routing with shorts on M7 over the
+  partitions that it does not clear (two of the power attempts).
 - The top's long runs keep the router's layers; mutants that sign-off's
   benches leave alive, the C2 hold model's limits and the RAMs'
   typical-only view, as in release 1.1; the kit has neither an LVS deck nor
   antenna rules.
-- The release ran in a clone of `22c745f` brought to `7e48954`; the
-  partition was built and signed off at `22c745f`, whose partition inputs
-  are those of `7e48954`. `signoff run --release` ran for `erne_tl1_1100`
-  alone (PASS); the partition's were not repeated in this release.
 
 ## Building
 
@@ -137,11 +136,11 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes. In the release run of 1.3.3, on 15 cores, the
+inputs' content changes. In the release run of 1.3.4, on 15 cores, the
 partition took about a minute from RTL to its routed layout and each of its
-sign-offs about ten minutes with eight jobs; the top took about eight
-minutes from its floorplan to GDS, and its sign-offs 36 and 27 minutes, one
-at a time with eight jobs.
+sign-offs about seven minutes with eight jobs; the top took about eight
+minutes from its synthesis to GDS, and its sign-offs 31 and 33 minutes,
+one at a time with eight jobs.
 
 ## Layout of the repository
 
