@@ -644,18 +644,18 @@ The changed layout is timed at both grades and at SS and FF.
    * - ``tl1_bank``, each copy
      - 12
      - 168
-     - 14,725
-     - 1.1%
+     - 13,816
+     - 1.2%
    * - ``erne_tl1``, own cells
      - 36
      - 504
-     - 48,688
+     - 48,249
      - 1.0%
    * - whole block (eight copies and the top)
      - 132
      - 1,848
-     - 166,488
-     - 1.1%
+     - 158,777
+     - 1.2%
 
 The placed-cell counts leave out taps, end caps and fillers
 (``make size-breakdown``, which counts the spares apart).
@@ -679,7 +679,7 @@ at (x0 + x, y0 + 87.48 - y), 87.48 um being the partition's height, and the
 corner given becomes the group's upper one. A change inside the partition
 changes all eight copies, because they are one layout. The two tables of places
 are written by ``scripts/spare_table.py`` from each level's final DEF of the
-release 1.3 layout, where every group stands as in release 1.2.
+layout of release 1.3.4.
 
 .. list-table::
    :header-rows: 1
@@ -738,35 +738,35 @@ through-bus slices of the spine. The places are in the block's frame.
      - 18.792
      - 4.050
    * - g01
-     - 59.292
+     - 59.238
      - 3.780
    * - g02
-     - 99.468
+     - 99.522
      - 3.780
    * - g03
-     - 139.644
-     - 3.510
+     - 139.752
+     - 3.780
    * - g04
      - 179.928
      - 3.780
    * - g05
-     - 219.672
+     - 220.320
      - 3.780
    * - g06
-     - 260.604
+     - 260.442
      - 4.050
    * - g07
-     - 300.726
-     - 4.050
+     - 300.672
+     - 3.780
    * - g08
-     - 340.956
+     - 341.118
      - 3.780
    * - g09
-     - 380.916
-     - 3.780
-   * - g10
-     - 421.632
+     - 381.348
      - 4.050
+   * - g10
+     - 421.470
+     - 3.780
    * - g11
      - 461.862
      - 4.050
@@ -774,31 +774,31 @@ through-bus slices of the spine. The places are in the block's frame.
      - 18.792
      - 117.990
    * - g13
-     - 59.184
+     - 59.076
      - 117.450
    * - g14
-     - 99.576
+     - 99.414
      - 117.720
    * - g15
-     - 139.590
+     - 139.752
      - 117.720
    * - g16
-     - 179.982
+     - 179.928
      - 117.720
    * - g17
-     - 220.428
+     - 219.672
      - 117.720
    * - g18
-     - 260.496
+     - 260.604
      - 117.720
    * - g19
-     - 300.834
-     - 117.720
+     - 300.672
+     - 117.450
    * - g20
      - 341.118
-     - 117.720
+     - 117.990
    * - g21
-     - 381.240
+     - 381.348
      - 117.720
    * - g22
      - 421.524
@@ -810,34 +810,34 @@ through-bus slices of the spine. The places are in the block's frame.
      - 19.062
      - 235.710
    * - g25
-     - 59.238
+     - 59.292
      - 235.710
    * - g26
      - 99.576
      - 235.710
    * - g27
-     - 139.752
+     - 139.806
      - 235.710
    * - g28
-     - 179.820
-     - 235.710
+     - 179.982
+     - 235.980
    * - g29
      - 220.158
      - 235.710
    * - g30
-     - 260.496
+     - 260.550
      - 235.710
    * - g31
      - 300.834
      - 235.980
    * - g32
-     - 341.064
+     - 341.118
      - 235.980
    * - g33
-     - 381.294
+     - 381.348
      - 235.710
    * - g34
-     - 421.578
+     - 421.632
      - 235.980
    * - g35
      - 461.862
