@@ -160,8 +160,8 @@ missed), clock tree power 14.589 against 14.695 mW, spread 45.3 against
 45.7 ps. The layouts place 158,777 cells (8 x 13,816 + 48,249) and 1,848
 spare cells (``make size-breakdown``).
 
-``.ci/run`` passed with an empty HOME on a fresh clone of ``8a25608`` in
-910 s.
+``.ci/run`` passed with an empty HOME on fresh clones of ``8a25608`` (910 s)
+and ``29d80e2`` (866 s), the commit that carries this release's documents.
 
 Sign-off's crossing check was run again (``--only crossings``) on this
 release's final DEF with the D pin of ``u_lite_regs.enable`` moved onto the
