@@ -1,5 +1,6 @@
 -include model/model.mk
 -include tb/bench.mk
+-include tests/bench.mk
 include tools/tools.mk
 
 BUILD := build

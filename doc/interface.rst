@@ -531,7 +531,11 @@ Unused bits read 0. Words above 0x028 (offsets 0x02C to 0xFFC) are unmapped.
 * OUTSTANDING is the number of AR transfers minus the number of R beats
   received with ``rlast`` = 1, modulo 256.
 * Setting INVALIDATE starts an invalidate-all. The write's B response is sent
-  only after every bank has applied it.
+  only after every bank has applied it, and each bank applies it once.
+* With IDLE at 1 and the previous B response taken, ``s_axil_bvalid`` of a
+  write that sets INVALIDATE is first high in the seventh ``lite_clk`` cycle
+  after the cycle of the later of its AW and W transfers. Fill beats that
+  reach a bank meanwhile go ahead of the invalidate and can only make it later.
 * ENABLE = 0 stops the crossbar from taking new quads. Once the B response of
   the write that clears it has been received, at most two more quads are
   accepted at ``quad_in`` (they fill the input skid queue, then
