@@ -42,8 +42,8 @@ step bank-early-1100 signoff run signoff/tl1_bank_1100.toml --early build/tl1_ba
 # ROUTED PARTITION: ITS NETLIST IS THE TOP'S MODEL OF IT, ITS VIEWS TIME THE TOP
 step bank-final make final-bank final-views-bank
 
-# FUNCTION AND COVERAGE OF THE TOP
-step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/top-function"
+# FUNCTION, COVERAGE AND PLANTED FAULTS OF THE TOP
+step top-function signoff run signoff/erne_tl1.toml --only lock,design,bench,coverage,mutants,faults -j 6 --out "$out/top-function"
 
 # TOP CONSTRAINTS ON ITS SYNTHESIZED NETLIST
 step top-synthesis make synth-top

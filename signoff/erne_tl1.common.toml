@@ -1,7 +1,7 @@
 # The top's configuration common to both speed grades: files, RAMs, port
-# environment, bump feeds, inserted scan ports, listed exceptions and the
-# power workload. signoff/erne_tl1.toml (1.0 GHz) and
-# signoff/erne_tl1_1100.toml (1.1 GHz) include it.
+# environment, bump feeds, inserted scan ports, listed exceptions, the extra
+# bench with its fault and the power workload. signoff/erne_tl1.toml
+# (1.0 GHz) and signoff/erne_tl1_1100.toml (1.1 GHz) include it.
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
@@ -66,6 +66,20 @@ from = ["rst_n", "lite_rst_n"]
 to = ["u_core_reset.meta_n", "u_core_reset.sync_n", "u_lite_reset.meta_n", "u_lite_reset.sync_n"]
 modes = ["func"]
 reason = "the raw reset clears the first two stages of its synchronizer asynchronously, and the third stage asserts and releases every other register's reset on a clock edge"
+
+# The main bench times no B response, so a bench of its own times the
+# invalidate's from an idle block (Interface, AXI4-Lite registers). The fault
+# below is a core that drops its acknowledge after one cycle.
+[[extra_bench]]
+top = "tl1_invalidate_tb"
+files = ["tb/tl1_tb_pkg.sv", "tb/tl1_lite_master.sv", "tests/tl1_invalidate_tb.sv"]
+plusargs = ["+test=idle"]
+
+[[fault]]
+name = "invalidate_ack_pulse"
+patch = "tests/cases/invalidate_ack_pulse.patch"
+command = "make bench-extra"
+says = "BENCH FAIL"
 
 # Activity for power: the steady-state window of the sustained run
 [power]
