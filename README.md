@@ -104,6 +104,9 @@ Each builds from its commit. The repository carries no tag.
   stands in (`signoff/pending`).
 - Placement variants can leave detailed routing with shorts on M7 over the
   partitions that it does not clear (two of the power attempts).
+- Only invalidates from an idle block are timed (`make bench-extra`). The
+  extra bench does not count toward sign-off's mutant and coverage bars at a
+  release, where the main bench alone binds.
 - The top's long runs keep the router's layers; mutants that sign-off's
   benches leave alive, the C2 hold model's limits and the RAMs'
   typical-only view, as in release 1.1; the kit has neither an LVS deck nor
@@ -119,8 +122,9 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels and both grades, the grade descriptions, the routed partition's views |
+| `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the top's planted faults, the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels and both grades, the grade descriptions, the routed partition's views |
 | `make bench` | the twelve testbench runs in the simulator, in four states (see [tools/README.rst](tools/README.rst)) |
+| `make bench-extra` | the extra testbench's run, which times the B response of an invalidate-all from an idle block; sign-off at the top runs it as an extra bench and plants a fault that it must catch |
 | `make model` | the protocol models and the hold model (outside CI); `make model-faults` plants faults in them |
 | `make final-bank`, `make signoff-bank`, `make signoff-bank-1100` | the partition to GDS, then its sign-off at 1.0 GHz and at 1.1 GHz |
 | `make final-top`, `make signoff-top`, `make signoff-top-1100` | the top to GDS, then its sign-off at each grade (after the partition's at that grade) |
@@ -148,7 +152,8 @@ one at a time with eight jobs.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and reset synchronizers behind wrappers |
 | `models/` | behavioural models of the two SRAMs, on their LEF pins |
-| `tb/` | testbench, reference model, L2 model, four-state harness |
+| `tb/` | testbench, reference model, L2 model and four-state harness, locked like the limits |
+| `tests/` | the extra testbench and its make include |
 | `model/` | Murphi models of the miss, fill and replay rules and of the bank's hold as built |
 | `constraints/` | SDC per level and mode |
 | `flow/` | the layout flow: a small Tcl library and per-level stage scripts; `flow/erne_tl1/retired/` holds a step that the flow no longer runs (see Releases) |
