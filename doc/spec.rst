@@ -2258,15 +2258,15 @@ The limits hold ``hit_quads_per_cycle`` at 1.0 at least and
 ``hit_latency_cycles`` at 16 at most. Only the latency run prints the latency
 figure.
 
-The files of this testbench are locked, so the top's sign-off also runs an
-extra testbench, ``tl1_invalidate_tb`` (``make bench-extra``). It drives only
-the AXI4-Lite port and keeps the rest of the block idle. Its one run,
-``idle``, times six invalidates against the interface document's 7
-``lite_clk`` cycles: AW and W together, either one first, ``bready`` held
-low, and one with a STATUS read inside it, which must show INVALIDATING.
-STATUS and CONTROL are read back after each. The top's sign-off also plants
-a fault (a core that drops its acknowledge one cycle after raising it), and
-this run must then fail.
+The files of this testbench are locked, so the top's sign-off names an extra
+testbench, ``tl1_invalidate_tb`` (``make bench-extra``), for its mutant and
+coverage checks outside a release. It drives only the AXI4-Lite port and
+keeps the rest of the block idle. Its one run, ``idle``, times six
+invalidates against the interface document's 7 ``lite_clk`` cycles: AW and W
+together, either one first, ``bready`` held low, and one with a STATUS read
+inside it, which must show INVALIDATING. STATUS and CONTROL are read back
+after each. The top's sign-off also plants a fault (a core that drops its
+acknowledge one cycle after raising it), and this run must then fail.
 
 Beyond the sign-off command, short scripts of our own cover a scan shift
 simulation through every chain, a short four-state simulation in which no

@@ -883,3 +883,25 @@ cells. Rows whose runs could not be repeated say so.
      - 48,753 (504 spares)
      - 7,575
      - release 1.3.4
+   * - release 1.3.4's layout, extra testbench, 1.0 GHz part
+     - top
+     - whole sign-off, ``--release``: fails on the power goal alone
+     - +128.2
+     - 0
+     - +10.3
+     - 0 / 0
+     - 0
+     - 48,753 (504 spares)
+     - 7,575
+     - invalidate response
+   * - release 1.3.4's layout, extra testbench, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--release``
+     - +47.4
+     - 0
+     - +10.3
+     - 0 / 0
+     - 0
+     - 48,753 (504 spares)
+     - 7,575
+     - invalidate response

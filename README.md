@@ -124,7 +124,7 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 |---|---|
 | `make ci` | the test command: function and coverage at both levels (design, bench, coverage, mutants), the top's planted faults, the partition's flow through global placement with its floorplan and scan checks, equivalence, early sign-off at both levels and both grades, the grade descriptions, the routed partition's views |
 | `make bench` | the twelve testbench runs in the simulator, in four states (see [tools/README.rst](tools/README.rst)) |
-| `make bench-extra` | the extra testbench's run, which times the B response of an invalidate-all from an idle block; sign-off at the top runs it as an extra bench and plants a fault that it must catch |
+| `make bench-extra` | the extra testbench's run, which times the B response of an invalidate-all from an idle block; sign-off at the top uses it as an extra bench for mutants and coverage, outside a release, and plants a fault that it must catch |
 | `make model` | the protocol models and the hold model (outside CI); `make model-faults` plants faults in them |
 | `make final-bank`, `make signoff-bank`, `make signoff-bank-1100` | the partition to GDS, then its sign-off at 1.0 GHz and at 1.1 GHz |
 | `make final-top`, `make signoff-top`, `make signoff-top-1100` | the top to GDS, then its sign-off at each grade (after the partition's at that grade) |
