@@ -103,9 +103,20 @@ foreach column {0 1 2 3} {
   [$tap findITerm A] connect $root_net
   set site [expr {round($kit_site_width * $units)}]
   lassign [$tap getLocation] x y
-  $tap setLocation [expr {round(($centre_x * $units - [[$tap getMaster] getWidth] / 2.0) / $site) * $site}] $y
+  place_trunk_cell $tap [expr {round(($centre_x * $units - [[$tap getMaster] getWidth] / 2.0) / $site) * $site}] $y
   puts "tap column$column: fed from the root's net"
   incr moved
+}
+# A half's tap stage whose two column taps have both moved serves nothing
+# and leaves the design, so that its input no longer loads the root's net.
+foreach half {west east} {
+  set stage [$db_block findInst clk_trunk_${half}_taps]
+  set net [[$stage findITerm Y] getNet]
+  if {[llength [$net getITerms]] > 1} continue
+  set trunk_nets [lsearch -all -inline -not -exact $trunk_nets $net]
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $net
+  puts "clk_trunk_${half}_taps: no load, removed"
 }
 if {$moved} {
   estimate_parasitics -placement

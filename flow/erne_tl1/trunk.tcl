@@ -25,6 +25,56 @@ proc box_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
 }
 
+# Cells that stay where they stand (the rows' tap cells, the partitions), and
+# each trunk cell once placed, as boxes in database units.
+set fixed_boxes {}
+foreach inst [$db_block getInsts] {
+  if {![$inst isFixed]} continue
+  set box [$inst getBBox]
+  lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc overlaps_fixed {left bottom right top} {
+  foreach box $::fixed_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} { return 1 }
+  }
+  return 0
+}
+
+# INST at the free site nearest LEFT and BOTTOM (database units): in the
+# nearest row that reaches there, within ten sites, clear of the fixed cells,
+# in that row's orientation, and locked there. The legalizer then moves the
+# other cells away from it, so that mirrored stages keep mirrored places and
+# their nets equal lengths. Legalized with the rest, the trunk's cells moved
+# by up to a few microns.
+proc place_trunk_cell {inst left bottom} {
+  set site [expr {round($::kit_site_width * $::units)}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set rows {}
+  foreach row [$::db_block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < $left - 10 * $site || [$box xMin] > $left + $width + 10 * $site} continue
+    lappend rows [list [expr {abs([$box yMin] - $bottom)}] [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  foreach row [lsort -integer -index 0 $rows] {
+    lassign $row distance y row_left row_right orient
+    if {$distance > 10 * $height} break
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+      set x [expr {$left + $step * $site}]
+      if {$x < $row_left || $x + $width > $row_right} continue
+      if {[overlaps_fixed $x $y [expr {$x + $width}] [expr {$y + $height}]]} continue
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      lappend ::fixed_boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      return
+    }
+  }
+  error "no free site near [expr {$left / double($::units)}] [expr {$bottom / double($::units)}] um for [$inst getName]"
+}
+
 # A trunk cell centred at X Y (microns), snapped to the sites and rows, that
 # takes INPUT_NET and drives a new net of its name with _net added. A net
 # named as its driver would share the parasitics' name map with it, and
@@ -35,8 +85,7 @@ proc trunk_buffer {name x y input_net} {
   set row [expr {round($::kit_row_height * $::units)}]
   set left [expr {round(($x * $::units - [$::trunk_master getWidth] / 2.0) / $site) * $site}]
   set bottom [expr {round(($y * $::units - [$::trunk_master getHeight] / 2.0) / $row) * $row}]
-  $inst setLocation $left $bottom
-  $inst setPlacementStatus PLACED
+  place_trunk_cell $inst $left $bottom
   [$inst findITerm A] connect $input_net
   set output [odb::dbNet_create $::db_block ${name}_net]
   $output setSigType CLOCK
@@ -112,8 +161,8 @@ foreach half {west east} {
     foreach pin $pins {
       lassign $pin iterm x y
       if {$x != [lindex $columns $column]} continue
-      set side [expr {$y > $centre_y ? -1.0 : 1.0}]
-      set pin_net [trunk_buffer clk_trunk_[[$iterm getInst] getName] $x [expr {$y + $side * $kit_row_height}] $column_net]
+      set pin_side [expr {$y > $centre_y ? -1.0 : 1.0}]
+      set pin_net [trunk_buffer clk_trunk_[[$iterm getInst] getName] $x [expr {$y + $pin_side * $kit_row_height}] $column_net]
       $iterm connect $pin_net
       lappend trunk_nets $pin_net
     }
@@ -123,23 +172,102 @@ foreach half {west east} {
 
 # TAP LOADS
 # The strips go to their taps, all else to the tap of the nearest column.
-foreach iterm $register_pins {
-  lassign [box_centre [$iterm getBBox]] x y
-  if {$y < $south_edge} {
-    set tap south
-  } elseif {$y > $north_edge} {
-    set tap north
-  } else {
-    set tap ""
-    set distance 1e9
-    foreach column {0 1 2 3} {
-      set offset [expr {abs($x - [lindex $columns $column])}]
-      if {$offset < $distance} {
-        set distance $offset
-        set tap column$column
-      }
+proc tap_at {x y} {
+  if {$y < $::south_edge} { return south }
+  if {$y > $::north_edge} { return north }
+  set tap ""
+  set distance 1e9
+  foreach column {0 1 2 3} {
+    set offset [expr {abs($x - [lindex $::columns $column])}]
+    if {$offset < $distance} {
+      set distance $offset
+      set tap column$column
     }
   }
+  return $tap
+}
+
+# CLOCK GATES BY TAP
+# A clock gate goes by its registers, not by its own place. Where a gate's
+# registers lie under more than one tap (the gather's texel gates span the
+# south strip and both halves of the spine, the crossbar's input gates the
+# south strip and the spine), the gate is copied once for each further tap:
+# the copy takes the same enable and test enable, stands at the centre of
+# its registers and clocks those alone, and the original keeps the largest
+# group. Each gated branch then stays within its tap's part of the die, as
+# an ungated register does, instead of running from one spot across a row of
+# partitions or along the spine, which made the leaves of three column taps
+# too slow to be fed at their half's centre.
+proc gate_groups {gate} {
+  set groups [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[repeater_output $inst] ne "NULL"} { error "clock gate [$gate getName] drives a buffer, [$inst getName]" }
+    lassign [box_centre [$iterm getBBox]] x y
+    dict lappend groups [tap_at $x $y] [list $iterm $x $y]
+  }
+  if {![dict size $groups]} { error "clock gate [$gate getName] drives no register" }
+  return $groups
+}
+
+proc copy_gate {gate tap loads} {
+  set master [$gate getMaster]
+  set copy [odb::dbInst_create $::db_block $master [$gate getName]_$tap]
+  foreach iterm [$gate getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name in {CLK GCLK} || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { [$copy findITerm $name] connect $net }
+  }
+  set output [odb::dbNet_create $::db_block [[[$gate findITerm GCLK] getNet] getName]_$tap]
+  $output setSigType CLOCK
+  [$copy findITerm GCLK] connect $output
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y
+    $iterm disconnect
+    $iterm connect $output
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set site [expr {round($::kit_site_width * $::units)}]
+  set row [expr {round($::kit_row_height * $::units)}]
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  $copy setLocation [expr {round(($x * $::units - [$master getWidth] / 2.0) / $site) * $site}] \
+    [expr {round(($y * $::units - [$master getHeight] / 2.0) / $row) * $row}]
+  $copy setPlacementStatus PLACED
+  return [$copy findITerm CLK]
+}
+
+set gate_copies 0
+set gate_pins {}
+foreach iterm $register_pins {
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set groups [gate_groups $gate]
+  set largest ""
+  dict for {tap loads} $groups {
+    if {$largest eq "" || [llength $loads] > [llength [dict get $groups $largest]]} { set largest $tap }
+  }
+  lappend gate_pins [list $iterm $largest]
+  dict for {tap loads} $groups {
+    if {$tap eq $largest} continue
+    lappend gate_pins [list [copy_gate $gate $tap $loads] $tap]
+    incr gate_copies
+  }
+}
+puts "clock gates: [llength $gate_pins] after $gate_copies copies for registers under another tap"
+
+foreach iterm $register_pins {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+  lassign [box_centre [$iterm getBBox]] x y
+  $iterm connect [dict get $taps [tap_at $x $y]]
+}
+foreach pin $gate_pins {
+  lassign $pin iterm tap
   $iterm connect [dict get $taps $tap]
 }
 dict for {tap net} $taps {
