@@ -14,6 +14,9 @@ ADDED = [
     # The top's trunk, taps, their delay stages and the useful-skew buffers
     # are named by the clock stage.
     ("clock tree", re.compile(r"^(clkbuf_|clkload|lite_clk_delay_|clk_trunk_|clk_tap_|lite_clk_tap|lite_clk_trunk_|[a-z0-9]+_tap_delay_|read_skew_)")),
+    # A clock gate copied for registers under another tap of the top's trunk
+    # takes the original's name and that tap's.
+    ("clock gate copies", re.compile(r"^\S+\.u_icg_(south|north|column\d)$")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("port buffers", re.compile(r"^(input|output)\d")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|max_length|split|wire)\d")),
