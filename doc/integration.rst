@@ -59,35 +59,35 @@ release run).
      - SS
      - FF
    * - ``clk`` at all 49,590 flops, min / mean / max
-     - 311.5 / 335.0 / 356.8
-     - 207.1 / 232.0 / 250.7
+     - 305.7 / 328.8 / 351.7
+     - 209.0 / 225.8 / 241.3
    * - ``clk`` at the top's own 10,558 flops, mean
-     - 334.6
-     - 226.1
+     - 334.4
+     - 225.4
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 256.4 / 267.5 / 278.6
-     - 184.7 / 192.0 / 199.2
+     - 250.5 / 259.6 / 268.9
+     - 178.8 / 184.2 / 189.9
    * - ``lite_clk`` at its 128 flops, min / mean / max
-     - 329.5 / 335.5 / 341.0
-     - 213.7 / 217.3 / 220.6
+     - 333.4 / 340.5 / 349.8
+     - 216.6 / 221.1 / 226.6
    * - partition alone, from its ``clk`` pin to its flops, min / mean / max
      - 124.9 / 142.1 / 157.7
      - 80.2 / 92.9 / 105.4
 
-These are the figures of release 1.3.4, whose ``clk`` reaches the partitions
+These are the figures of release 1.3.5, whose ``clk`` reaches the partitions
 through a trunk of equal stages (see Clock tree in the specification). A
 chip tree balanced to release 1.2's figures (326.6 ps at SS, 210.8 ps at FF)
-must be rebalanced to these: the block clocks its flops 8.4 ps later at SS
-and 21.2 ps later at FF on average. The chip must deliver ``clk`` and
+must be rebalanced to these: the block clocks its flops 2.2 ps later at SS
+and 15.0 ps later at FF on average. The chip must deliver ``clk`` and
 ``lite_clk`` early by these insertions at each grade, since the trees do not
 depend on the period: at 1.0 GHz ``clk`` at 1.000 ns and ``lite_clk`` at
 2.000 ns, at 1.1 GHz 0.909 and 1.818 ns, with the two pins' rising edges
 coinciding every second ``clk`` edge within the 8 ps of hold uncertainty.
-Inside the block, ``lite_clk`` reaches its flops 0.9 ps after the mean of
-the top's ``clk`` flops at SS and 8.8 ps before it at FF, within the
+Inside the block, ``lite_clk`` reaches its flops 6.1 ps after the mean of
+the top's ``clk`` flops at SS and 4.3 ps before it at FF, within the
 pair's timing at both grades. The flops of each copy are clocked between
--1.8 and +2.4 ps from the mean of the top's own flops at SS and between
-+5.5 and +9.2 ps at FF. The flat figures above hold the delay of the
+-7.9 and -6.4 ps from the mean of the top's own flops at SS and between
+-0.3 and +1.0 ps at FF. The flat figures above hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that drives each pin. The top's flow times each
 partition on the partition's own view, and the trunk's arrival at the
 eight partition pins and the top's views are in the hand-off's
@@ -316,10 +316,10 @@ at 1. Capture is timed in ``func`` with ``scan_en`` at 0.
 * The longest chain (2,639 flops) takes 26.4 us to load at 100 MHz.
 * ``scan_en`` goes unregistered to every scan flop and to the test enable of
   every clock gate, which opens every gate during shift. Its tree reaches
-  all 50,619 test enables of both levels. Timed with ``scan_en`` free at the
-  10 ns shift period and 5 ns of external delay, it has 2,868.8 ps of
-  setup slack at SS and 36.4 ps of hold slack at FF (flat timing check,
-  release run). It must be stable around each capture pulse; the block
+  all 50,688 test enables of both levels. Timed with ``scan_en`` free at the
+  10 ns shift period and 5 ns of external delay, it has 2,820.5 ps of
+  setup slack at SS and 41.1 ps of hold slack at FF (flat timing check,
+  release run of 1.3.5). It must be stable around each capture pulse; the block
   times capture in ``func`` with ``scan_en`` at 0.
 * The four asynchronous flops of the two reset synchronizers are off the
   chains, and the RAMs are not covered by scan.
@@ -381,26 +381,26 @@ RAMs. The power at TT (0.7 V), from the release run's tables
      - 114.11
    * - clock tree
      - 1.12
-     - 5.65
-     - 14.59
+     - 5.74
+     - 14.68
    * - registers
      - 2.02
-     - 12.66
-     - 28.85
+     - 12.58
+     - 28.76
    * - other logic
      - 1.46
-     - 26.46
-     - 38.16
+     - 26.51
+     - 38.20
    * - total
      - 18.87
-     - 44.78
-     - 195.71
+     - 44.82
+     - 195.76
 
-The block has one supply, so VDD and VSS each carry 279.6 mA at this power.
+The block has one supply, so VDD and VSS each carry 279.7 mA at this power.
 The RAMs' share rests on the figures per RAM above, not on a model of the
-RAMs, and is an estimate. The whole block's total includes 0.70 mW on the
+RAMs, and is an estimate. The whole block's total includes 0.69 mW on the
 top's nets that the partitions drive (counted under other logic), which
-sign-off's figure (195.01 mW) leaves out.
+sign-off's figure (195.06 mW) leaves out.
 
 Static drop per rail, from the release run's sign-off (each level at its own
 workload power) and the hand-off maps (the whole die at 1.25 times that
@@ -422,7 +422,7 @@ power, each point the top's drop plus the partition's own at that copy):
      - 1.22%
      - 1.6%
    * - whole die, 1.25 x
-     - 2.06% (14.45 mV, over ``u_bank2``)
+     - 2.06% (14.44 mV, over ``u_bank2``)
      - 2.02% (14.13 mV, over ``u_bank1``)
      - 3%
 
@@ -649,12 +649,12 @@ The changed layout is timed at both grades and at SS and FF.
    * - ``erne_tl1``, own cells
      - 36
      - 504
-     - 48,249
+     - 48,144
      - 1.0%
    * - whole block (eight copies and the top)
      - 132
      - 1,848
-     - 158,777
+     - 158,672
      - 1.2%
 
 The placed-cell counts leave out taps, end caps and fillers
@@ -679,7 +679,7 @@ at (x0 + x, y0 + 87.48 - y), 87.48 um being the partition's height, and the
 corner given becomes the group's upper one. A change inside the partition
 changes all eight copies, because they are one layout. The two tables of places
 are written by ``scripts/spare_table.py`` from each level's final DEF of the
-layout of release 1.3.4.
+layout of release 1.3.5.
 
 .. list-table::
    :header-rows: 1

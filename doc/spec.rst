@@ -13,7 +13,7 @@ bus from its west edge to its east edge in two cycles.
 The kit is ASAP7. The target is 1.0 GHz at SS, 0.63 V and 100 C, with 32
 SRAM macros, and a 1.1 GHz grade of the same layout is signed off beside it
 (see Speed grades). The first estimate was about 202,000 placed cells;
-the layouts place 158,777 cells and 1,848 spare cells (see Cells from
+the layouts place 158,672 cells and 1,848 spare cells (see Cells from
 synthesis to layout). What is seen at the ports and
 registers, and every case in which requests meet, is specified in the erne-tl1
 interface document.
@@ -60,7 +60,7 @@ We harden one partition and use it eight times.
    * - top
      - ``erne_tl1``
      - 1
-     - 18,000 of its own (48,249 placed and 504 spares)
+     - 18,000 of its own (48,144 placed and 504 spares)
      - ``signoff/erne_tl1.limits.toml`` (both grades)
    * - partition
      - ``tl1_bank``
@@ -1432,10 +1432,10 @@ trees add their own cells.
 Cells from synthesis to layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layouts hold 13,816 cells and 168 spares in each partition and 48,249
-cells and 504 spares in the top, 158,777 cells and 1,848 spares in all,
+The layouts hold 13,816 cells and 168 spares in each partition and 48,144
+cells and 504 spares in the top, 158,672 cells and 1,848 spares in all,
 against 12,057 and 31,234 synthesized (``make size-breakdown`` on the
-release run of 1.3.4; the top's synthesis count leaves out the eight
+release run of 1.3.5; the top's synthesis count leaves out the eight
 partition boxes). Scan adds no cell, since every flop is swapped for its
 scan twin under the same name. Synthesized gates without a name of their
 own are counted with the unit whose registers they feed.
@@ -1448,48 +1448,53 @@ own are counted with the unit whose registers they feed.
      - Top
    * - synthesized, kept
      - 11,906
-     - 30,040
+     - 30,048
    * - clock tree
      - 368
-     - 1,203
+     - 1,066
+   * - clock gate copies
+     - 0
+     - 69
    * - hold buffers
      - 130
-     - 1,433
+     - 1,155
    * - port buffers
      - 517
      - 1,416
    * - repair buffers
      - 657
-     - 12,975
+     - 13,252
    * - repair logic
      - 111
-     - 1,144
+     - 1,100
    * - tie cells
      - 127
      - 38
    * - placed cells
      - 13,816
-     - 48,249
+     - 48,144
    * - spare cells
      - 168
      - 504
    * - taps / end caps / fillers
      - 384 / 632 / 71,103
-     - 2,952 / 7,120 / 1,010,500
+     - 2,952 / 7,120 / 1,009,703
 
 What the layout adds, by the unit that the cells feed:
 
-* At the top, the repair buffers drive the long wires: 3,729 feed the
+* At the top, the repair buffers drive the long wires: 4,109 feed the
   gather, whose inputs come from the eight partitions and whose 512 texel
-  bits leave at the south edge, 3,378 feed ports alone, 2,008 the
-  scoreboard, 1,066 the east half of the load-store return bus and 1,065 the
+  bits leave at the south edge, 3,594 feed ports alone, 1,737 the
+  scoreboard, 1,066 the east half of the load-store return bus and 1,039 the
   miss arbiter.
 * The top's hold buffers sit mostly on input paths, whose budgets count from
   the mean clock arrival and get no credit for the shared clock path: the
-  AXI4 read data into the fill distribution (539) and the quad inputs into
-  the crossbar (506). 189 feed the gather.
+  AXI4 read data into the fill distribution (530) and the quad inputs into
+  the crossbar (350). 68 feed the gather.
 * The top's clock tree counts the trunk, its taps, their delay stages and
-  the builder's leaves (1,203 cells), 673 of them on the gather's registers.
+  the builder's leaves (1,066 cells), 620 of them on the gather's
+  registers. The clock gate copies (see Clock tree) are 67 of the gather's
+  gates and 2 of the crossbar's.
 * In the partition the RAM clocks are fed off the tree and hold repair pads
   only the ends that miss its margin (see Clock tree): 103 of its 130 hold
   buffers feed the partition's own cells outside its units. The 127 tie
@@ -1742,10 +1747,14 @@ taps hang on the tap branches. Stages that share a point stand 3 um apart,
 mirrored about the die's centre line, and the north branch and the tap
 branches four rows off the spine's centre line, so that no spot of the grid
 feeds them all (the top's worst drop of release 1.2 was where the middle
-channel opens into the spine). A tap whose leaves are too slow even from the
-half's centre moves to the spine's centre, on the root's net, whose loads
-every pin shares. A half's tap stage whose two column taps have both moved
-stays on the root's net without a load of its own.
+channel opens into the spine). Each trunk cell stands at the free site
+nearest its computed place, in the nearest row that reaches it, and is
+locked there before the other cells are legalized, so that mirrored stages
+keep mirrored places and their nets keep equal lengths. A tap whose leaves
+are too slow even from the half's centre would move to the spine's centre,
+on the root's net, whose loads every pin shares, and a half's tap stage
+whose two column taps had both moved would leave the design. No tap moves
+in the present layout.
 
 The trunk runs on M7 north-south and on M6 east-west. These are the top's
 own layers where it runs: M7 is the highest north-south signal layer, the
@@ -1761,15 +1770,15 @@ runs take three tracks each. The channel's M5 supply pairs lie on M5 and
 cross the trunk only under its two buffers' via stacks. The nets of each
 level are asked to keep equal lengths.
 
-.. list-table:: Stage delays on the flow's extracted wires, release 1.3 (ps)
+.. list-table:: Stage delays on the wires as the flow extracts them for sign-off (OpenROAD's extractor with the kit's rules), release 1.3.5 (ps)
    :header-rows: 1
 
    * - Stage
      - SS
      - FF
    * - port to root output
-     - 33
-     - 19
+     - 32
+     - 18
    * - root's wire and half stage
      - 56
      - 44
@@ -1777,11 +1786,11 @@ level are asked to keep equal lengths.
      - 51
      - 38
    * - column's wire and pin stage
-     - 42
-     - 31
+     - 40 to 41
+     - 29 to 30
    * - partition pin
-     - 181 to 183
-     - 130 to 131
+     - 179.5 to 181.0
+     - 129.0 to 130.3
 
 The wires take a larger share at FF, where the cells speed up and the wires
 do not: the pins arrive at 0.72 of their SS time, while a buffer stage takes
@@ -1799,23 +1808,36 @@ Taps
      - Registers
    * - south
      - beside the root
-     - the south strip's, about 190 with those behind its clock gates
+     - the south strip's, about 1,340 with those behind its clock gates
    * - north
      - north strip, at the middle channel's head
      - the north strip's, about 1,020
    * - column 0 to 3
-     - the half's centre, or the spine's centre where its leaves are late
-     - the spine's and margins' registers nearest each column, 770 to 4,410
+     - the half's centre
+     - the spine's and margins' registers nearest each column, 1,520 to
+       2,540
 
 Registers go to the tap of their region: the strips to their taps, all else
-to the nearest column. A clock gate takes its registers along, so that the
-gather's texel gates in the spine bring their registers in the south strip
-onto the column tap.
+to the nearest column. A clock gate goes by its registers, not by its own
+place. Where a gate's registers lie in the regions of several taps, the
+gate is copied once for each further tap: the copy takes the same enable
+and test enable, stands at the centre of its registers and clocks those
+alone, and the original keeps the largest group. The gather's 32 texel
+gates (128 registers each, spread over the south strip and both halves of
+the spine), its output gate and the crossbar's two input gates are copied
+so, 69 copies in all: the synthesized netlist's 81 clock gates at the top
+are 150 in the layout.
+Each gated branch then stays within its tap's part of the die, as an
+ungated register does: a gate with its registers across a row of
+partitions or along the spine took 100 to 150 ps from gate to register, and
+made the leaves of three column taps too slow to be fed at their half's
+centre.
 
 The builder takes each tap as a clock of its own while it builds the leaves,
 so that it builds the gated branches too and leaves the trunk standing. Its
-leaves reach their registers in about 105 ps (column 3, 768 registers) to
-207 ps (column 1) at SS, from the half's centre. Each tap then gets delay stages, each a
+leaves reach their registers in about 120 ps (column 3) to 160 ps
+(column 2) at SS from the half's centre, and in about 190 ps from the
+south tap, whose gated branches fill the south strip. Each tap then gets delay stages, each a
 ``BUFx12`` in front of the tap driving the next one's input alone, so that a
 stage adds about 20 ps at SS and scales between corners as the trunk does.
 Stages go in while they bring the worse of SS and FF nearer to the
@@ -1883,7 +1905,7 @@ Partition
 Figures
 ~~~~~~~
 
-.. list-table:: Release 1.3.4 (ps)
+.. list-table:: Release 1.3.5 (ps)
    :header-rows: 1
 
    * - Figure
@@ -1891,24 +1913,24 @@ Figures
      - FF
      - Goal
    * - ``clk`` at all 49,590 flops, min / mean / max (spread)
-     - 311.5 / 335.0 / 356.8 (45.3)
-     - 207.1 / 232.0 / 250.7 (43.6)
+     - 305.7 / 328.8 / 351.7 (46.0)
+     - 209.0 / 225.8 / 241.3 (32.3)
      - spread at most 50 and mean at most 326.6 at SS
    * - the top's own 10,558 flops, min / mean / max
-     - 315.0 / 334.6 / 353.7
-     - 207.1 / 226.1 / 239.1
+     - 312.2 / 334.4 / 351.7
+     - 209.0 / 225.4 / 239.0
      -
    * - each copy's flops against the top's own, mean
-     - -1.8 to +2.4
-     - +5.5 to +9.2
+     - -7.9 to -6.4
+     - -0.3 to +1.0
      - within 10
    * - ``lite_clk`` at its flops against the top's ``clk`` flops, mean
-     - +0.9
-     - -8.8
+     - +6.1
+     - -4.3
      - within 10
    * - partition pins from the block's ``clk`` pin (spread)
-     - 186.9 to 190.9 (4.0)
-     - 136.7 to 140.3 (3.6)
+     - 180.5 to 182.1 (1.6)
+     - 130.3 to 131.5 (1.2)
      - spread at most 5
    * - partition alone from its pin, min / mean / max (spread)
      - 124.9 / 142.1 / 157.7 (32.8)
@@ -1919,20 +1941,22 @@ Figures
      - 41.7
      - 60 to 70 at SS
    * - ``clk`` at the 32 RAMs, min / mean / max
-     - 256.4 / 267.5 / 278.6
-     - 184.7 / 192.0 / 199.2
+     - 250.5 / 259.6 / 268.9
+     - 178.8 / 184.2 / 189.9
      -
 
-The spread over all registers meets its goal. The mean insertion misses its
-goal of 326.6 ps, release 1.2's figure: the trunk's four stages over wires
-of the least width bring the partition pins at 186.9 to 190.9 ps on
-sign-off's parasitics, and the partition's own mean of 142.1 ps comes on
-top. Three of the four column taps hang on the trunk's root (see Taps),
-whose larger load brings every pin about 5 ps later than with one.
-``lite_clk``'s delay stages are cells and its partners ride the wire-heavy
-trunk, so it comes earlier at FF than at SS: +0.9 ps from the top's ``clk``
-flops at SS and -8.8 ps at FF, both within 10 ps. The clock tree power at TT, 14.59 mW, misses its goal of 13.22 mW. These two
-misses are open (``signoff/pending``).
+The spread over all registers meets its goal. The mean insertion, 328.8 ps,
+misses its goal of 326.6 ps, release 1.2's figure. The partitions' flops
+come at 327.3 ps on average: the trunk's four stages over wires of the
+least width bring the pins at 180.5 to 182.1 ps on sign-off's parasitics,
+and the partition's own mean of 142.1 ps comes on top. The top's own flops
+come at 334.4 ps, 7 ps after them: each tap is aimed at the partitions'
+mean at the worse of SS and FF and moves in whole stages of about 19 ps, and
+at FF the top's flops and the copies' stand within 1 ps of each other.
+``lite_clk`` is aimed at the top's ``clk`` flops in the same way, with its
+tap's size as a finer step: +6.1 ps from them at SS and -4.3 ps at FF,
+both within 10 ps. The clock tree power at TT, 14.68 mW, misses its goal of
+13.22 mW. These two misses are open (``signoff/pending``).
 
 The figures are those of the clock figures report on the final layouts with
 sign-off's parasitics (``make handoff``, ``clocks/``), without derates, each
@@ -2030,7 +2054,7 @@ outside the block.
 Both sign-off modes hold ``scan_en`` constant by case analysis, so its own
 paths are timed in a third set of constraints, shift with ``scan_en`` free
 (``erne_tl1.shift_enable``). It covers the port, the buffer tree across the
-die and each of the 50,619 test enables of scan flops and clock gates, setup
+die and each of the 50,688 test enables of scan flops and clock gates, setup
 at SS and hold at FF, in the flat timing check. The flow repairs the tree for
 slew, load and hold on the routed top. Its setup is not repaired there, since
 ``scan_en`` changes only in shift, but the tree is far inside its budget
@@ -2066,14 +2090,18 @@ through buffers alone, and are taken as early as 10 ps before the mean (one
 reached ``u_bank6`` 0.4 ps before it in the first flat timing of this
 release). The flat
 timing check measures each copy's inputs against these minimums in both
-modes at both corners, and fails below them. On the layouts of release
-1.3.4 the earliest functional input of any copy arrives 32.8 ps after the
-mean at FF (``u_bank4/req_pixel[1]``) and the earliest scan input 19.5 ps
-after it (``u_bank7/scan_in[3]``), the same at both grades.
+modes at both corners, and fails below them. It names for each copy the
+input with the least margin over its minimum. On the layouts of release
+1.3.5 the least margin of a functional input is 17.1 ps, at
+``u_bank0/req_pixel[1]``, 32.1 ps after the mean at FF, and that of a scan
+input 26.4 ps, at ``u_bank2/scan_in[2]``, 16.4 ps after it, the same at
+both grades.
 
 The reference register is chosen among the registers of the level that is
 timed. Flat timing of the whole block chooses it among all registers, most
-of them the partitions', which at FF sit up to 7 ps after the top's own. The
+of them the partitions', whose mean may lie several ps from the top's own
+(the copies' flops came up to 9.2 ps after them at FF in release 1.3.4, and
+up to 7.9 ps before them at SS in release 1.3.5). The
 top's ECO stage therefore repairs its outputs' hold with 8 ps more than the
 budget and its functional inputs' hold with 12 ps more, and all other hold
 at FF to 12 ps, paths between ``lite_clk`` and ``clk`` to 10 ps more. Sign-off's

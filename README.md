@@ -13,13 +13,13 @@ metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.3.4 (commit `8a25608`): `tl1_bank`, `tl1_bank_1100`
-and the top's 1.1 GHz grade `erne_tl1_1100` give SIGNOFF PASS; `erne_tl1`
-at 1.0 GHz gives SIGNOFF OPEN on its power goal alone (195.01 mW against
-194.2).** The three that pass also pass `signoff run --release`. Every
-figure below comes from the release run (record in
-`runs/2026-12-23-release-1.3.4.rst`, excerpts in `runs/excerpts/`); what is
-not met is listed under Open items and in `signoff/pending`.
+**Status: release 1.3.5 (layout built at commit `efd0706`): `tl1_bank`,
+`tl1_bank_1100` and the top's 1.1 GHz grade `erne_tl1_1100` give SIGNOFF
+PASS with `signoff run --release`; `erne_tl1` at 1.0 GHz gives SIGNOFF OPEN
+on its power goal alone (195.06 mW against 194.2).** Every figure below
+comes from the release run (record in `runs/2026-12-25-release-1.3.5.rst`,
+excerpts in `runs/excerpts/`); what is not met is listed under Open items
+and in `signoff/pending`.
 
 The RTL changes only for a failing test or check (see RTL freeze in the
 specification). The die is
@@ -31,35 +31,35 @@ in `runs/top_trunk.png`.
 
 ## Targets and results
 
-Every figure comes from the release run of 1.3.4; each row names the run or
+Every figure comes from the release run of 1.3.5; each row names the run or
 check that gave it. The 1.1 GHz grade runs `clk` at 0.909 ns and
 `lite_clk` at 1.818 ns with the same port budgets in absolute terms (see
 Speed grades in the specification).
 
 | Target | Limit (goal of 1.3) | 1.0 GHz part | 1.1 GHz grade | Run |
 |---|---|---|---|---|
-| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +128.2 ps | +110.9 / +47.4 ps | sign-off `slack` and `goals` |
-| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +10.3 ps | +8.3 / +10.3 ps | sign-off `slack` and `goals` |
+| Setup, both modes, SS, partition / top | ≥ 0 (+80.0 / +55.0 ps at 1.0 GHz, +60.0 / +35.0 ps at 1.1 GHz) | +180.0 / +105.1 ps | +110.9 / +52.6 ps | sign-off `slack` and `goals` |
+| Hold, both modes, FF, partition / top | ≥ 0 (+7.1 / +6.8 ps) | +8.3 / +11.3 ps | +8.3 / +11.3 ps | sign-off `slack` and `goals` |
 | Period | 1.000 / 0.909 ns (`lite_clk` 1.818) | 1.000 ns | 0.909 / 1.818 ns | sign-off `goals` (`period_ns`) |
-| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +119.2 / +8.4 ps | +47.3 / +8.4 ps | `make check-flat-timing CHECK_STAGE=final` |
-| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +55.0 ps | (same mode) | same, mode `shift_enable` |
-| Partition inputs, earliest after the reference clock, FF | ≥ 15 ps functional, ≥ -10 ps scan | functional 32.8 ps (`u_bank4`), scan 19.5 ps (`u_bank7`) | same layout | same, modes `func` and `shift` |
-| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 4.0 / 3.6 ps | same layout | `make check-clocks` |
-| Each copy's flops against the top's, SS / FF | (within 10 ps) | -1.8 to +2.4 / +5.5 to +9.2 ps | same layout | `make check-clocks` |
-| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | +0.9 / -8.8 ps | same layout | `make check-clocks` |
-| Register spread / mean insertion over all registers, SS | (≤ 50 / ≤ 326.6 ps) | 45.3 ps, met / **335.0 ps, missed** | same layout | `make check-clocks` |
-| Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.59 mW, missed** | | `make check-clocks` |
+| Flat timing, SS setup / FF hold | ≥ 0 (+48.0 / +35.0 ps setup; hold +6.8 ps) | +108.6 / +8.4 ps | +42.3 / +8.4 ps | `make check-flat-timing CHECK_STAGE=final` |
+| `scan_en` tree at the 10 ns shift period, FF hold | ≥ 0 (+27.3 ps) | +41.1 ps | (same mode) | same, mode `shift_enable` |
+| Partition inputs, earliest after the reference clock, FF | ≥ 15 ps functional, ≥ -10 ps scan | least margin over each limit: functional 32.1 ps (`u_bank0`), scan 16.4 ps (`u_bank2`) | same layout | same, modes `func` and `shift` |
+| Partition clock pins' spread, SS / FF | (≤ 5 ps) | 1.6 / 1.2 ps | same layout | `make check-clocks` |
+| Each copy's flops against the top's, SS / FF | (within 10 ps) | -7.9 to -6.4 / -0.3 to +1.0 ps | same layout | `make check-clocks` |
+| `lite_clk` against the top's `clk` flops, SS / FF | (within 10 ps) | +6.1 / -4.3 ps | same layout | `make check-clocks` |
+| Register spread / mean insertion over all registers, SS | (≤ 50 / ≤ 326.6 ps) | 46.0 ps, met / **328.8 ps, missed** | same layout | `make check-clocks` |
+| Clock tree power, TT, 1.0 GHz | (≤ 13.22 mW) | **14.68 mW, missed** | | `make check-clocks` |
 | Static IR drop per rail (VDD / VSS), partition | 0.8% | 0.47% / 0.40% | 0.51% / 0.44% | sign-off `ir` |
 | Static IR drop per rail (VDD / VSS), top | 1.6% | 1.19% / 1.22% | 1.30% / 1.34% | sign-off `ir` |
 | Combined IR drop at 1.25 times the workload's power | 3% | 2.06%, worst copy and rail | 2.27% | `make check-ir-combined` |
-| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.01 mW, missed** (18.87 a partition, 44.07 the top's own cells) | 214.36 mW (20.74 a partition) | sign-off `power` and `goals` |
-| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,433 top | same layout | `make check-size CHECK_STAGE=final` |
-| SLVT share of cells | ≤ 35% | 4.3% partition, 23.0% top, 9.9% flat | same layout | `make check-vt CHECK_STAGE=final` |
+| Power, sustained workload, TT | (≤ 194.2 mW at 1.0 GHz) | **195.06 mW, missed** (18.87 a partition, 44.13 the top's own cells) | 214.42 mW (20.74 a partition) | sign-off `power` and `goals` |
+| Hold buffers | (≤ 400 / ≤ 1,826) | 130 a partition, 1,155 top | same layout | `make check-size CHECK_STAGE=final` |
+| SLVT share of cells | ≤ 35% | 4.3% partition, 20.9% top, 9.3% flat | same layout | `make check-vt CHECK_STAGE=final` |
 | Hit latency, uncontended | ≤ 16 cycles | 12 cycles | 12 cycles | testbench run `latency` |
 | Hit throughput, sustained | 1 quad per cycle | 1.000 | 1.000 | testbench run `workload` |
 | Hits with k pixels on one bank, streamed | one quad every k cycles | 0.500 / 0.333 / 0.250 for k = 2 / 3 / 4 | same | testbench run `conflicts` |
 | Raw resets reach only their synchronizers and the port pins | (specification) | passed | same layout | `make check-reset-reach CHECK_STAGE=final` |
-| Placed cells | about 202,000 | 158,777 (8 x 13,816 + 48,249), and 1,848 spare cells (8 x 168 + 504) | same layout | `make size-breakdown` |
+| Placed cells | about 202,000 | 158,672 (8 x 13,816 + 48,144), and 1,848 spare cells (8 x 168 + 504) | same layout | `make size-breakdown` |
 | Utilization over all levels | 53% ± 3 | 50.4% | same layout | `make check-utilization CHECK_STAGE=final` |
 | Coverage, lines and branches | ≥ 90% | 100% / 100% at both levels | same RTL | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 15 of 20 (partition); 30 of 30, 19 of 20 (top), both grades | | sign-off `mutants` |
@@ -72,6 +72,7 @@ specification). No cell was added to reach a size.
 
 | Release | Commit | Record |
 |---|---|---|
+| 1.3.5 | `efd0706` | `runs/2026-12-25-release-1.3.5.rst` |
 | 1.3.4 | `8a25608` | `runs/2026-12-23-release-1.3.4.rst` |
 | 1.3.3 | `7e48954` | `runs/2026-12-23-release-1.3.3.rst` |
 | 1.3.2 | `6c393bf` | `runs/2026-12-23-release-1.3.2.rst` |
@@ -88,22 +89,23 @@ Each builds from its commit. The repository carries no tag.
 
 ## Open items
 
-- Power at 1.0 GHz: 195.01 mW against the goal of 194.2. The RAMs take
+- Power at 1.0 GHz: 195.06 mW against the goal of 194.2. The RAMs take
   114.1 mW of it; the attempts are listed in `signoff/pending`. This keeps
   `erne_tl1` at SIGNOFF OPEN.
-- Mean insertion 335.0 ps against 326.6, clock tree power 14.59 mW against
-  13.22 (`signoff/pending`). Three of the four column taps hang on the
-  trunk's root, whose heavier load brings every partition pin about 5 ps
-  later.
-- Small margins: `lite_clk` at FF is -8.8 ps from the top's `clk` flops and
-  each copy's flops at FF come up to +9.2 ps (limit 10 for both).
+- Mean insertion 328.8 ps against 326.6, clock tree power 14.68 mW against
+  13.22 (`signoff/pending`). The partitions' flops come at 327.3 ps; the
+  top's own flops come 7 ps after them at SS, since the taps move in whole
+  stages of about 19 ps and are aimed at the worse of SS and FF.
+- Small margins: each copy's flops at SS come up to 7.9 ps before the top's
+  own (limit 10).
 - The clk taps move in whole stages of about 20 ps; only `lite_clk`'s tap
   has a finer step (its size).
 - The ECO stage repairs on the layout tool's own extraction.
 - Sign-off's crossing check stops at a clear pin; `make check-reset-reach`
   stands in (`signoff/pending`).
 - Placement variants can leave detailed routing with shorts on M7 over the
-  partitions that it does not clear (two of the power attempts).
+  partitions that it does not clear (two of the power attempts of release
+  1.3.4).
 - Only invalidates from an idle block are timed (`make bench-extra`). The
   extra bench does not count toward sign-off's mutant and coverage bars at a
   release, where the main bench alone binds.
@@ -140,10 +142,10 @@ machine's `$FLOW_HOME`; no kit file is copied here.
 
 Make `build/` a link to a folder outside the checkout before a long run;
 every result is rebuilt from committed files, and a stage is redone when its
-inputs' content changes. In the release run of 1.3.4, on 15 cores, the
+inputs' content changes. In the release run of 1.3.5, on 15 cores, the
 partition took about a minute from RTL to its routed layout and each of its
-sign-offs about seven minutes with eight jobs; the top took about eight
-minutes from its synthesis to GDS, and its sign-offs 31 and 33 minutes,
+sign-offs eight and nine minutes with eight jobs; the top took about ten
+minutes from its synthesis to GDS, and its sign-offs 33 and 36 minutes,
 one at a time with eight jobs.
 
 ## Layout of the repository
