@@ -905,3 +905,58 @@ cells. Rows whose runs could not be repeated say so.
      - 48,753 (504 spares)
      - 7,575
      - invalidate response
+   * - release 1.3.5, 1.0 GHz part
+     - partition
+     - whole sign-off, ``--release``
+     - +180.0
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.5
+   * - release 1.3.5, 1.1 GHz grade
+     - partition
+     - whole sign-off, ``--release``
+     - +110.9
+     - 0
+     - +8.3
+     - 4 / 2
+     - 0
+     - 13,984 (168 spares)
+     - 2,795
+     - release 1.3.5
+   * - release 1.3.5, 1.0 GHz part
+     - top
+     - whole sign-off, ``--release``: fails on the power goal (open) and on the recorded setup figure (+128.2 ps)
+     - +105.1
+     - 0
+     - +11.3
+     - 0 / 0
+     - 0
+     - 48,648 (504 spares)
+     - 7,595
+     - release 1.3.5
+   * - release 1.3.5, 1.1 GHz grade
+     - top
+     - whole sign-off, ``--release``
+     - +52.6
+     - 0
+     - +11.3
+     - 0 / 0
+     - 0
+     - 48,648 (504 spares)
+     - 7,595
+     - release 1.3.5
+   * - release 1.3.5, 1.0 GHz part
+     - top
+     - whole sign-off, ``--record``: open on the power goal
+     - +105.1
+     - 0
+     - +11.3
+     - 0 / 0
+     - 0
+     - 48,648 (504 spares)
+     - 7,595
+     - release 1.3.5

@@ -8,19 +8,19 @@ erne_tl1,bench_quads_per_cycle_4_on_one_bank,0.25
 erne_tl1,bench_starvation_latency_cycles,317
 erne_tl1,bench_workload_window_end_ns,2652.5
 erne_tl1,bench_workload_window_start_ns,652.5
-erne_tl1,cell_area_um2,7575.39
+erne_tl1,cell_area_um2,7594.77
 erne_tl1,core_area_um2,117911
 erne_tl1,die_area_um2,118698
 erne_tl1,excepted_endpoints,16
 erne_tl1,exceptions,5
-erne_tl1,hold_slack_ns,0.010293
+erne_tl1,hold_slack_ns,0.011288
 erne_tl1,max_delays_ns,13
 erne_tl1,period_ns,1
-erne_tl1,power_mw,195.007
-erne_tl1,setup_slack_ns,0.128176
+erne_tl1,power_mw,195.064
+erne_tl1,setup_slack_ns,0.105106
 erne_tl1,synth_cells,31234
-erne_tl1,timed_endpoints,50066
-erne_tl1,wire_length_um,1.21186e+06
+erne_tl1,timed_endpoints,50204
+erne_tl1,wire_length_um,1.20464e+06
 erne_tl1_1100,bench_cycles,3120
 erne_tl1_1100,bench_hit_latency_cycles,12
 erne_tl1_1100,bench_hit_quads_per_cycle,1
