@@ -1828,9 +1828,9 @@ the spine), its output gate and the crossbar's two input gates are copied
 so, 69 copies in all: the synthesized netlist's 81 clock gates at the top
 are 150 in the layout.
 Each gated branch then stays within its tap's part of the die, as an
-ungated register does: a gate with its registers across a row of
-partitions or along the spine took 100 to 150 ps from gate to register, and
-made the leaves of three column taps too slow to be fed at their half's
+ungated register does. A gate with its registers across a row of partitions
+or along the spine takes 100 to 150 ps at SS from the gate to its
+registers, which leaves a column tap too slow to be fed at its half's
 centre.
 
 The builder takes each tap as a clock of its own while it builds the leaves,

@@ -46,8 +46,8 @@ proc overlaps_fixed {left bottom right top} {
 # nearest row that reaches there, within ten sites, clear of the fixed cells,
 # in that row's orientation, and locked there. The legalizer then moves the
 # other cells away from it, so that mirrored stages keep mirrored places and
-# their nets equal lengths. Legalized with the rest, the trunk's cells moved
-# by up to a few microns.
+# their nets equal lengths. Legalized with the other cells, a trunk cell can
+# move by microns from its place.
 proc place_trunk_cell {inst left bottom} {
   set site [expr {round($::kit_site_width * $::units)}]
   set width [[$inst getMaster] getWidth]
@@ -195,9 +195,9 @@ proc tap_at {x y} {
 # the copy takes the same enable and test enable, stands at the centre of
 # its registers and clocks those alone, and the original keeps the largest
 # group. Each gated branch then stays within its tap's part of the die, as
-# an ungated register does, instead of running from one spot across a row of
-# partitions or along the spine, which made the leaves of three column taps
-# too slow to be fed at their half's centre.
+# an ungated register does. A branch that runs from one gate across a row of
+# partitions or along the spine takes 100 to 150 ps from the gate to its
+# registers at SS, too slow for a column tap fed at its half's centre.
 proc gate_groups {gate} {
   set groups [dict create]
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
