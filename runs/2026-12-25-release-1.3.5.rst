@@ -3,8 +3,9 @@ Release 1.3.5: the top's clock gates copied by tap and its trunk cells held in p
 
 Release 1.3.5 keeps the RTL, the partition and the top's netlist, floorplan
 and placement of release 1.3.4 and builds the top's clock tree again. The
-release was built at commit ``efd0706``, in a fresh clone with an empty
-build folder: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` built
+release was built from commit ``47684aa``'s tree (the clone stood at a
+commit of the same tree, whose message was reworded before it landed), in a
+fresh clone with an empty build folder: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` built
 both levels from the RTL and signed off each level at both grades, followed
 by the own checks. The same build then ran ``make handoff``, ``make
 check-clocks``, ``make check-faults CHECK_STAGE=final``, ``make
@@ -49,7 +50,7 @@ up to 3 um from their computed places.
 Change
 ------
 
-Commit ``efd0706``, in ``flow/erne_tl1/trunk.tcl`` and
+Commit ``47684aa``, in ``flow/erne_tl1/trunk.tcl`` and
 ``flow/erne_tl1/clock.tcl``:
 
 * A clock gate goes to a tap by its registers. Where they lie under several
@@ -88,7 +89,7 @@ stage's wires as the flow extracts them for sign-off (OpenROAD's extractor,
        root's net; the east half's tap stage removed; pins 183.7 to
        187.0 ps; not routed
      - no
-   * - the same with the builder's ``-clone_clock_gates``
+   * - the same with the tree builder's own copying of clock gates
      - the same figures; with the gates copied (below) the clock stage's
        database came out the same byte for byte with and without it
      - no
@@ -158,7 +159,7 @@ top, 9.3% flat), utilization (50.4%), channels, flat timing (setup +108.6 /
 +42.3 ps at 1.0 / 1.1 GHz, hold +8.4 ps, ``scan_en`` hold +41.1 ps at FF
 over 50,688 test enables) and the combined drop (2.06% at 1.0 GHz, 2.27% at
 1.1 GHz, limit 3%) passed. ``check-size`` failed: the size breakdown found
-the 69 clock gate copies as cells of no known group. Commit ``29c4478``
+the 69 clock gate copies as cells of no known group. Commit ``c923326``
 counts them as a group of their own; ``make check-size CHECK_STAGE=final``
 then passed on the same build (1,155 hold buffers at the top, 130 a
 partition). The same build then ran ``make handoff``, ``make
@@ -221,7 +222,7 @@ output of ``u_lite_reset.sync_n`` (``signoff run --only crossings`` in a
 separate build): it passed with the same four crossings, so ``make
 check-reset-reach`` still stands in.
 
-``.ci/run`` passed with an empty HOME on a fresh clone of ``efd0706``
+``.ci/run`` passed with an empty HOME on a fresh clone of ``47684aa``'s tree
 (12 of 12 steps, 966 s), and on the commit that carries this release's
 documents (CI_RESULT).
 

@@ -13,7 +13,7 @@ metal-only changes.
 
 ![Routed top level with its eight partitions](runs/top_routed.png)
 
-**Status: release 1.3.5 (layout built at commit `efd0706`): `tl1_bank`,
+**Status: release 1.3.5 (layout built at commit `47684aa`): `tl1_bank`,
 `tl1_bank_1100` and the top's 1.1 GHz grade `erne_tl1_1100` give SIGNOFF
 PASS with `signoff run --release`; `erne_tl1` at 1.0 GHz gives SIGNOFF OPEN
 on its power goal alone (195.06 mW against 194.2).** Every figure below
@@ -72,7 +72,7 @@ specification). No cell was added to reach a size.
 
 | Release | Commit | Record |
 |---|---|---|
-| 1.3.5 | `efd0706` | `runs/2026-12-25-release-1.3.5.rst` |
+| 1.3.5 | `47684aa` | `runs/2026-12-25-release-1.3.5.rst` |
 | 1.3.4 | `8a25608` | `runs/2026-12-23-release-1.3.4.rst` |
 | 1.3.3 | `7e48954` | `runs/2026-12-23-release-1.3.3.rst` |
 | 1.3.2 | `6c393bf` | `runs/2026-12-23-release-1.3.2.rst` |
