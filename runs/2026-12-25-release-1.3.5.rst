@@ -224,7 +224,8 @@ check-reset-reach`` still stands in.
 
 ``.ci/run`` passed with an empty HOME on a fresh clone of ``47684aa``'s tree
 (12 of 12 steps, 966 s), and on the commit that carries this release's
-documents (CI_RESULT).
+documents, ``fff6d15`` (12 of 12, 970 s, run on a clone of the same tree
+before the layout commit's message was reworded).
 
 Open
 ----
